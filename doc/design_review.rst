@@ -1,0 +1,99 @@
+Juliaca-CMO design review
+=========================
+
+Before any design work the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the fix column gives each finding's resolution as it now stands in the specification. Model checks name the message model or the pipeline model. Flow checks name the report of the run that shows them. A bench run whose name is not yet fixed is shown as pending. Later work that changes the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - Requester A holds X dirty and sends WriteBackFull X while a CleanInvalid probe (or a snoop-filter back-invalidation) snoops X. A gives up its data to the snoop and drops to I. The WriteBackFull then finds A's presence bit clear, was accepted with its data kept, and allocated X as SD holding stale CopyBackWrData.
+     - Only an invalidating snoop clears a presence bit. A WriteBackFull or Evict whose presence bit is clear completes without allocation or state change, and its WB_DROP tag result tells the data banks to discard the data.
+     - Message model. Bench run (name pending) of a held WriteBackFull and of a back-invalidation crossing a WriteBackFull.
+   * - DR-2
+     - serious
+     - A ReadShared outside a CleanInvalid range evicts a dirty line X inside it before the sweep reaches X's set. The probe of X then misses and the range reports done while X's data is still in the coalescing buffer.
+     - When the last probe of a range is decided, every tracker entry, bank queue entry and buffer line then outstanding is marked for the range, and the range is done only when all marked entries have completed.
+     - Message model. Bench run (name pending) that reads memory when the range is done.
+   * - DR-3
+     - serious
+     - A probe invalidates dirty X in way 3 and queues its victim read. A later request allocates way 3, its fill reaches the data bank first, and the late victim read writes the new line's data to X's address.
+     - A way with a victim read waiting in its bank's writeback queue is not chosen for allocation. A request's own dirty victim is read in its own tag result, ahead of the fill. The data banks apply tag results for one way in the order given.
+     - Pipeline model. Bench run (name pending) of a dirty sweep with allocations to the same sets, memory checked.
+   * - DR-4
+     - serious
+     - The snoop-filter way of X is evicted and a back-invalidation queued. A ReadShared X from B misses and is sent to memory, which still holds the old X. In the same way a snoop can reach a new owner before its CompAck.
+     - The line tracker (32 entries) and the coalescing buffer's reserved lines list every outstanding line. The guard holds a request on an outstanding line until it completes, and the bank retries a request that matches a line its own recent decisions made outstanding.
+     - Message model. Bench runs (names pending) for each kind of outstanding line.
+   * - DR-5
+     - serious
+     - The hash gives a node one line in each 4 KB page, so bursts of adjacent lines never form.
+     - A burst is up to four lines with consecutive ``A[47:12]``, one from each bank. The write request carries the first line's address and the line count.
+     - Bench run (name pending) that checks burst lengths in a dirty sweep.
+   * - DR-6
+     - serious
+     - After power-on the tag SRAMs hold random words, so the first lookups find false hits and send random snoops and writebacks. The node number was a register cleared by reset and written later over the ring.
+     - After every mesh reset each bank writes the invalid codeword into all 256 sets (256 cycles) before any credit is granted. The node number is the static port ``strap_hn_id``.
+     - Gate-level simulation from random and all-ones starting states. Four-state reset simulation. Bench run (name pending) with a request in the first cycle in which a credit is held.
+   * - DR-7
+     - serious
+     - The two sides of a link leave reset a cycle apart and a credit is lost. A mesh reset of the block alone leaves the crosspoint holding old credits, so an ingress buffer overflows and snoop credits are never returned.
+     - CHI link activation on the receive and transmit sides. Credits are granted only in the run state and all are returned at deactivation.
+     - Bench run (name pending) of a mesh reset in mid-traffic, with the credit count of every link checked.
+   * - DR-8
+     - serious
+     - A double error in the snoop-filter way of a uniquely held X counts as a miss, so X is granted to a second owner. A rewrite of the other way in the same word re-encodes the bad way and hides the error.
+     - An uncorrectable way is written back raw and never re-encoded. It never hits and is never a victim, and every request that misses in its set gets an ERROR tag result.
+     - Bench runs (names pending) using error injection over the ring on a rewrite.
+   * - DR-9
+     - serious
+     - Stage 6 held syndrome decode, correction, 26-bit compares, the 12-way select, the next state and the queue writes, about 825 ps of logic plus 90 to 150 ps of wire. All 768 bits went north and back.
+     - Syndromes and a classed tag mismatch are registered at edge 5 beside the SRAM pins. Queue entries are written at edge 7. The corrected words stay in the channels and only the decision travels north.
+     - Placed timing of ``tag_bank`` at the slow corner (run record).
+   * - DR-10
+     - serious
+     - In a 62 um band the 933 east outputs pass the coalescer SRAMs (46.8 um tall, blocking M1 to M4) on about 1,090 usable tracks.
+     - The band is 80 um tall and keeps at least 30 um beside the SRAMs, about 1,650 usable tracks.
+     - Global route of the top without overflow (run record).
+   * - DR-11
+     - serious
+     - At 1.3 to 1.5 W/mm2, bumps shared between the rails on a 40 um grid give 2.7 to 3.3% of static drop, above a 1.5% share at the top.
+     - The drop is shared as 0.5% in a partition and 2.0% at the top. Each rail has its own bump every 40 um, fed along the M9 straps under it.
+     - Sign-off static IR drop at both levels.
+   * - DR-12
+     - minor
+     - Nine allocating requests in a range during a 65,536-cycle sweep fill the held buffer, and every later request stalls behind them.
+     - A request that the guard would hold while the held buffer is full gets a RETRY tag result at once.
+     - Bench run (name pending).
+   * - DR-13
+     - minor
+     - A mesh reset in the middle of a ring access can leave a one-cycle request that is applied after an error was already returned.
+     - After its reset the mesh side waits for the request to be low. After an error the ring node waits for the acknowledge to be low before a new handshake.
+     - Bench run (name pending) of each reset during a ring access, with an access in the first cycle after it.
+   * - DR-14
+     - minor
+     - Outputs with a synchronous reset are random while the reset is low before the clock runs.
+     - Each reset is held for at least 16 cycles of its running clock.
+     - Four-state reset simulation.
+   * - DR-15
+     - minor
+     - The 680 ps stage budget was the 1.15 GHz figure and left out the variation of the clock paths.
+     - 646 ps inside a bank and 634 ps across its boundary at 1.2 GHz, derived in the plan (Stage budgets).
+     - Placed timing at 833.3 ps reported beside the 869.6 ps run (run record).
+   * - DR-16
+     - minor
+     - Partitions of 96 x 224 um come out at 56 to 60% utilization.
+     - Partitions of 102 x 226 um on a die of 434 x 310 um.
+     - Floorplan check of the placed partition.
+   * - DR-17
+     - minor
+     - The top's storage, about 9,300 flops, does not fit its estimate of 17,000 cells.
+     - DAT flits are written straight into their reserved buffer lines, the top's FIFOs are clock-gated, and the estimate is checked at the first synthesis.
+     - Cell count of the first synthesis (run record).

@@ -1,0 +1,152 @@
+Juliaca-CMO integration notes
+=============================
+
+Juliaca-CMO is delivered as one hard block, ``juliaca``, for each of the 64 home nodes of the mesh. It is 434 x 310 um in ASAP7 and contains four instances of the hardened partition ``tag_bank`` and 26 SRAMs. Two revisions are delivered. The base is signed off at 1.15 GHz, and the 1.2 GHz revision is a timing ECO of the base database with the same outline, pins, macros, power grid and scan chains. A chip floorplan made for one revision therefore takes the other unchanged, and only the timing views, the netlist, the parasitics and the GDS differ.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both revisions from the routed databases, under ``build/handoff/``, in one folder for each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - content
+   * - GDS
+     - the routed block, merged with the macros' layouts
+   * - LEF
+     - abstract of the block with its pins, obstructions and power pins, the same for both revisions
+   * - Liberty
+     - timing models at the slow (0.63 V, 100 C), typical (0.7 V, 25 C) and fast (0.77 V, 0 C) corners
+   * - netlist
+     - routed Verilog netlist with the scan chains stitched
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+   * - partition views
+     - abstract and timing models of ``tag_bank``, as used at the top
+   * - ECO record
+     - instances added, resized or moved in the 1.2 GHz revision, and the threshold-voltage mix of each level
+
+The SRAMs have typical timing views only, derated by 10% at sign-off. Timing through them in every corner's Liberty is an estimate of the same kind.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - clock
+     - source
+     - rate
+   * - ``clk``
+     - the mesh clock, locked to one eighth of the HBM3E pin rate
+     - 1.15 GHz (base), 1.2 GHz (ECO revision), 100 MHz in ``shift``
+   * - ``ring_clk``
+     - the register ring's clock, asynchronous to ``clk``
+     - 250 MHz, 100 MHz in ``shift``
+
+Both clock pins are on the north edge, ``clk`` at its middle. The block's clock latency from ``clk`` to its registers is in the Liberty views. The chip must balance the crosspoint's and the data banks' registers to it, since the port budgets below count from the mean clock arrival at the block's registers.
+
+Resets and start-up
+-------------------
+
+``rst_n`` (mesh) and ``ring_rst_n`` (ring) are active low, asserted asynchronously and released inside the block. Each must be held low for at least 16 cycles of its own clock while that clock runs. The chip sequences a mesh reset as follows:
+
+#. Assert ``rst_n`` of the block together with the reset of every caching requester that the node serves. A mesh reset clears the directory, so a requester that kept its cache contents across it would hold lines that the directory no longer lists.
+#. Keep the clock running for at least 16 cycles, then release ``rst_n``.
+#. The block initializes its tag arrays for 256 cycles. It then raises ``txlinkactivereq`` and answers receive-side activation, as CHI link activation requires.
+#. The crosspoint sends a flit on a link only while it holds a credit for it.
+
+A ring reset alone leaves the mesh domain and its registers as they are, and a mesh reset alone leaves the ring forwarding. The interface specification (Reset behaviour at the ports) gives what each reset shows at the ports.
+
+``strap_hn_id`` is this node's number, 0 to 63. It must be tied to a constant at the chip level, because the home-node hash, the snoop source id and the memory write addresses all use it and nothing in the block follows a change of it.
+
+Test
+----
+
+The block has full scan on 24 chains, 4 in each partition and 8 at the top, one of which holds the ``ring_clk`` registers. The run record of the stitching lists each chain's pins, length and clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - port
+     - width
+     - use
+   * - ``scan_en``
+     - 1
+     - shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - bypasses the reset synchronizers, so that the tester drives both resets
+   * - ``scan_in``
+     - 24
+     - chain inputs
+   * - ``scan_out``
+     - 24
+     - chain outputs
+
+In ``func`` both ``scan_en`` and ``test_mode`` are low. In ``shift`` both are high and both clocks run at 100 MHz. The reset synchronizer flops and the SRAMs are not scanned.
+
+Port budgets
+------------
+
+Every input goes straight to a register and every output comes from one. The budgets are the external delays that the chip may use, counted from the mean clock arrival at the block's registers. They hold in ``shift`` as well, at the shift period. The block's views assume a BUFx2 driver and a 5 fF load at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 16 16 16
+
+   * - edge
+     - ports
+     - budget
+     - 1.15 GHz
+     - 1.2 GHz
+   * - west
+     - ``rx*`` inputs and outputs
+     - 40%
+     - 347.8 ps
+     - 333.3 ps
+   * - east
+     - ``tx*`` and ``tagres_*``
+     - 45%
+     - 391.3 ps
+     - 375.0 ps
+   * - north
+     - ``ring_in_*``, ``ring_out_*`` against ``ring_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 2.0 ns
+   * - north
+     - ``scan_*`` in ``shift``
+     - 40% in, 45% out
+     - 4.0 ns, 4.5 ns
+     - 4.0 ns, 4.5 ns
+
+West and east pins are on M4 and M6 along the block's 80 um top-level band at the north end of those edges, grouped by interface in flit bit order. North pins are on M5. The south edge has no pins. ``clk``, ``ring_clk``, the resets, ``strap_hn_id`` and the scan ports are on the north edge.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its power pins are the M9 straps of its top-level mesh, and each rail must have its own bump every 40 um over the whole block, fed onto the M9 straps under it. The block holds its static IR drop within 2.5% of the supply from those bumps (0.5% in a partition and 2.0% at the top). Drop above the bumps belongs to the chip's budget. The block routes signals up to M7 and its power mesh on M8 and M9, so chip wires do not cross it.
+
+Expectations of the neighbours
+------------------------------
+
+The data banks of the home node must:
+
+* apply the tag results for one way in the order in which they arrive, and hold a read behind an earlier write to that way,
+* read a dirty victim named in a tag result before they write that result's fill,
+* answer every VICTIM_READ on ``rxdat`` with CopyBackWrData whose TxnID is the tag result's line,
+* discard the data of a WB_DROP, and accept every tag result in the cycle it is given, since ``tagres`` has no back-pressure.
+
+The response side answers RETRY with a CHI retry and ERROR with an error response.
+
+The memory controller must answer each burst with exactly one Comp on ``rxrsp`` carrying the burst's TxnID. It rebuilds ``A[11:6]`` of each line of a burst from the home-node hash, and accepts DAT flits in the cycle of the burst's REQ flit or later.
+
+Requesters must send only lines that hash to this node. The formats and rules behind these items are in the interface specification (CHI links, Tag result, Snoops and data).

@@ -1,0 +1,347 @@
+Juliaca-CMO interface
+=====================
+
+Juliaca-CMO is the tag pipeline of one home node. This document gives what is seen at its ports and registers, fully enough to verify the block from. Field positions are also held in the RTL package ``juliaca_pkg``, which the testbench may import. Bit numbers count from 0. All flits are little-endian vectors, with field ``F`` at bits ``F_LO + F_W - 1 : F_LO``.
+
+Clocks and resets
+-----------------
+
+=============== ==== ===========================================================
+port            dir  meaning
+=============== ==== ===========================================================
+``clk``         in   mesh clock, every port but the ring's is timed to it
+``rst_n``       in   mesh reset, asserted low asynchronously, released by ``clk``
+``ring_clk``    in   register ring clock, asynchronous to ``clk``
+``ring_rst_n``  in   ring reset, asserted low asynchronously, released by ``ring_clk``
+``strap_hn_id`` in   this node's number, 6 bits, static
+``scan_en``     in   scan shift enable, 0 in functional mode
+``test_mode``   in   1 in scan modes: reset synchronizers are bypassed
+``scan_in``     in   24 scan chain inputs
+``scan_out``    out  24 scan chain outputs, low until chains are stitched
+=============== ==== ===========================================================
+
+Each reset must be held low for at least 16 cycles of its own running clock. The mesh domain then runs its initialization (below). While ``rst_n`` is low, every ``*_lcrdv``, ``*_flitv``, ``rxlinkactiveack``, ``txlinkactivereq`` and ``tagres_valid`` output is low, and the ring node answers accesses to this node with an error. A mesh reset clears the directory, every queue, the tracker, the coalescing buffer and every register of the mesh domain, including the range registers. While ``ring_rst_n`` is low the ring node forwards nothing and drives ``ring_out_valid`` low. The mesh-domain registers keep their values through a ring reset.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After the mesh reset is released each bank writes the all-zero codeword, which decodes as an invalid way, into all 256 sets of its six SRAMs. This takes 256 cycles. No receive link grants a credit and ``rxlinkactiveack`` stays low until all four banks have finished. The register ``STATUS.init_done`` shows the end. The first request may be sent in the first cycle in which its link holds a credit.
+
+CHI links
+---------
+
+The block has three receive links on the west edge (``rxreq``, ``rxrsp``, ``rxdat``) and three transmit links on the east edge (``txsnp``, ``txreq``, ``txdat``). A flit is sent in a cycle with ``*_flitv`` high, and only while the sender holds a credit for that link. A receiver returns one credit per cycle at most by ``*_lcrdv`` high for one cycle.
+
+Link activation
+~~~~~~~~~~~~~~~
+
+The receive side has one pair, ``rxlinkactivereq`` (in) and ``rxlinkactiveack`` (out), for all three receive links. The transmit side has ``txlinkactivereq`` (out) and ``txlinkactiveack`` (in). The states are those of AMBA CHI:
+
+========== ====== ====== =========================================================
+state      req    ack    behaviour
+========== ====== ====== =========================================================
+STOP       0      0      no flit and no credit
+ACTIVATE   1      0      receiver: waits for the end of initialization, then raises ack
+RUN        1      1      credits are granted and flits flow
+DEACTIVATE 0      1      the transmitter returns every credit it holds, then ack falls
+========== ====== ====== =========================================================
+
+Receive side. In RUN each receive link grants credits one per cycle, starting in the cycle after ack rises, until the transmitter holds the link's full count (REQ 8, RSP 4, DAT 4). Each flit consumed frees its buffer and its credit is granted again. When ``rxlinkactivereq`` falls, no further credit is granted. The transmitter returns its unused credits as credit-return flits (``*_flitv`` high with opcode 0, which are consumed and not otherwise acted on). When the block holds all its credits again on all three links, it lowers ``rxlinkactiveack``. The block never deactivates the receive side by itself.
+
+Transmit side. After initialization the block raises ``txlinkactivereq``. When ``txlinkactiveack`` rises the block counts credits received on ``txsnp_lcrdv``, ``txreq_lcrdv`` and ``txdat_lcrdv`` (up to 15 each) and sends flits while it holds one. The block lowers ``txlinkactivereq`` only in a mesh reset, which also clears its credit counts. The block sends no credit-return flits.
+
+Receive flits
+~~~~~~~~~~~~~
+
+REQ flit, 128 bits, ``rxreq_flit``:
+
+============ === == =========================================================
+field        lo  w  use
+============ === == =========================================================
+QoS          0   4  ignored
+TgtID        4   7  ignored
+SrcID        11  7  requester; bits 3:0 are its presence index
+TxnID        18  12 echoed in the tag result
+Opcode       30  7  see the request table
+Size         37  3  ignored, a full line is assumed
+Addr         40  48 physical address; bits 5:0 ignored
+NS           88  1  ignored
+AllowRetry   89  1  ignored; a retry tag result may be given to any request
+Order        90  2  ignored
+MemAttr      92  4  ignored
+Count        96  3  used only in the block's own write requests
+(reserved)   99  29 zero
+============ === == =========================================================
+
+A request whose address does not hash to this node (below) is still processed, under the bank, set and tag that its address gives. Requesters must send only lines of this node.
+
+RSP flit, 64 bits, ``rxrsp_flit``: TgtID 4:10, SrcID 11:17, TxnID 18:29, Opcode 30:34, RespErr 35:36, Resp 37:39, FwdState 40:42, DBID 43:54, other bits ignored. The opcodes used are SnpResp (1), SnpRespFwded (9), CompAck (2) and Comp (4). Any other opcode but credit return (0) is dropped and counted in ``STATUS``.
+
+DAT flit, 640 bits, ``rxdat_flit``: TgtID 4:10, SrcID 11:17, TxnID 18:29, HomeNID 30:36, Opcode 37:40, RespErr 41:42, Resp 43:45, DBID 46:57, DataID 58:59, Data 128:639 (the whole 64-byte line in one flit). The opcodes used are SnpRespData (1), SnpRespDataFwded (6) and CopyBackWrData (2). Any other opcode but credit return (0) is dropped and counted.
+
+Transmit flits
+~~~~~~~~~~~~~~
+
+SNP flit, 96 bits, ``txsnp_flit``: TgtID 0:6, SrcID 7:13, TxnID 14:25, FwdNID 26:32, FwdTxnID 33:44, Opcode 45:49, Addr 50:91 (address bits 47:6), NS 92 (0), RetToSrc 93 (0), bits 94:95 zero. SrcID is ``{1'b1, strap_hn_id}``. TgtID is the holder's presence index, zero-extended. TxnID is ``{1'b0, tracker[4:0], line[5:0]}``, where tracker is the global tracker entry and line the coalescing-buffer line reserved for the snoop's data (zero when none). FwdNID and FwdTxnID are the requester's SrcID and TxnID for SnpSharedFwd and SnpUniqueFwd, and zero otherwise.
+
+REQ flit, 128 bits, ``txreq_flit``: a memory write of one burst. Opcode WriteNoSnpFull (0x1D), SrcID ``{1'b1, strap_hn_id}``, TgtID 0, TxnID ``{6'b0, first line}``, Size 6 (64 bytes), Addr the first line's whole address (``A[47:12]`` of the first line, ``A[11:6]`` from the hash, ``A[5:0]`` zero), Count the number of lines minus one (0 to 3), every other field zero.
+
+DAT flit, 640 bits, ``txdat_flit``: one per line of the burst, in address order, after the burst's REQ flit has been sent (the DAT flits may be sent in the same cycle or later). Opcode NonCopyBackWrData (3), SrcID ``{1'b1, strap_hn_id}``, TgtID 0, TxnID as in the burst's request, DataID the line's place in the burst (0 to 3), Data the line.
+
+The memory answers each burst with one Comp (4) on ``rxrsp`` whose TxnID equals the burst's TxnID. Until then every line of the burst is outstanding.
+
+Addresses
+---------
+
+A line address has 48 bits, of which 5:0 are zero. The home node of a line is ``hn = A[11:6] ^ A[17:12] ^ A[23:18] ^ A[29:24] ^ A[35:30] ^ A[41:36] ^ A[47:42]``, and the block owns the line when ``hn`` equals ``strap_hn_id``. The page ``A[47:12]`` holds exactly one line of each node, whose ``A[11:6]`` follows from the hash. The bank is ``A[13:12]``, the set ``A[21:14]`` and the tag ``A[47:22]``.
+
+Directory
+---------
+
+Each bank has 256 sets of 12 ways: LLC ways 0 to 7 and snoop-filter (SF) ways 8 to 11. Way ``2k`` is bits 63:0 and way ``2k+1`` bits 127:64 of SRAM ``k`` of the bank, at the set's address. Each way is a 64-bit codeword of 57 payload bits:
+
+============ ===== ==========================================================
+field        bits  meaning
+============ ===== ==========================================================
+tag          25:0  ``A[47:22]``
+state        27:26 LLC: I (0), SC (1, LLC data clean), SD (2, LLC data dirty). SF: I (0) or valid (1)
+presence     43:28 requesters that may hold a copy, by SrcID bits 3:0
+unique       44    the one requester in presence may hold the line unique and dirty
+age          47:45 replacement age
+(zero)       56:48
+============ ===== ==========================================================
+
+A way is in one of these classes:
+
+- free: state I and presence zero (an SF way: state I).
+- data (LLC only): state SC or SD. The LLC holds the line's data. Presence lists clean sharers and unique is 0.
+- held: an LLC way with state I and presence not zero, or a valid SF way. The LLC holds no data. With unique 1, presence has one bit and that requester may hold the line dirty. With unique 0, every holder has a clean copy and memory is current.
+
+A line is in at most one way of its set.
+
+Error code
+~~~~~~~~~~
+
+The code is an extended Hamming code. Payload bit ``i`` is placed at the ``i``-th position, counting from 0, among positions 3, 5, 6, 7, 9, ... 63 of a 63-position Hamming word (positions that are not powers of two). Check bit ``c[k]`` (``k`` = 0 to 5) is the XOR of the payload bits whose position has bit ``k`` set. The codeword is ``{p, c[5:0], payload[56:0]}`` where ``p`` is the XOR of the other 63 bits. On a read the syndrome is the XOR of the stored and recomputed check bits, and ``q`` is the XOR of all 64 bits.
+
+============== ====== =============================================================
+syndrome       q      outcome
+============== ====== =============================================================
+0              0      no error
+any            1      single error, corrected (syndrome 0: the bit ``p``; a syndrome equal to a power of two: that check bit; otherwise the payload bit at that position)
+not 0          0      double error, uncorrectable
+============== ====== =============================================================
+
+The all-zero word is a codeword of a free way.
+
+An uncorrectable way never hits and is never chosen for allocation. Whenever the bank rewrites the SRAM word that holds it, it writes the raw 64 bits back unchanged. A correctable error is corrected before the compare, and the corrected word is rewritten by the same operation, which then holds its bank for the rewrite cycle. While a set holds an uncorrectable way, every request that misses in that set gets an ``ERROR`` tag result and changes nothing.
+
+The first uncorrectable way seen is recorded with its bank, set and way in ``ECC_STATUS``, which holds it until software writes 1 to its valid bit. Corrected errors are counted in ``ECC_CORRECTED``.
+
+Replacement
+~~~~~~~~~~~
+
+Allocation in the LLC chooses, among LLC ways that are not uncorrectable and do not have a victim read waiting in the bank's writeback queue, the lowest free way, or else the way with the highest age, the lowest way number on a tie. The chosen way gets age 0. Every other LLC way of the set that is not free, not uncorrectable and has an age below 7 gets its age incremented. Allocation in the SF follows the same rule over ways 8 to 11. If no way can be chosen, the request gets a ``RETRY`` tag result and nothing changes.
+
+Requests
+--------
+
+Requester ``r`` is the request's SrcID bits 3:0. The lookup finds the way of the set whose tag equals the request's, that is data or held, and that is not uncorrectable. A way that holds ``r`` in its presence is said to have ``r``.
+
+Each request gets one tag result. It may also write one snoop queue entry, reserve one coalescing-buffer line, and create one or two tracker entries. The tag result's ``DBID`` is the tracker entry that waits for the requester's CompAck, where there is one.
+
+ReadShared and ReadClean (allocating):
+
+==================================== =========== ================================================= =====================================
+lookup                               tag result  directory after                                   snoop and other effect
+==================================== =========== ================================================= =====================================
+data way                             DATA_LLC    presence ``|= r``                                 none
+held, unique, holder is ``r``        DATA_MEM    presence ``{r}``, unique 0                        none
+held, unique, holder ``h`` not ``r`` DATA_FWD    presence ``{h, r}``, unique 0                     SnpSharedFwd to ``h``, data line reserved
+held, not unique                     DATA_MEM    presence ``|= r``                                 none
+miss                                 FILL_MEM    new LLC way: SC, presence ``{r}``                 LLC victim, below
+==================================== =========== ================================================= =====================================
+
+ReadUnique (allocating):
+
+==================================== =========== ================================================= =====================================
+lookup                               tag result  directory after                                   snoop and other effect
+==================================== =========== ================================================= =====================================
+data way                             DATA_LLC    same way held: state I, presence ``{r}``, unique  SnpMakeInvalid to the other holders; pass-dirty set if the way was SD
+held, unique, holder is ``r``        DATA_MEM    unchanged                                         none
+held, unique, holder ``h`` not ``r`` DATA_FWD    presence ``{r}``, unique 1                        SnpUniqueFwd to ``h``
+held, not unique                     DATA_MEM    presence ``{r}``, unique 1                        SnpMakeInvalid to the other holders
+miss                                 DATA_MEM    new SF way: presence ``{r}``, unique 1            SF victim, below
+==================================== =========== ================================================= =====================================
+
+CleanUnique: as ReadUnique, with COMP in place of every data result, except that a data way in state SD also has its own victim read (the LLC's dirty data is written to memory), and a miss allocates an SF way as ReadUnique does. CleanUnique is not an allocating request for the range guard.
+
+Evict: if the way has ``r``, ``r`` is removed from presence and unique is cleared. A held way whose presence becomes zero is freed (LLC: presence 0, state I; SF: state I). The tag result is COMP in every case. If the way lacks ``r``, or on a miss, nothing changes.
+
+WriteBackFull (allocating): if the way has ``r``, the line is written into the LLC in state SD, with presence less ``r`` and unique 0. An LLC way (data or held) takes the data in place. An SF way is freed, and an LLC way is allocated as on a read miss, with its victim handled below. The tag result is WB_WRITE with the LLC way. If the way lacks ``r``, or on a miss, the tag result is WB_DROP and nothing changes (the data banks discard the data).
+
+CleanShared: a data way in SD has its own victim read and becomes SC. A held unique way gets SnpCleanShared to its holder, with a data line reserved, and stays as it is. The tag result is COMP. Otherwise nothing changes.
+
+CleanInvalid: a data way in SD has its own victim read. A data or held way is freed. Its holders other than ``r`` get SnpCleanInvalid (with a data line reserved when the way was held unique) or, when the way was a data way or held not unique, SnpMakeInvalid. The tag result is COMP.
+
+MakeInvalid: a data or held way is freed without any victim read. Its holders other than ``r`` get SnpMakeInvalid. The tag result is COMP.
+
+Any other opcode gets ERROR and changes nothing.
+
+Victims
+~~~~~~~
+
+When an allocation takes a way that is not free:
+
+================================ =====================================================================
+victim way                       action
+================================ =====================================================================
+data, SC, presence zero          dropped
+data, SD                         victim read in the request's own tag result, data line reserved
+data with presence               SnpMakeInvalid to its holders (also a victim read if SD)
+held, unique                     SnpUnique to its holder, data line reserved
+held, not unique                 SnpMakeInvalid to its holders
+================================ =====================================================================
+
+A request's own victim read is given in its own tag result (``VICTIM`` = 1 with the line), and the data banks must read the victim's data before they write the fill. A back-invalidation snoop creates its own tracker entry on the victim's line, apart from the entry that waits for the request's CompAck.
+
+Outstanding lines
+~~~~~~~~~~~~~~~~~
+
+A line is outstanding from the decision that snoops it, reserves a buffer line for its data or grants it to a requester, until every snoop response, its memory write completion and its CompAck have arrived. Grants that wait for a CompAck are DATA_LLC, DATA_MEM, FILL_MEM and DATA_FWD, and COMP for CleanUnique.
+
+The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed since it was held. It is then compared again. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
+
+A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. A match gives a RETRY tag result and changes nothing. Probes are not compared, so that a sweep never stalls on them.
+
+The snoop issue unit sends a snoop only when no other tracker entry for the same line waits for a CompAck. Snoops of one entry go out one flit per cycle, in presence order, lowest index first.
+
+Tag result
+----------
+
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready, but never longer than 16 cycles.
+
+========= ===== ===================================================================
+field     bits  meaning
+========= ===== ===================================================================
+kind      3:0   below
+SrcID     10:4  the request's
+TxnID     22:11 the request's
+bank      24:23
+set       32:25
+way       35:33 LLC way for DATA_LLC, FILL_MEM, WB_WRITE and VICTIM_READ
+unique    36    the grant is unique (ReadUnique, CleanUnique)
+passdirty 37    the requester takes the dirty data from the LLC (ReadUnique of an SD way)
+victim    38    the LLC way holds a dirty victim to be read first (FILL_MEM, WB_WRITE, COMP)
+line      44:39 coalescing-buffer line for the victim's data
+DBID      49:45 tracker entry awaiting the CompAck
+DBIDvalid 50    a CompAck is expected, with TxnID equal to DBID
+tag       63:51 bits 12:0 of the line's tag
+========= ===== ===================================================================
+
+========== ===== ===================================================================
+kind       value data banks and response side
+========== ===== ===================================================================
+DATA_LLC   0     read the LLC way and send it to the requester
+DATA_MEM   1     read memory and send it to the requester
+FILL_MEM   2     read memory, send it and write it into the LLC way
+DATA_FWD   3     the holder forwards the data to the requester
+COMP       4     completion without data
+WB_WRITE   5     take the WriteBackFull data into the LLC way
+WB_DROP    6     take and discard the WriteBackFull data
+RETRY      7     send a retry to the requester; nothing changed
+ERROR      8     answer with an error; nothing changed
+VICTIM_READ 9    read the LLC way and send it on ``rxdat`` as CopyBackWrData with TxnID ``line``
+========== ===== ===================================================================
+
+For VICTIM_READ, SrcID and TxnID are zero. The data banks apply tag results for one way in the order given.
+
+Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, or when two request results reach the merge in one cycle.
+
+Snoops and data
+---------------
+
+A snoop queue entry sends one SNP flit to each target. Each target answers on ``rxrsp`` (SnpResp, SnpRespFwded) or on ``rxdat`` (SnpRespData, SnpRespDataFwded) with the SNP flit's TxnID. A data response is written into the reserved line and later written to memory. The tracker entry completes when all its targets have answered and, if it waits for one, the CompAck has arrived. A line reserved for a snoop that is answered without data is released.
+
+A victim read's data arrives on ``rxdat`` as CopyBackWrData with TxnID equal to its line, from the data banks.
+
+Coalescing buffer
+~~~~~~~~~~~~~~~~~
+
+The buffer has 64 lines, 16 for each bank (line ``16b + i``). A line with data waits in arrival order. A burst is the oldest waiting line followed by the next lines in arrival order for as long as each continues ``A[47:12]`` by one, up to four lines. A burst is sent when four lines are waiting or when its first line has waited 16 cycles. Its lines are released when the memory's Comp arrives.
+
+Range operations
+----------------
+
+A range operation is started by writing a range's ``CMD`` register with one of CleanShared (1), CleanInvalid (2) or MakeInvalid (3) and the start bit, after writing its base and limit. Base and limit are line addresses (``A[47:6]``), inclusive. The range covers every line of this node whose address lies between them. A start while the range is active is ignored.
+
+The range becomes active in the guard in the cycle after the write. Its first probe is sent only after every request that passed the guard before that cycle has been decided. The splitter then walks the pages from ``base[47:12]`` to ``limit[47:12]`` in groups of four pages aligned to four (one page to each bank), and sends one group each cycle in which all four bank ports can take a probe. A page outside the range, or whose line lies outside it, gives an empty probe, which reads nothing and only counts. The last group's probes are marked last. With several ranges active, the splitter takes groups from them in turn.
+
+A probe has the range's operation and acts on its line as the single-line request of that operation from no requester (no holder is spared), except that a victim read goes into the bank's writeback queue and leaves later as a VICTIM_READ tag result. A probe has no tag result of its own. A bank holds a way that has a victim read waiting in its queue out of allocation.
+
+When the last probes of all four banks are decided, every tracker entry and buffer line then outstanding is marked for the range. The range is done when all its marked entries have completed. ``PROGRESS`` counts the probes decided, empty ones included.
+
+Probe and request pairs. Allocating requests in an active range are held by the guard, so they never meet a probe of that range. A probe and a non-allocating request on one line are applied in the order in which the bank issues them, which the ports do not show. Either order is allowed, and the outcome is that of the two single-line operations applied in that order.
+
+Throughput: a sweep in which every probe misses sends four probes per cycle, so that a long sweep gives at least 3,900 probes per 1,000 cycles from its first probe to its last.
+
+Bank pipeline
+-------------
+
+A bank issues at most one operation each cycle, from the head of its input queue. It does not issue an operation on the set of an operation that it issued in either of the two cycles before, nor in the cycle in which it writes a rewrite. A hit that changes a way, and any operation that corrects an error, rewrites the changed words one cycle after its decision. The bank issues an operation only when its writeback and snoop queues have more free entries than it has operations in flight, when it has two free tracker entries and a free buffer line, and after initialization.
+
+Register ring
+-------------
+
+The ring carries 48-bit packets, one per cycle of ``ring_clk`` with ``ring_in_valid`` high. Each packet is forwarded to ``ring_out`` one cycle later unless it is a request to this node.
+
+========= ===== =======================================================
+field     bits  meaning
+========= ===== =======================================================
+node      47:42 target node of a request; the answering node of a response
+write     41    1 for a write
+response  40    1 for a response
+error     39    in a response: the access failed
+address   38:32 register address
+data      31:0  write data, or read data in a response
+========= ===== =======================================================
+
+A request to this node (node equal to ``strap_hn_id`` and response 0) is consumed. The ring node passes it to the mesh domain by a four-phase handshake and, when that ends, sends a response with this node's number, response 1, the request's write bit and address, and the read data (or the write data echoed). While the mesh domain is in reset, or while an earlier access to this node has not ended, the response has error set. An address that is not in the map answers with error set and changes nothing. The ring master sends a second request to a node only after the first one's response.
+
+After a mesh reset the mesh side accepts no handshake request until it has seen the request low. After answering with an error, the ring node opens no handshake until it sees the acknowledge low and the mesh domain out of reset.
+
+Registers
+~~~~~~~~~
+
+Every register is 32 bits, in the mesh domain, reset by ``rst_n``.
+
+======= ================ ==== ============================================================
+address name             type fields
+======= ================ ==== ============================================================
+0x00    ID               RO   31:16 0x4A43, 5:0 ``strap_hn_id``
+0x01    STATUS           RO   0 init_done, 1 receive side in RUN, 2 transmit side in RUN, 11:8 held buffer occupancy, 23:16 dropped flits (saturating)
+0x02    ECC_STATUS       RW1C 0 valid (write 1 to clear), 2:1 bank, 10:3 set, 14:11 way
+0x03    ECC_CORRECTED    RO   corrected errors, saturating
+0x04    ERR_INJECT       RW   0 arm, 2:1 bank, 6:3 way, 12:7 first bit, 18:13 second bit, 19 double. Cleared when the injection is applied
+0x10+8n BASE_LO (n 0-3)  RW   base ``A[37:6]``
+0x11+8n BASE_HI          RW   9:0 base ``A[47:38]``
+0x12+8n LIMIT_LO         RW   limit ``A[37:6]``
+0x13+8n LIMIT_HI         RW   9:0 limit ``A[47:38]``
+0x14+8n CMD              RW   1:0 operation, 31 start (reads 0)
+0x15+8n RANGE_STATUS     RO   0 active, 1 done (cleared by the next start)
+0x16+8n PROGRESS         RO   probes decided since the last start
+======= ================ ==== ============================================================
+
+Error injection: while ``ERR_INJECT.arm`` is set, the next rewrite by the named bank of the SRAM word that holds the named way (0 to 11) writes that way's codeword with the first bit inverted, and with the second bit as well when double is set. The arm bit then clears.
+
+Reset behaviour at the ports
+----------------------------
+
+================================= ===============================================================
+event                             what is seen
+================================= ===============================================================
+``rst_n`` low                     all mesh outputs low; both link sides in STOP; ring accesses to this node answered with error
+``rst_n`` released                initialization for 256 cycles, then ``txlinkactivereq`` rises and the receive side answers activation
+``ring_rst_n`` low                ``ring_out_valid`` low, packets dropped; mesh registers unchanged
+``ring_rst_n`` released           forwarding resumes from the next packet
+================================= ===============================================================
