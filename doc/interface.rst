@@ -46,7 +46,7 @@ RUN        1      1      credits are granted and flits flow
 DEACTIVATE 0      1      the transmitter returns every credit it holds, then ack falls
 ========== ====== ====== =========================================================
 
-Receive side. In RUN each receive link grants credits one per cycle, starting in the cycle after ack rises, until the transmitter holds the link's full count (REQ 8, RSP 4, DAT 4). Each flit consumed frees its buffer and its credit is granted again. When ``rxlinkactivereq`` falls, no further credit is granted. The transmitter returns its unused credits as credit-return flits (``*_flitv`` high with opcode 0, which are consumed and not otherwise acted on). When the block holds all its credits again on all three links, it lowers ``rxlinkactiveack``. The block never deactivates the receive side by itself.
+Receive side. In RUN each receive link grants credits one per cycle, starting in the cycle after ack rises, until the transmitter holds the link's full count (REQ 8, RSP 4, DAT 4). Each flit consumed frees its buffer and its credit is granted again. When ``rxlinkactivereq`` falls, no further credit is granted after the next cycle. Because the input is registered first, one credit can still be granted in the cycle after the fall, and the transmitter returns it with the others. The transmitter returns its unused credits as credit-return flits (``*_flitv`` high with opcode 0, which are consumed and not otherwise acted on). When the block holds all its credits again on all three links, it lowers ``rxlinkactiveack``. The block never deactivates the receive side by itself.
 
 Transmit side. After initialization the block raises ``txlinkactivereq``. When ``txlinkactiveack`` rises the block counts credits received on ``txsnp_lcrdv``, ``txreq_lcrdv`` and ``txdat_lcrdv`` (up to 15 each) and sends flits while it holds one. The block lowers ``txlinkactivereq`` only in a mesh reset, which also clears its credit counts. The block sends no credit-return flits.
 
@@ -117,7 +117,7 @@ A way is in one of these classes:
 - data (LLC only): state SC or SD. The LLC holds the line's data. Presence lists clean sharers and unique is 0.
 - held: an LLC way with state I and presence not zero, or a valid SF way. The LLC holds no data. With unique 1, presence has one bit and that requester may hold the line dirty. With unique 0, every holder has a clean copy and memory is current.
 
-A line is in at most one way of its set.
+A line is in at most one way of its set. A freed way is written as the all-zero codeword. An LLC way in state 3, which no rule writes, is taken as a clean data way. If two ways of a set ever hold the same tag, the lowest way number wins.
 
 Error code
 ~~~~~~~~~~
@@ -134,14 +134,14 @@ not 0          0      double error, uncorrectable
 
 The all-zero word is a codeword of a free way.
 
-An uncorrectable way never hits and is never chosen for allocation. Whenever the bank rewrites the SRAM word that holds it, it writes the raw 64 bits back unchanged. A correctable error is corrected before the compare, and the corrected word is rewritten by the same operation, which then holds its bank for the rewrite cycle. While a set holds an uncorrectable way, every request that misses in that set gets an ``ERROR`` tag result and changes nothing.
+An uncorrectable way never hits and is never chosen for allocation. Whenever the bank rewrites the SRAM word that holds it, it writes the raw 64 bits back unchanged. A correctable error is corrected before the compare, and the corrected word is rewritten by the same operation, which then holds its bank for the rewrite cycle. This holds for every operation that reads the set, probes and operations that end in RETRY or ERROR included. While a set holds an uncorrectable way, every request that misses in that set, of any opcode, gets an ``ERROR`` tag result and changes nothing. A probe that misses in such a set does nothing.
 
-The first uncorrectable way seen is recorded with its bank, set and way in ``ECC_STATUS``, which holds it until software writes 1 to its valid bit. Corrected errors are counted in ``ECC_CORRECTED``.
+The first uncorrectable way seen is recorded with its bank, set and way in ``ECC_STATUS``, which holds it until software writes 1 to its valid bit. When one decision sees several, the lowest way is recorded. Corrected errors are counted in ``ECC_CORRECTED``, one for each corrected way, errors in check bits and in ``p`` included.
 
 Replacement
 ~~~~~~~~~~~
 
-Allocation in the LLC chooses, among LLC ways that are not uncorrectable and do not have a victim read waiting in the bank's writeback queue, the lowest free way, or else the way with the highest age, the lowest way number on a tie. The chosen way gets age 0. Every other LLC way of the set that is not free, not uncorrectable and has an age below 7 gets its age incremented. Allocation in the SF follows the same rule over ways 8 to 11. If no way can be chosen, the request gets a ``RETRY`` tag result and nothing changes.
+Allocation in the LLC chooses, among LLC ways that are not uncorrectable and do not have a victim read waiting in the bank's writeback queue, the lowest free way, or else the way with the highest age, the lowest way number on a tie. The chosen way gets age 0. Every other LLC way of the set that is not free, not uncorrectable and has an age below 7 gets its age incremented. Allocation in the SF follows the same rule over ways 8 to 11. Hits never change an age. If no way can be chosen, the request gets a ``RETRY`` tag result and nothing changes (this includes a WriteBackFull from an SF way when no LLC way can be chosen).
 
 Requests
 --------
@@ -174,13 +174,13 @@ held, not unique                     DATA_MEM    presence ``{r}``, unique 1     
 miss                                 DATA_MEM    new SF way: presence ``{r}``, unique 1            SF victim, below
 ==================================== =========== ================================================= =====================================
 
-CleanUnique: as ReadUnique, with COMP in place of every data result, except that a data way in state SD also has its own victim read (the LLC's dirty data is written to memory), and a miss allocates an SF way as ReadUnique does. CleanUnique is not an allocating request for the range guard.
+CleanUnique: as ReadUnique, with COMP in place of every data result, with two differences. A data way in state SD also has its own victim read, so that the LLC's dirty data is written to memory. A line held unique by another requester ``h`` gets SnpCleanInvalid to ``h`` with a data line reserved, in place of SnpUniqueFwd, because the requester takes no data. A miss allocates an SF way as ReadUnique does. CleanUnique is not an allocating request for the range guard.
 
 Evict: if the way has ``r``, ``r`` is removed from presence and unique is cleared. A held way whose presence becomes zero is freed (LLC: presence 0, state I; SF: state I). The tag result is COMP in every case. If the way lacks ``r``, or on a miss, nothing changes.
 
 WriteBackFull (allocating): if the way has ``r``, the line is written into the LLC in state SD, with presence less ``r`` and unique 0. An LLC way (data or held) takes the data in place. An SF way is freed, and an LLC way is allocated as on a read miss, with its victim handled below. The tag result is WB_WRITE with the LLC way. If the way lacks ``r``, or on a miss, the tag result is WB_DROP and nothing changes (the data banks discard the data).
 
-CleanShared: a data way in SD has its own victim read and becomes SC. A held unique way gets SnpCleanShared to its holder, with a data line reserved, and stays as it is. The tag result is COMP. Otherwise nothing changes.
+CleanShared: a data way in SD has its own victim read and becomes SC. A held unique way whose holder is not ``r`` gets SnpCleanShared to its holder, with a data line reserved, and stays as it is. The tag result is COMP. Otherwise nothing changes.
 
 CleanInvalid: a data way in SD has its own victim read. A data or held way is freed. Its holders other than ``r`` get SnpCleanInvalid (with a data line reserved when the way was held unique) or, when the way was a data way or held not unique, SnpMakeInvalid. The tag result is COMP.
 
@@ -203,16 +203,16 @@ held, unique                     SnpUnique to its holder, data line reserved
 held, not unique                 SnpMakeInvalid to its holders
 ================================ =====================================================================
 
-A request's own victim read is given in its own tag result (``VICTIM`` = 1 with the line), and the data banks must read the victim's data before they write the fill. A back-invalidation snoop creates its own tracker entry on the victim's line, apart from the entry that waits for the request's CompAck.
+A request's own victim read is given in its own tag result (``VICTIM`` = 1 with the line), and the data banks must read the victim's data before they write the fill. A back-invalidation snoop creates its own tracker entry on the victim's line, apart from the entry that waits for the request's CompAck. A snoop with no target (a way whose only holder is the requester) creates no snoop queue entry. An entry that waits only for a CompAck expects no snoop response.
 
 Outstanding lines
 ~~~~~~~~~~~~~~~~~
 
 A line is outstanding from the decision that snoops it, reserves a buffer line for its data or grants it to a requester, until every snoop response, its memory write completion and its CompAck have arrived. Grants that wait for a CompAck are DATA_LLC, DATA_MEM, FILL_MEM and DATA_FWD, and COMP for CleanUnique.
 
-The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed since it was held. It is then compared again. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
+The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed, or some held request has re-entered or left the buffer, since it was held. It is then compared again. One held request re-enters at a time, and it keeps its place and age in the buffer until it passes. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
 
-A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. A match gives a RETRY tag result and changes nothing. Probes are not compared, so that a sweep never stalls on them.
+A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. A match gives a RETRY tag result and changes nothing. An unknown opcode gets ERROR ahead of this compare. Probes are not compared, so that a sweep never stalls on them.
 
 The snoop issue unit sends a snoop only when no other tracker entry for the same line waits for a CompAck. Snoops of one entry go out one flit per cycle, in presence order, lowest index first.
 
@@ -229,12 +229,12 @@ SrcID     10:4  the request's
 TxnID     22:11 the request's
 bank      24:23
 set       32:25
-way       35:33 LLC way for DATA_LLC, FILL_MEM, WB_WRITE and VICTIM_READ
+way       35:33 LLC way of any LLC hit or allocation (COMP with victim set included), else 0
 unique    36    the grant is unique (ReadUnique, CleanUnique)
 passdirty 37    the requester takes the dirty data from the LLC (ReadUnique of an SD way)
 victim    38    the LLC way holds a dirty victim to be read first (FILL_MEM, WB_WRITE, COMP)
-line      44:39 coalescing-buffer line for the victim's data
-DBID      49:45 tracker entry awaiting the CompAck
+line      44:39 coalescing-buffer line for the victim's data, 0 unless victim or VICTIM_READ
+DBID      49:45 tracker entry awaiting the CompAck, 0 unless DBIDvalid
 DBIDvalid 50    a CompAck is expected, with TxnID equal to DBID
 tag       63:51 bits 12:0 of the line's tag
 ========= ===== ===================================================================
@@ -254,7 +254,7 @@ ERROR      8     answer with an error; nothing changed
 VICTIM_READ 9    read the LLC way and send it on ``rxdat`` as CopyBackWrData with TxnID ``line``
 ========== ===== ===================================================================
 
-For VICTIM_READ, SrcID and TxnID are zero. The data banks apply tag results for one way in the order given.
+For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
 
 Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, or when two request results reach the merge in one cycle.
 
@@ -273,7 +273,7 @@ The buffer has 64 lines, 16 for each bank (line ``16b + i``). A line with data w
 Range operations
 ----------------
 
-A range operation is started by writing a range's ``CMD`` register with one of CleanShared (1), CleanInvalid (2) or MakeInvalid (3) and the start bit, after writing its base and limit. Base and limit are line addresses (``A[47:6]``), inclusive. The range covers every line of this node whose address lies between them. A start while the range is active is ignored.
+A range operation is started by writing a range's ``CMD`` register with one of CleanShared (1), CleanInvalid (2) or MakeInvalid (3) and the start bit, after writing its base and limit. Base and limit are line addresses (``A[47:6]``), inclusive. The range covers every line of this node whose address lies between them. A start while the range is active is ignored, and so are writes to the base and limit of an active range. A start with operation 0 walks the range with empty probes only. A base above the limit gives one group of empty probes.
 
 The range becomes active in the guard in the cycle after the write. Its first probe is sent only after every request that passed the guard before that cycle has been decided. The splitter then walks the pages from ``base[47:12]`` to ``limit[47:12]`` in groups of four pages aligned to four (one page to each bank), and sends one group each cycle in which all four bank ports can take a probe. A page outside the range, or whose line lies outside it, gives an empty probe, which reads nothing and only counts. The last group's probes are marked last. With several ranges active, the splitter takes groups from them in turn.
 
@@ -288,7 +288,7 @@ Throughput: a sweep in which every probe misses sends four probes per cycle, so 
 Bank pipeline
 -------------
 
-A bank issues at most one operation each cycle, from the head of its input queue. It does not issue an operation on the set of an operation that it issued in either of the two cycles before, nor in the cycle in which it writes a rewrite. A hit that changes a way, and any operation that corrects an error, rewrites the changed words one cycle after its decision. The bank issues an operation only when its writeback and snoop queues have more free entries than it has operations in flight, when it has two free tracker entries and a free buffer line, and after initialization.
+A bank issues at most one operation each cycle, from the head of its input queue. An empty probe takes no tracker entry or line and is not held by the interlock, but keeps its place in the queue. It does not issue an operation on the set of an operation that it issued in either of the two cycles before, nor in the cycle in which it writes a rewrite. A hit that changes a way, and any operation that corrects an error, rewrites the changed words one cycle after its decision. The bank issues an operation only when its writeback and snoop queues have more free entries than it has operations in flight, when it has two free tracker entries and a free buffer line, and after initialization.
 
 Register ring
 -------------
@@ -332,7 +332,7 @@ address name             type fields
 0x16+8n PROGRESS         RO   probes decided since the last start
 ======= ================ ==== ============================================================
 
-Error injection: while ``ERR_INJECT.arm`` is set, the next rewrite by the named bank of the SRAM word that holds the named way (0 to 11) writes that way's codeword with the first bit inverted, and with the second bit as well when double is set. The arm bit then clears.
+Error injection: while ``ERR_INJECT.arm`` is set, the next rewrite by the named bank of the SRAM word that holds the named way (0 to 11) writes that way's codeword with the first bit inverted, and with the second bit as well when double is set. The initialization sweep does not count as a rewrite. Bit numbers are codeword positions (63 is ``p``, 62:57 the check bits, 56:0 the payload). A double injection with two equal bit numbers changes nothing. The arm bit then clears, and the bank applies one injection for each arming.
 
 Reset behaviour at the ports
 ----------------------------

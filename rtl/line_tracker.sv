@@ -1,0 +1,196 @@
+module line_tracker
+  import juliaca_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  res_trk0_valid [BANKS],
+  input  logic [2:0]            res_trk0_id [BANKS],
+  input  logic [SET_W-1:0]      res_trk0_set [BANKS],
+  input  logic [TAG_W-1:0]      res_trk0_tag [BANKS],
+  input  logic [4:0]            res_trk0_snoops [BANKS],
+  input  logic                  res_trk0_compack [BANKS],
+  input  logic                  res_trk0_line_valid [BANKS],
+  input  logic [3:0]            res_trk0_line [BANKS],
+  input  logic                  res_trk1_valid [BANKS],
+  input  logic [2:0]            res_trk1_id [BANKS],
+  input  logic [SET_W-1:0]      res_trk1_set [BANKS],
+  input  logic [TAG_W-1:0]      res_trk1_tag [BANKS],
+  input  logic [4:0]            res_trk1_snoops [BANKS],
+  input  logic                  res_trk1_compack [BANKS],
+  input  logic                  res_trk1_line_valid [BANKS],
+  input  logic [3:0]            res_trk1_line [BANKS],
+
+  input  logic                  rsp_valid,
+  input  logic [RSP_FLIT_W-1:0] rsp_flit,
+  input  logic                  dat_valid,
+  input  logic [63:0]           dat_header,
+
+  output logic [TRK_PER_BANK-1:0] trk_free [BANKS],
+
+  output logic                  trk_valid [TRK_ENTRIES],
+  output logic [SET_W-1:0]      trk_set [TRK_ENTRIES],
+  output logic [TAG_W-1:0]      trk_tag [TRK_ENTRIES],
+  output logic                  trk_compack [TRK_ENTRIES],
+
+  output logic                  release_valid,
+  output logic [5:0]            release_line,
+
+  input  logic [RANGES-1:0]     mark,
+  output logic [RANGES-1:0]     marked,
+
+  output logic                  rsp_dropped,
+  output logic                  dat_dropped
+);
+
+  // response decode
+  logic [RSP_OPCODE_W-1:0] rsp_opcode;
+  logic [RSP_TXNID_W-1:0]  rsp_txnid;
+  logic [DAT_OPCODE_W-1:0] dat_opcode;
+  logic [DAT_TXNID_W-1:0]  dat_txnid;
+  logic                    rsp_snoop;
+  logic                    rsp_compack;
+  logic                    dat_snoop;
+
+  assign rsp_opcode = rsp_flit[RSP_OPCODE_LO +: RSP_OPCODE_W];
+  assign rsp_txnid = rsp_flit[RSP_TXNID_LO +: RSP_TXNID_W];
+  assign dat_opcode = dat_header[DAT_OPCODE_LO +: DAT_OPCODE_W];
+  assign dat_txnid = dat_header[DAT_TXNID_LO +: DAT_TXNID_W];
+
+  assign rsp_snoop = rsp_valid && (rsp_opcode == OP_SNPRESP || rsp_opcode == OP_SNPRESPFWDED);
+  assign rsp_compack = rsp_valid && (rsp_opcode == OP_COMPACK);
+  assign dat_snoop = dat_valid && (dat_opcode == OP_SNPRESPDATA || dat_opcode == OP_SNPRESPDATAFWDED);
+
+  // unknown opcodes for the status count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_dropped <= 1'b0;
+      dat_dropped <= 1'b0;
+    end else begin
+      rsp_dropped <= rsp_valid
+                  && !(rsp_opcode == OP_RSP_LCRDRETURN || rsp_opcode == OP_SNPRESP
+                       || rsp_opcode == OP_SNPRESPFWDED || rsp_opcode == OP_COMPACK
+                       || rsp_opcode == OP_COMP);
+      dat_dropped <= dat_valid
+                  && !(dat_opcode == OP_DAT_LCRDRETURN || dat_opcode == OP_SNPRESPDATA
+                       || dat_opcode == OP_SNPRESPDATAFWDED || dat_opcode == OP_COPYBACKWRDATA);
+    end
+  end
+
+  // entries
+  logic             release_now [TRK_ENTRIES];
+  logic [RANGES-1:0] entry_mark [TRK_ENTRIES];
+  logic [5:0]       entry_line [TRK_ENTRIES];
+
+  for (genvar e = 0; e < TRK_ENTRIES; e++) begin : g_entry
+    localparam int BANK = e / TRK_PER_BANK;
+    localparam int LOCAL = e % TRK_PER_BANK;
+
+    logic       write0;
+    logic       write1;
+    logic       rsp_hit;
+    logic       dat_hit;
+    logic       ack_hit;
+    logic [4:0] snoops;
+    logic [4:0] snoops_next;
+    logic       compack_next;
+    logic       line_valid;
+    logic [3:0] line;
+    logic       data_seen;
+    logic       complete;
+
+    assign write0 = res_trk0_valid[BANK] && (res_trk0_id[BANK] == 3'(LOCAL));
+    assign write1 = res_trk1_valid[BANK] && (res_trk1_id[BANK] == 3'(LOCAL));
+    assign rsp_hit = rsp_snoop && (rsp_txnid[10:6] == 5'(e));
+    assign dat_hit = dat_snoop && (dat_txnid[10:6] == 5'(e));
+    assign ack_hit = rsp_compack && (rsp_txnid[4:0] == 5'(e));
+
+    assign snoops_next = snoops - 5'(rsp_hit) - 5'(dat_hit);
+    assign compack_next = trk_compack[e] && !ack_hit;
+    assign complete = trk_valid[e] && (snoops_next == '0) && !compack_next;
+
+    // a data line reserved for the snoop is released when the last answer came without data
+    assign release_now[e] = trk_valid[e] && line_valid && rsp_hit && !dat_hit && !data_seen
+                         && (snoops_next == '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        trk_valid[e] <= 1'b0;
+        entry_mark[e] <= '0;
+        trk_free[BANK][LOCAL] <= 1'b0;
+      end else begin
+        trk_free[BANK][LOCAL] <= complete;
+        if (write0 || write1) begin
+          trk_valid[e] <= 1'b1;
+          entry_mark[e] <= '0;
+        end else if (complete) begin
+          trk_valid[e] <= 1'b0;
+          entry_mark[e] <= '0;
+        end else if (trk_valid[e]) begin
+          entry_mark[e] <= entry_mark[e] | mark;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write0) begin
+        trk_set[e] <= res_trk0_set[BANK];
+        trk_tag[e] <= res_trk0_tag[BANK];
+        snoops <= res_trk0_snoops[BANK];
+        trk_compack[e] <= res_trk0_compack[BANK];
+        line_valid <= res_trk0_line_valid[BANK];
+        line <= res_trk0_line[BANK];
+        data_seen <= 1'b0;
+      end else if (write1) begin
+        trk_set[e] <= res_trk1_set[BANK];
+        trk_tag[e] <= res_trk1_tag[BANK];
+        snoops <= res_trk1_snoops[BANK];
+        trk_compack[e] <= res_trk1_compack[BANK];
+        line_valid <= res_trk1_line_valid[BANK];
+        line <= res_trk1_line[BANK];
+        data_seen <= 1'b0;
+      end else begin
+        snoops <= snoops_next;
+        trk_compack[e] <= compack_next;
+        data_seen <= data_seen || dat_hit;
+      end
+    end
+
+    assign entry_line[e] = {2'(BANK), line};
+  end
+
+  // at most one entry is named by the response link in a cycle
+  logic       release_any;
+  logic [5:0] release_select;
+
+  always_comb begin
+    release_any = 1'b0;
+    release_select = '0;
+    for (int e = 0; e < TRK_ENTRIES; e++) begin
+      if (release_now[e]) begin
+        release_any = 1'b1;
+        release_select = release_select | entry_line[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= release_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_line <= release_select;
+  end
+
+  always_comb begin
+    marked = '0;
+    for (int e = 0; e < TRK_ENTRIES; e++) begin
+      marked = marked | entry_mark[e];
+    end
+  end
+
+endmodule
