@@ -1,0 +1,170 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := bank-place
+
+THREADS      ?= 8
+BUILD        := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_DIR      := rtl
+SDC_HELPER_DIR := /opt/signoff
+
+include tools/tools.mk
+
+# kit: three threshold flavours at each corner, macros' views last
+LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR   := $(PLATFORM_DIR)/lef
+FLAVOURS  := RVT LVT SLVT
+cell_libs  = $(foreach vt,$(FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+SLOW_LIBS    := $(call cell_libs,SS)
+FAST_LIBS    := $(call cell_libs,FF)
+TYPICAL_LIBS := $(call cell_libs,TT)
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(addprefix $(LEF_DIR)/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS TECH_LEF CELL_LEFS THREADS RTL_DIR SDC_HELPER_DIR
+
+# synthesis: flops only as DFFHQN, which have scan twins; no scan flop or clock gate but the instantiated ICGx1
+SYNTH_PERIOD ?= 833.3
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+	ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+RTL_SOURCES  := $(wildcard $(RTL_DIR)/*.sv)
+
+# layout: the same cells, but the scan flops may be sized
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) SDFL*
+export LAYOUT_DONT_USE
+
+# content stamps: a step runs when the sum over its inputs and settings differs from the one stored beside its output
+# $(1) output, $(2) input files, $(3) settings, $(4) command
+define when_changed
+	@mkdir -p $(dir $(1))
+	@sum=$$( { cat $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ -s $(1) ] && [ "$$(cat $(1).sum 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): building"; rm -f $(1).sum; \
+	  if $(4); then echo $$sum > $(1).sum; else rm -f $(1); echo "$(1): failed"; exit 1; fi; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis of one level: $(1) level, $(2) top files, $(3) settings as VAR=value words, $(4) extra inputs
+define synthesis_rule
+$(BUILD)/$(1)/synth/$(1).v: $(RTL_SOURCES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(4) FORCE
+	$$(call when_changed,$$@,$(RTL_SOURCES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(4),$(2) $(3) $(DONT_USE) $(SYNTH_PERIOD),\
+	  ( rm -rf $(BUILD)/$(1)/synth/stages && export SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(2)" \
+	    SYNTH_SDC=constraints/$(1).sdc SYNTH_PERIOD=$(SYNTH_PERIOD) SYNTH_DONT_USE="$(DONT_USE)" $(3) && \
+	    $(call synthesize,$(BUILD)/$(1)/synth) ))
+endef
+
+# layout stages in order; each reads the database of the one before
+STAGES := floorplan macros pins taps grid scan_swap global_place scan_stitch repair detail_place
+stage_index  = $(strip $(foreach i,$(shell seq $(words $(STAGES))),$(if $(filter $(1),$(word $(i),$(STAGES))),$(i))))
+stage_odb    = $(BUILD)/$(1)/pnr/$(call stage_index,$(2))_$(2).odb
+previous_odb = $(if $(filter 1,$(call stage_index,$(2))),,$(BUILD)/$(1)/pnr/$(shell expr $(call stage_index,$(2)) - 1)_$(word $(shell expr $(call stage_index,$(2)) - 1),$(STAGES)).odb)
+
+# $(1) level, $(2) stage, $(3) level inputs (netlist, views)
+define stage_rule
+$(call stage_odb,$(1),$(2)): $(call previous_odb,$(1),$(2)) flow/$(2).tcl flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(3) FORCE
+	$$(call when_changed,$$@,$(call previous_odb,$(1),$(2)) flow/$(2).tcl flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(3),$(LAYOUT_DONT_USE),\
+	  ( mkdir -p $(BUILD)/$(1)/logs && export LEVEL=$(1) PREVIOUS_ODB=$(call previous_odb,$(1),$(2)) OUTPUT_ODB=$$@ && \
+	    $(call layout,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(call stage_index,$(2))_$(2).log) && \
+	    ! $(call layout_log_faults,$(BUILD)/$(1)/logs/$(call stage_index,$(2))_$(2).log) ))
+endef
+
+# reports of the placed level at the frozen period and at the 1.2 GHz period: $(1) level
+define report_rule
+$(BUILD)/$(1)/reports/timing_869.6.rpt $(BUILD)/$(1)/reports/timing_833.3.rpt: $(BUILD)/$(1)/reports/%.rpt: \
+		$(call stage_odb,$(1),detail_place) flow/report.tcl flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).sdc FORCE
+	$$(call when_changed,$$@,$(call stage_odb,$(1),detail_place) flow/report.tcl flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).sdc,,\
+	  ( export LEVEL=$(1) CLK_PERIOD=$$(subst timing_,,$$*) && \
+	    $(call layout,flow/report.tcl,$(BUILD)/$(1)/logs/report_$$(subst timing_,,$$*).log) ))
+
+$(BUILD)/$(1)/reports/$(1)_placed.png: $(BUILD)/$(1)/pnr/$(1)_placed.def flow/picture.tcl FORCE
+	$$(call when_changed,$$@,$(BUILD)/$(1)/pnr/$(1)_placed.def flow/picture.tcl,,\
+	  ( export LEVEL=$(1) && $(call picture,flow/picture.tcl,$(BUILD)/$(1)/logs/picture.log) ))
+
+$(BUILD)/$(1)/pnr/$(1)_placed.def: $(call stage_odb,$(1),detail_place)
+	@test -s $$@
+endef
+
+# tag_bank: the hardened partition
+BANK_NETLIST := $(BUILD)/tag_bank/synth/tag_bank.v
+BANK_SETTINGS := SYNTH_RESETS=rst_n SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(BANK_PARAMETERS)" \
+	SYNTH_MACRO_LIBS="$(LIB_DIR)/fakeram_256x128.lib" SYNTH_MACRO_LEFS="$(LEF_DIR)/fakeram_256x128.lef"
+$(eval $(call synthesis_rule,tag_bank,$(RTL_DIR)/juliaca_pkg.sv $(RTL_DIR)/tag_bank.sv,$(BANK_SETTINGS)))
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,tag_bank,$(stage),$(BANK_NETLIST))))
+$(eval $(call report_rule,tag_bank))
+
+# views of the placed partition for the top: the abstract, and one session for each corner's timing
+BANK_VIEWS := $(addprefix $(BUILD)/tag_bank/views/,tag_bank.lef tag_bank_ss.lib tag_bank_ff.lib tag_bank_tt.lib)
+define view_rule
+$(1): $(call stage_odb,tag_bank,detail_place) flow/views.tcl flow/common.tcl flow/tag_bank.cfg.tcl \
+		constraints/tag_bank.sdc constraints/tag_bank_views.sdc FORCE
+	$$(call when_changed,$$@,$(call stage_odb,tag_bank,detail_place) flow/views.tcl flow/common.tcl flow/tag_bank.cfg.tcl \
+	  constraints/tag_bank.sdc constraints/tag_bank_views.sdc,$(notdir $(1)),\
+	  ( export LEVEL=tag_bank VIEW=$(notdir $(1)) && $(call layout,flow/views.tcl,$(BUILD)/tag_bank/logs/view_$(notdir $(1)).log) ))
+endef
+$(foreach view,$(BANK_VIEWS),$(eval $(call view_rule,$(view))))
+
+# juliaca: the top, with four copies of the partition's abstract
+TOP_NETLIST := $(BUILD)/juliaca/synth/juliaca.v
+TOP_SETTINGS := SYNTH_RESETS="rst_n ring_rst_n" SYNTH_BLACKBOXES=tag_bank SYNTH_PARAMETERS= \
+	SYNTH_MACRO_LIBS="$(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/tag_bank/views/tag_bank_ss.lib" \
+	SYNTH_MACRO_LEFS="$(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/tag_bank/views/tag_bank.lef"
+$(eval $(call synthesis_rule,juliaca,$(RTL_DIR)/juliaca_pkg.sv $(RTL_DIR)/juliaca.sv,$(TOP_SETTINGS),$(BANK_VIEWS)))
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,juliaca,$(stage),$(TOP_NETLIST) $(BANK_VIEWS))))
+$(eval $(call report_rule,juliaca))
+
+# the placed levels
+.PHONY: bank-synth bank-place bank-views top-synth top-place
+bank-synth: $(BANK_NETLIST)
+bank-place: $(call stage_odb,tag_bank,detail_place) $(BUILD)/tag_bank/reports/timing_869.6.rpt \
+	$(BUILD)/tag_bank/reports/timing_833.3.rpt $(BUILD)/tag_bank/reports/tag_bank_placed.png
+bank-views: $(BANK_VIEWS)
+top-synth: $(TOP_NETLIST)
+top-place: $(call stage_odb,juliaca,detail_place) $(BUILD)/juliaca/reports/timing_869.6.rpt \
+	$(BUILD)/juliaca/reports/timing_833.3.rpt $(BUILD)/juliaca/reports/juliaca_placed.png
+
+# CI: the partition through global placement and scan stitching; each stage stops on its own checks
+.PHONY: ci-flow
+ci-flow: $(call stage_odb,tag_bank,scan_stitch)
+
+# equivalence of the stitched netlist of the CI flow with the RTL, the rule in tools.mk; the check runs in a
+# folder reached without links
+.PHONY: equivalence
+EQUIVALENCE_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/tag_bank/equivalence
+$(eval $(call equivalence_rule,tag_bank,$(call stage_odb,tag_bank,scan_stitch),$(RTL_DIR)/juliaca_pkg.sv $(RTL_DIR)/tag_bank.sv,\
+	$(LIB_DIR)/fakeram_256x128.lib,$(EQUIVALENCE_DIR)))
+
+# the placed partition as a DEF, for the sign-off command's early run and the floorplan check
+$(BUILD)/tag_bank/pnr/tag_bank_stitched.def: $(call stage_odb,tag_bank,scan_stitch) flow/write_def.tcl FORCE
+	$(call when_changed,$@,$(call stage_odb,tag_bank,scan_stitch) flow/write_def.tcl,,\
+	  ( export LEVEL=tag_bank INPUT_ODB=$< OUTPUT_DEF=$@ && $(call layout,flow/write_def.tcl,$(BUILD)/tag_bank/logs/write_def_stitched.log) ))
+
+# the sign-off command's early run of each level: constraints and taps before routing
+.PHONY: ci-early-bank ci-early-top
+ci-early-bank: $(BUILD)/tag_bank/pnr/tag_bank_stitched.def
+	signoff run signoff/tag_bank.toml --early $< --out $(BUILD)/signoff/tag_bank.early
+ci-early-top: $(TOP_NETLIST)
+	signoff run signoff/juliaca.toml --early $< --out $(BUILD)/signoff/juliaca.early
+
+# floorplan and scan targets of the placed levels, and the same check on planted faults
+FLOORPLAN_LEVELS ?= tag_bank juliaca
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan:
+	@status=0; for level in $(or $(LEVEL),$(FLOORPLAN_LEVELS)); do \
+	  LEVEL=$$level openroad -no_init -exit scripts/check_floorplan.tcl || status=1; done; exit $$status
+check-floorplan-bad:
+	scripts/check_floorplan_cases.sh
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model model
+
+# every CI step with its tally
+.PHONY: ci
+ci:
+	scripts/ci.sh

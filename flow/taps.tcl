@@ -1,0 +1,7 @@
+source flow/common.tcl
+open_stage
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+save_stage
