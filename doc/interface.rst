@@ -82,7 +82,7 @@ DAT flit, 640 bits, ``rxdat_flit``: TgtID 4:10, SrcID 11:17, TxnID 18:29, HomeNI
 Transmit flits
 ~~~~~~~~~~~~~~
 
-SNP flit, 96 bits, ``txsnp_flit``: TgtID 0:6, SrcID 7:13, TxnID 14:25, FwdNID 26:32, FwdTxnID 33:44, Opcode 45:49, Addr 50:91 (address bits 47:6), NS 92 (0), RetToSrc 93 (0), bits 94:95 zero. SrcID is ``{1'b1, strap_hn_id}``. TgtID is the holder's presence index, zero-extended. TxnID is ``{1'b0, tracker[4:0], line[5:0]}``, where tracker is the global tracker entry and line the coalescing-buffer line reserved for the snoop's data (zero when none). FwdNID and FwdTxnID are the requester's SrcID and TxnID for SnpSharedFwd and SnpUniqueFwd, and zero otherwise.
+SNP flit, 96 bits, ``txsnp_flit``: TgtID 0:6, SrcID 7:13, TxnID 14:25, FwdNID 26:32, FwdTxnID 33:44, Opcode 45:49, Addr 50:91 (address bits 47:6), NS 92 (0), RetToSrc 93 (0), bits 94:95 zero. SrcID is ``{1'b1, strap_hn_id}``. TgtID is the holder's presence index, zero-extended. TxnID is ``{1'b0, tracker[4:0], line[5:0]}``, where tracker is the global tracker entry and line the coalescing-buffer line reserved for the snoop's data (zero when none). A snoop without a reserved line is one that never returns data (SnpMakeInvalid, and forwarding snoops whose data goes to the requester), so no data response carries such a TxnID. Data for a line that is not reserved is ignored. FwdNID and FwdTxnID are the requester's SrcID and TxnID for SnpSharedFwd and SnpUniqueFwd, and zero otherwise.
 
 REQ flit, 128 bits, ``txreq_flit``: a memory write of one burst. Opcode WriteNoSnpFull (0x1D), SrcID ``{1'b1, strap_hn_id}``, TgtID 0, TxnID ``{6'b0, first line}``, Size 6 (64 bytes), Addr the first line's whole address (``A[47:12]`` of the first line, ``A[11:6]`` from the hash, ``A[5:0]`` zero), Count the number of lines minus one (0 to 3), every other field zero.
 
@@ -219,7 +219,7 @@ The snoop issue unit sends a snoop only when no other tracker entry for the same
 Tag result
 ----------
 
-``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready, but never longer than 16 cycles.
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue.
 
 ========= ===== ===================================================================
 field     bits  meaning
@@ -256,7 +256,7 @@ VICTIM_READ 9    read the LLC way and send it on ``rxdat`` as CopyBackWrData wit
 
 For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
 
-Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, or when two request results reach the merge in one cycle.
+Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, when two request results reach the merge in one cycle, or when a victim read that has waited 16 cycles leaves ahead of it.
 
 Snoops and data
 ---------------
@@ -293,7 +293,7 @@ A bank issues at most one operation each cycle, from the head of its input queue
 Register ring
 -------------
 
-The ring carries 48-bit packets, one per cycle of ``ring_clk`` with ``ring_in_valid`` high. Each packet is forwarded to ``ring_out`` one cycle later unless it is a request to this node.
+The ring carries 48-bit packets, one per cycle of ``ring_clk`` with ``ring_in_valid`` high. Each packet is forwarded to ``ring_out`` two cycles later (input and output registers) unless it is a request to this node.
 
 ========= ===== =======================================================
 field     bits  meaning
@@ -308,7 +308,7 @@ data      31:0  write data, or read data in a response
 
 A request to this node (node equal to ``strap_hn_id`` and response 0) is consumed. The ring node passes it to the mesh domain by a four-phase handshake and, when that ends, sends a response with this node's number, response 1, the request's write bit and address, and the read data (or the write data echoed). While the mesh domain is in reset, or while an earlier access to this node has not ended, the response has error set. An address that is not in the map answers with error set and changes nothing. The ring master sends a second request to a node only after the first one's response.
 
-After a mesh reset the mesh side accepts no handshake request until it has seen the request low. After answering with an error, the ring node opens no handshake until it sees the acknowledge low and the mesh domain out of reset.
+After a mesh reset the mesh side accepts no handshake request until it has seen the request low. After answering with an error, and after its own reset, the ring node opens no handshake until it sees the acknowledge low and the mesh domain out of reset, which takes two to three ring cycles through the synchronizers. A request in that window is answered with an error, and the ring master repeats it. Writes to read-only registers are ignored without an error. An error response echoes the request's data field.
 
 Registers
 ~~~~~~~~~
@@ -322,7 +322,7 @@ address name             type fields
 0x01    STATUS           RO   0 init_done, 1 receive side in RUN, 2 transmit side in RUN, 11:8 held buffer occupancy, 23:16 dropped flits (saturating)
 0x02    ECC_STATUS       RW1C 0 valid (write 1 to clear), 2:1 bank, 10:3 set, 14:11 way
 0x03    ECC_CORRECTED    RO   corrected errors, saturating
-0x04    ERR_INJECT       RW   0 arm, 2:1 bank, 6:3 way, 12:7 first bit, 18:13 second bit, 19 double. Cleared when the injection is applied
+0x04    ERR_INJECT       RW   0 arm, 2:1 bank, 6:3 way, 12:7 first bit, 18:13 second bit, 19 double. The arm bit clears when the injection is applied
 0x10+8n BASE_LO (n 0-3)  RW   base ``A[37:6]``
 0x11+8n BASE_HI          RW   9:0 base ``A[47:38]``
 0x12+8n LIMIT_LO         RW   limit ``A[37:6]``

@@ -55,8 +55,15 @@ module cfg_regs
   localparam logic [2:0] RANGE_STATUS       = 3'd5;
   localparam logic [2:0] RANGE_PROGRESS     = 3'd6;
 
+  // strap register
+  logic [5:0] hn_id;
+
+  always_ff @(posedge clk) begin
+    hn_id <= strap_hn_id;
+  end
+
   // handshake from the ring domain
-  // the synchronizer resets to 1, so a request left high across a mesh reset is seen low first
+  // The synchronizer resets to 1, so a request left high across a mesh reset is seen low first.
   logic req_sync;
   logic req_seen_low;
   logic access;
@@ -255,8 +262,8 @@ module cfg_regs
   end
 
   // range registers
-  // base, limit and operation of an active range stay as they are, so the guard and the
-  // splitter see one range for the whole operation
+  // Writes to an active range are dropped, so the guard and the splitter see one range for the whole
+  // operation.
   for (genvar r = 0; r < RANGES; r++) begin : g_range
     logic range_write;
 
@@ -303,7 +310,7 @@ module cfg_regs
       endcase
     end else begin
       case (hs_addr)
-        ADDR_ID:            read_value = {16'h4A43, 10'd0, strap_hn_id};
+        ADDR_ID:            read_value = {16'h4A43, 10'd0, hn_id};
         ADDR_STATUS:        read_value = {8'd0, dropped, 4'd0, held_count, 5'd0, tx_run, rx_run, init_done};
         ADDR_ECC_STATUS:    read_value = {17'd0, ecc_way_reg, ecc_set_reg, ecc_bank_reg, ecc_valid};
         ADDR_ECC_CORRECTED: read_value = corrected_count;

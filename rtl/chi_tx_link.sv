@@ -32,7 +32,7 @@ module chi_tx_link #(
   end
 
   // credit counter
-  assign credit_in = run && lcrdv_q && (credits != CREDITS_MAX);
+  assign credit_in = lcrdv_q && (credits != CREDITS_MAX);
   assign credit_available = (credits != '0);
 
   always_ff @(posedge clk) begin

@@ -43,7 +43,7 @@ module line_tracker
   output logic                  dat_dropped
 );
 
-  // response decode
+  // response decode, registered because the flits come from the west end of the band
   logic [RSP_OPCODE_W-1:0] rsp_opcode;
   logic [RSP_TXNID_W-1:0]  rsp_txnid;
   logic [DAT_OPCODE_W-1:0] dat_opcode;
@@ -51,22 +51,26 @@ module line_tracker
   logic                    rsp_snoop;
   logic                    rsp_compack;
   logic                    dat_snoop;
+  logic [4:0]              rsp_entry;
+  logic [4:0]              ack_entry;
+  logic [4:0]              dat_entry;
 
   assign rsp_opcode = rsp_flit[RSP_OPCODE_LO +: RSP_OPCODE_W];
   assign rsp_txnid = rsp_flit[RSP_TXNID_LO +: RSP_TXNID_W];
   assign dat_opcode = dat_header[DAT_OPCODE_LO +: DAT_OPCODE_W];
   assign dat_txnid = dat_header[DAT_TXNID_LO +: DAT_TXNID_W];
 
-  assign rsp_snoop = rsp_valid && (rsp_opcode == OP_SNPRESP || rsp_opcode == OP_SNPRESPFWDED);
-  assign rsp_compack = rsp_valid && (rsp_opcode == OP_COMPACK);
-  assign dat_snoop = dat_valid && (dat_opcode == OP_SNPRESPDATA || dat_opcode == OP_SNPRESPDATAFWDED);
-
-  // unknown opcodes for the status count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rsp_snoop <= 1'b0;
+      rsp_compack <= 1'b0;
+      dat_snoop <= 1'b0;
       rsp_dropped <= 1'b0;
       dat_dropped <= 1'b0;
     end else begin
+      rsp_snoop <= rsp_valid && (rsp_opcode == OP_SNPRESP || rsp_opcode == OP_SNPRESPFWDED);
+      rsp_compack <= rsp_valid && (rsp_opcode == OP_COMPACK);
+      dat_snoop <= dat_valid && (dat_opcode == OP_SNPRESPDATA || dat_opcode == OP_SNPRESPDATAFWDED);
       rsp_dropped <= rsp_valid
                   && !(rsp_opcode == OP_RSP_LCRDRETURN || rsp_opcode == OP_SNPRESP
                        || rsp_opcode == OP_SNPRESPFWDED || rsp_opcode == OP_COMPACK
@@ -75,6 +79,12 @@ module line_tracker
                   && !(dat_opcode == OP_DAT_LCRDRETURN || dat_opcode == OP_SNPRESPDATA
                        || dat_opcode == OP_SNPRESPDATAFWDED || dat_opcode == OP_COPYBACKWRDATA);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_entry <= rsp_txnid[10:6];
+    ack_entry <= rsp_txnid[4:0];
+    dat_entry <= dat_txnid[10:6];
   end
 
   // entries
@@ -101,15 +111,15 @@ module line_tracker
 
     assign write0 = res_trk0_valid[BANK] && (res_trk0_id[BANK] == 3'(LOCAL));
     assign write1 = res_trk1_valid[BANK] && (res_trk1_id[BANK] == 3'(LOCAL));
-    assign rsp_hit = rsp_snoop && (rsp_txnid[10:6] == 5'(e));
-    assign dat_hit = dat_snoop && (dat_txnid[10:6] == 5'(e));
-    assign ack_hit = rsp_compack && (rsp_txnid[4:0] == 5'(e));
+    assign rsp_hit = rsp_snoop && (rsp_entry == 5'(e));
+    assign dat_hit = dat_snoop && (dat_entry == 5'(e));
+    assign ack_hit = rsp_compack && (ack_entry == 5'(e));
 
     assign snoops_next = snoops - 5'(rsp_hit) - 5'(dat_hit);
     assign compack_next = trk_compack[e] && !ack_hit;
     assign complete = trk_valid[e] && (snoops_next == '0) && !compack_next;
 
-    // a data line reserved for the snoop is released when the last answer came without data
+    // release of a data line whose snoop was answered without data
     assign release_now[e] = trk_valid[e] && line_valid && rsp_hit && !dat_hit && !data_seen
                          && (snoops_next == '0);
 

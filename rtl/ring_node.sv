@@ -26,6 +26,13 @@ module ring_node
   localparam int ERROR_BIT   = 39;
   localparam int ADDRESS_LO  = 32;
 
+  // strap register
+  logic [5:0] hn_id;
+
+  always_ff @(posedge ring_clk) begin
+    hn_id <= strap_hn_id;
+  end
+
   // input register
   logic              in_valid;
   logic [RING_W-1:0] in_data;
@@ -43,7 +50,7 @@ module ring_node
   end
 
   // mesh reset state and acknowledge from the mesh domain
-  // the acknowledge synchronizer resets to 1, so a new handshake waits until it is seen low
+  // The acknowledge synchronizer resets to 1, so a new handshake waits until it is seen low.
   logic mesh_up;
   logic ack_sync;
 
@@ -87,7 +94,7 @@ module ring_node
   logic refuse;
 
   assign for_this_node = in_valid && !in_data[RESPONSE_BIT]
-                      && (in_data[NODE_LO +: 6] == strap_hn_id);
+                      && (in_data[NODE_LO +: 6] == hn_id);
   assign busy = (state != HS_IDLE) || response_pending;
   assign start = for_this_node && !busy && mesh_up;
   assign refuse = for_this_node && !start;
@@ -157,14 +164,14 @@ module ring_node
     end
   end
 
-  assign response = {strap_hn_id, hs_write, 1'b1, response_error, hs_addr, response_data};
+  assign response = {hn_id, hs_write, 1'b1, response_error, hs_addr, response_data};
 
   // output slot: forward, refuse in place, or the pending response in an empty slot
   logic [RING_W-1:0] refusal;
 
   always_comb begin
     refusal = in_data;
-    refusal[NODE_LO +: 6] = strap_hn_id;
+    refusal[NODE_LO +: 6] = hn_id;
     refusal[RESPONSE_BIT] = 1'b1;
     refusal[ERROR_BIT] = 1'b1;
   end

@@ -28,6 +28,13 @@ module snoop_issue
   output logic [SNP_FLIT_W-1:0] flit
 );
 
+  // strap register
+  logic [5:0] hn_id;
+
+  always_ff @(posedge clk) begin
+    hn_id <= strap_hn_id;
+  end
+
   // entry being sent
   logic             cand_valid;
   logic             cand_checked;
@@ -42,8 +49,8 @@ module snoop_issue
   logic [6:0]       cand_fwd_srcid;
   logic [11:0]      cand_fwd_txnid;
 
-  // a bank's head stays visible until the bank sees snp_ready, so the entry just sent is
-  // recognized by its tracker id, which cannot return before the snoop is answered
+  // The sent entry stays at the bank's head until the pop and is recognized by its tracker id, which
+  // cannot return before the snoop is answered.
   logic             sent_valid [BANKS];
   logic [2:0]       sent_trk [BANKS];
   logic [BANKS-1:0] eligible;
@@ -176,12 +183,12 @@ module snoop_issue
   always_comb begin
     flit = '0;
     flit[SNP_TGTID_LO +: SNP_TGTID_W] = 7'(target);
-    flit[SNP_SRCID_LO +: SNP_SRCID_W] = {1'b1, strap_hn_id};
+    flit[SNP_SRCID_LO +: SNP_SRCID_W] = {1'b1, hn_id};
     flit[SNP_TXNID_LO +: SNP_TXNID_W] = {1'b0, cand_bank, cand_trk, cand_line};
     flit[SNP_FWDNID_LO +: SNP_FWDNID_W] = cand_fwd_srcid;
     flit[SNP_FWDTXNID_LO +: SNP_FWDTXNID_W] = cand_fwd_txnid;
     flit[SNP_OPCODE_LO +: SNP_OPCODE_W] = cand_opcode;
-    flit[SNP_ADDR_LO +: SNP_ADDR_W] = {page, line_offset(page, strap_hn_id)};
+    flit[SNP_ADDR_LO +: SNP_ADDR_W] = {page, line_offset(page, hn_id)};
   end
 
   assign flit_valid = send;

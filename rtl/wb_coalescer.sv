@@ -50,6 +50,13 @@ module wb_coalescer
 
   line_state_t state [LINES];
 
+  // strap register
+  logic [5:0] hn_id;
+
+  always_ff @(posedge clk) begin
+    hn_id <= strap_hn_id;
+  end
+
   // incoming data, written into its reserved line in the cycle it arrives
   logic [DAT_OPCODE_W-1:0] dat_opcode;
   logic [5:0]              dat_line;
@@ -63,12 +70,21 @@ module wb_coalescer
                          || dat_opcode == OP_COPYBACKWRDATA);
   assign dat_accept = dat_for_line && (state[dat_line] == LINE_RESERVED);
 
-  // memory completion
+  // memory completion, registered because it comes from the west end of the band
   logic       comp_valid;
   logic [5:0] comp_first;
 
-  assign comp_valid = rsp_valid && (rsp_flit[RSP_OPCODE_LO +: RSP_OPCODE_W] == OP_COMP);
-  assign comp_first = rsp_flit[RSP_TXNID_LO +: 6];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      comp_valid <= 1'b0;
+    end else begin
+      comp_valid <= rsp_valid && (rsp_flit[RSP_OPCODE_LO +: RSP_OPCODE_W] == OP_COMP);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    comp_first <= rsp_flit[RSP_TXNID_LO +: 6];
+  end
 
   // order of arrival, one slot per waiting line
   logic [5:0] slot_line [LINES];
@@ -84,7 +100,7 @@ module wb_coalescer
   // push one cycle after the data, with the page compared to the previous arrival
   logic              push_valid;
   logic [5:0]        push_line;
-  logic [PAGE_W-1:0] push_page;
+  logic [PAGE_W-1:0] lookup_page;
   logic [PAGE_W-1:0] next_page;
   logic              push_cont;
 
@@ -100,12 +116,17 @@ module wb_coalescer
     push_line <= dat_line;
   end
 
-  assign push_page = {line_tag[push_line], line_set[push_line], push_line[5:4]};
-  assign push_cont = (push_page == next_page);
+  // one read port on the line addresses serves the push and, in cycles without a push, the head.
+  // A push follows each data write by one cycle, and data writes hold off the burst reads as well.
+  logic [5:0] lookup_line;
+
+  assign lookup_line = push_valid ? push_line : head_line;
+  assign lookup_page = {line_tag[lookup_line], line_set[lookup_line], lookup_line[5:4]};
+  assign push_cont = (lookup_page == next_page);
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      next_page <= push_page + PAGE_W'(1);
+      next_page <= lookup_page + PAGE_W'(1);
     end
   end
 
@@ -143,8 +164,8 @@ module wb_coalescer
   end
 
   // age of the oldest waiting line
-  // every push leaves a mark that comes out of the pipe when that line has waited the full
-  // time; lines sent earlier are counted in skip so that their marks are dropped
+  // Each push leaves a mark that comes out of the pipe when that line has waited the full time.
+  // Lines sent before that are counted in skip, so that their marks are dropped.
   logic [AGE_STAGES-1:0] age_pipe;
   logic [6:0]            aged;
   logic [4:0]            skip;
@@ -181,14 +202,16 @@ module wb_coalescer
   logic              head_page_valid;
 
   always_ff @(posedge clk) begin
-    head_page <= {line_tag[head_line], line_set[head_line], head_line[5:4]};
+    if (!push_valid) begin
+      head_page <= lookup_page;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || pop) begin
       head_page_valid <= 1'b0;
-    end else begin
-      head_page_valid <= (count != '0) && !pop;
+    end else if (!push_valid) begin
+      head_page_valid <= (count != '0);
     end
   end
 
@@ -217,11 +240,11 @@ module wb_coalescer
 
   always_comb begin
     req_flit = '0;
-    req_flit[REQ_SRCID_LO +: REQ_SRCID_W] = {1'b1, strap_hn_id};
+    req_flit[REQ_SRCID_LO +: REQ_SRCID_W] = {1'b1, hn_id};
     req_flit[REQ_TXNID_LO +: REQ_TXNID_W] = {6'd0, head_line};
     req_flit[REQ_OPCODE_LO +: REQ_OPCODE_W] = OP_WRITENOSNPFULL;
     req_flit[REQ_SIZE_LO +: REQ_SIZE_W] = 3'd6;
-    req_flit[REQ_ADDR_LO +: REQ_ADDR_W] = {head_page, line_offset(head_page, strap_hn_id), 6'd0};
+    req_flit[REQ_ADDR_LO +: REQ_ADDR_W] = {head_page, line_offset(head_page, hn_id), 6'd0};
     req_flit[REQ_COUNT_LO +: REQ_COUNT_W] = burst_size - 3'd1;
   end
 
@@ -293,7 +316,7 @@ module wb_coalescer
 
   always_comb begin
     dat_flit_out = '0;
-    dat_flit_out[DAT_SRCID_LO +: DAT_SRCID_W] = {1'b1, strap_hn_id};
+    dat_flit_out[DAT_SRCID_LO +: DAT_SRCID_W] = {1'b1, hn_id};
     dat_flit_out[DAT_TXNID_LO +: DAT_TXNID_W] = {6'd0, read_first};
     dat_flit_out[DAT_OPCODE_LO +: DAT_OPCODE_W] = OP_NONCOPYBACKWRDATA;
     dat_flit_out[DAT_DATAID_LO +: DAT_DATAID_W] = read_position;
