@@ -17,14 +17,13 @@ module bank_check
   output logic [1:0]           uncorrectable,
   output logic [1:0]           corrected,
   output logic [47:0]          fields [2],
+  output logic [4:0]           count [2],
 
   // rewrite
   input  logic                 rewrite_valid,
-  input  logic                 rewrite_way0_valid,
-  input  logic [3:0]           rewrite_way0,
+  input  logic [1:0]           rewrite_select0,
   input  logic [WAY_W-1:0]     rewrite_code0,
-  input  logic                 rewrite_way1_valid,
-  input  logic [3:0]           rewrite_way1,
+  input  logic [1:0]           rewrite_select1,
   input  logic                 rewrite_age_llc,
   input  logic                 rewrite_age_sf,
   input  logic                 inject_armed,
@@ -64,6 +63,7 @@ module bank_check
   logic [1:0]       one_next;
   // tag bits sit below hamming position 32
   logic [5:0]       position_next [2];
+  logic [4:0]       count_next    [2];
 
   logic [WAY_W-1:0] raw_q      [2];
   logic [5:0]       syndrome_q [2];
@@ -71,6 +71,7 @@ module bank_check
   logic [1:0]       same_q;
   logic [1:0]       one_q;
   logic [4:0]       position_q [2];
+  logic [4:0]       count_q    [2];
 
   for (genvar w = 0; w < 2; w++) begin : g_way_read
     logic [TAG_W-1:0] difference;
@@ -81,6 +82,13 @@ module bank_check
     assign raw_word[w]      = read_data[64*w +: 64];
     assign syndrome_next[w] = ecc_check(raw_word[w][ECC_DATA_W-1:0]) ^ raw_word[w][WAY_W-2:ECC_DATA_W];
     assign parity_next[w]   = ^raw_word[w];
+
+    // presence count of the raw word, put right after the correction
+    always_comb begin
+      count_next[w] = '0;
+      for (int i = 0; i < RNF; i++)
+        count_next[w] = count_next[w] + 5'(raw_word[w][WAY_PRESENCE_LO + i]);
+    end
     assign difference       = raw_word[w][TAG_W-1:0] ^ request_tag;
 
     // zero, one or more differing tag bits, in groups of four
@@ -112,6 +120,7 @@ module bank_check
       raw_q[w]      <= raw_word[w];
       syndrome_q[w] <= syndrome_next[w];
       position_q[w] <= position_next[w][4:0];
+      count_q[w]    <= count_next[w];
     end
     parity_q <= parity_next;
     same_q   <= same_next;
@@ -142,6 +151,14 @@ module bank_check
     assign corrected[w]      = parity_q[w];
     assign match[w]          = tag_error ? (one_q[w] & (syndrome == {1'b0, position_q[w]})) : same_q[w];
     assign fields[w]         = corrected_word[w][47:0];
+
+    // a corrected presence bit moves the count by one
+    logic raised;
+    logic lowered;
+
+    assign raised   = |(flip[WAY_PRESENCE_LO +: RNF] & ~raw_q[w][WAY_PRESENCE_LO +: RNF]);
+    assign lowered  = |(flip[WAY_PRESENCE_LO +: RNF] & raw_q[w][WAY_PRESENCE_LO +: RNF]);
+    assign count[w] = raised ? count_q[w] + 5'd1 : (lowered ? count_q[w] - 5'd1 : count_q[w]);
   end
 
   // corrected words stay beside the macro for the rewrite
@@ -188,8 +205,8 @@ module bank_check
       assign age_step = rewrite_age_llc;
     end
 
-    assign is_way0 = rewrite_way0_valid & (rewrite_way0 == WAY);
-    assign is_way1 = rewrite_way1_valid & (rewrite_way1 == WAY);
+    assign is_way0 = rewrite_select0[w];
+    assign is_way1 = rewrite_select1[w];
 
     // ages move by adding the code of the changed bits, so no full encode is needed
     always_comb begin

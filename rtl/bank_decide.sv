@@ -28,10 +28,7 @@ module bank_decide
   input  logic [WAYS-1:0]          way_uncorrectable,
   input  logic [WAYS-1:0]          way_corrected,
   input  logic [47:0]              way_fields [WAYS],
-
-  // ids left unused, applied at the decision edge
-  output logic [TRK_PER_BANK-1:0]  return_trk,
-  output logic [LINE_PER_BANK-1:0] return_line,
+  input  logic [4:0]               way_count [WAYS],
 
   // decision registers
   output logic                     res_valid,
@@ -70,11 +67,9 @@ module bank_decide
   // rewrite
   output logic                     rewrite_valid,
   output logic [SET_W-1:0]         rewrite_set,
-  output logic                     rewrite_way0_valid,
-  output logic [3:0]               rewrite_way0,
+  output logic [WAYS-1:0]          rewrite_select0,
   output logic [47:0]              rewrite_payload0,
-  output logic                     rewrite_way1_valid,
-  output logic [3:0]               rewrite_way1,
+  output logic [WAYS-1:0]          rewrite_select1,
   output logic                     rewrite_age_llc,
   output logic                     rewrite_age_sf,
 
@@ -83,18 +78,12 @@ module bank_decide
   output logic [2:0]               wb_push_way,
   output logic                     snp_push,
   output logic [4:0]               snp_push_opcode,
-  output logic [TAG_W-1:0]         snp_push_tag,
-  output logic [RNF-1:0]           snp_push_targets,
+  output logic [RNF-1:0]           snp_push_own_targets,
+  output logic [RNF-1:0]           snp_push_victim_targets,
   output logic                     snp_push_use_trk1,
   output logic                     snp_push_line_valid,
   output logic                     snp_push_fwd
 );
-
-  function automatic logic [4:0] count_bits(input logic [RNF-1:0] bits);
-    count_bits = '0;
-    for (int i = 0; i < RNF; i++)
-      count_bits = count_bits + 5'(bits[i]);
-  endfunction
 
   // way classes, per way so that only class bits pass the hit select
   logic [RNF-1:0]  requester;
@@ -104,7 +93,9 @@ module bank_decide
   logic [WAYS-1:0] way_unique;
   logic [WAYS-1:0] way_has_requester;
   logic [WAYS-1:0] way_hit;
-  logic [4:0]      way_count  [WAYS];
+  logic [WAYS-1:0] way_held_any;
+  logic [WAYS-1:0] way_others_any;
+  logic [4:0]      way_count_others [WAYS];
   logic [WAYS-1:0] hit_select;
   logic            hit_any;
   logic [1:0]      state      [WAYS];
@@ -127,9 +118,11 @@ module bank_decide
         way_data[w]  = 1'b0;
         way_dirty[w] = 1'b0;
       end
-      way_count[w]         = count_bits(presence[w]);
       way_unique[w]        = way_fields[w][WAY_UNIQUE_LO];
       way_has_requester[w] = ~op_probe & presence[w][op_srcid[3:0]];
+      way_held_any[w]      = (presence[w] != '0);
+      way_others_any[w]    = ((presence[w] & ~requester) != '0);
+      way_count_others[w]  = way_count[w] - 5'(way_has_requester[w]);
       way_hit[w]           = way_match[w] & ~way_free[w] & ~way_uncorrectable[w];
     end
     hit_select = way_hit & (~way_hit + WAYS'(1));
@@ -138,7 +131,7 @@ module bank_decide
 
   // hit way
   logic [47:0] hit_fields;
-  logic [3:0]  hit_way;
+  logic [2:0]  hit_way;
   logic        hit_sf;
   logic [1:0]  hit_state;
   logic [15:0] hit_presence;
@@ -147,17 +140,23 @@ module bank_decide
   logic        hit_dirty;
   logic        hit_held;
   logic        has_requester;
+  logic        hit_held_any;
+  logic        hit_others_any;
   logic [4:0]  hit_count;
+  logic [4:0]  hit_count_others;
 
   always_comb begin
     hit_fields = '0;
     hit_way    = '0;
     hit_count  = '0;
+    hit_count_others = '0;
     for (int w = 0; w < WAYS; w++) begin
       hit_fields = hit_fields | ({48{hit_select[w]}} & way_fields[w]);
       hit_count  = hit_count | ({5{hit_select[w]}} & way_count[w]);
-      if (hit_select[w])
-        hit_way = 4'(w);
+      hit_count_others = hit_count_others | ({5{hit_select[w]}} & way_count_others[w]);
+      // only an llc way number is ever used
+      if (w < LLC_WAYS && hit_select[w])
+        hit_way = 3'(w);
     end
     hit_sf        = |hit_select[WAYS-1:LLC_WAYS];
     hit_state     = hit_fields[WAY_STATE_LO +: 2];
@@ -167,6 +166,8 @@ module bank_decide
     hit_dirty     = |(hit_select & way_dirty);
     hit_held      = ~hit_data;
     has_requester = |(hit_select & way_has_requester);
+    hit_held_any   = |(hit_select & way_held_any);
+    hit_others_any = |(hit_select & way_others_any);
   end
 
   // replacement: lowest free candidate, else the oldest, lowest on a tie
@@ -239,12 +240,13 @@ module bank_decide
   // victim way
   logic [WAYS-1:0] victim_select;
   logic [47:0]     victim_fields;
-  logic [3:0]      victim_way;
+  logic [2:0]      victim_way;
   logic            victim_free;
   logic            victim_data;
   logic            victim_dirty;
   logic            victim_unique;
   logic [RNF-1:0]  victim_presence;
+  logic            victim_held_any;
   logic [4:0]      victim_count;
   logic            allocation_possible;
 
@@ -264,13 +266,14 @@ module bank_decide
       victim_count  = victim_count | ({5{victim_select[w]}} & way_count[w]);
       victim_fields = victim_fields | ({48{victim_select[w]}} & way_fields[w]);
       victim_free   = victim_free | (victim_select[w] & way_free[w]);
-      if (victim_select[w])
-        victim_way = 4'(w);
+      if (w < LLC_WAYS && victim_select[w])
+        victim_way = 3'(w);
     end
     victim_presence = victim_fields[WAY_PRESENCE_LO +: RNF];
     victim_unique   = |(victim_select & way_unique);
     victim_data     = |(victim_select & way_data);
     victim_dirty    = |(victim_select & way_dirty);
+    victim_held_any = |(victim_select & way_held_any);
   end
 
   // decision tables
@@ -484,9 +487,10 @@ module bank_decide
   assign allocate           = act & (need_llc | need_sf);
   // a read that finds its requester already listed in a shared way changes nothing
   assign own_changed        = ~(is_read & ~hit_unique & has_requester);
-  assign own_snoop_valid    = act & own_snoop & (own_snoop_targets != '0);
+  // own targets are the hit's presence or its holders other than the requester
+  assign own_snoop_valid    = act & own_snoop & (own_snoop_all ? hit_held_any : hit_others_any);
   assign victim_read        = allocate & ~victim_free & victim_dirty;
-  assign victim_snoop_valid = allocate & ~victim_free & (victim_presence != '0);
+  assign victim_snoop_valid = allocate & ~victim_free & victim_held_any;
   assign victim_snoop_line  = ~victim_data & victim_unique;
   assign line_used          = (act & own_victim_read) | (own_snoop_valid & own_snoop_line)
                             | victim_read | (victim_snoop_valid & victim_snoop_line);
@@ -495,25 +499,11 @@ module bank_decide
 
   always_comb begin
     if (need_llc)
-      result_way = victim_way[2:0];
+      result_way = victim_way;
     else if (hit_any && !hit_sf)
-      result_way = hit_way[2:0];
+      result_way = hit_way;
     else
       result_way = '0;
-  end
-
-  // unused ids go back to the free lists
-  always_comb begin
-    return_trk  = '0;
-    return_line = '0;
-    if (op_valid && !op_empty) begin
-      if (!trk0_used)
-        return_trk[op_trk0] = 1'b1;
-      if (!trk1_used)
-        return_trk[op_trk1] = 1'b1;
-      if (!line_used)
-        return_line[op_line] = 1'b1;
-    end
   end
 
   // error report
@@ -564,8 +554,8 @@ module bank_decide
       res_line_valid      <= 1'b0;
       err_valid           <= 1'b0;
       rewrite_valid       <= 1'b0;
-      rewrite_way0_valid  <= 1'b0;
-      rewrite_way1_valid  <= 1'b0;
+      rewrite_select0     <= '0;
+      rewrite_select1     <= '0;
       rewrite_age_llc     <= 1'b0;
       rewrite_age_sf      <= 1'b0;
       wb_push             <= 1'b0;
@@ -583,8 +573,11 @@ module bank_decide
       res_trk1_valid      <= trk1_used;
       res_line_valid      <= line_used;
       err_valid           <= read_done & (|way_corrected | uncorrectable_any);
-      rewrite_way0_valid  <= (act & own_write & own_changed) | (act & own_free) | allocate;
-      rewrite_way1_valid  <= allocate & free_hit;
+      if ((act & own_write & own_changed) | (act & own_free) | allocate)
+        rewrite_select0 <= allocate ? victim_select : hit_select;
+      else
+        rewrite_select0 <= '0;
+      rewrite_select1     <= (allocate & free_hit) ? hit_select : '0;
       rewrite_age_llc     <= allocate & need_llc;
       rewrite_age_sf      <= allocate & need_sf;
       rewrite_valid       <= (act & own_write & own_changed) | (act & own_free) | allocate
@@ -614,7 +607,7 @@ module bank_decide
     else if (own_snoop_all)
       res_trk0_snoops <= hit_count;
     else
-      res_trk0_snoops <= hit_count - 5'(has_requester);
+      res_trk0_snoops <= hit_count_others;
     res_trk0_line       <= op_line;
 
     res_trk1_id         <= op_trk1;
@@ -632,20 +625,18 @@ module bank_decide
     err_way             <= first_uncorrectable;
 
     rewrite_set         <= op_set;
-    rewrite_way0        <= allocate ? victim_way : hit_way;
     if (allocate)
       rewrite_payload0 <= {3'd0, fill_unique, fill_presence, fill_state, op_tag};
     else if (own_free)
       rewrite_payload0 <= '0;
     else
       rewrite_payload0 <= {hit_fields[WAY_AGE_LO +: 3], new_unique, new_presence, new_state, op_tag};
-    rewrite_way1        <= hit_way;
 
-    wb_push_way         <= hit_way[2:0];
+    wb_push_way         <= hit_way;
     snp_push_opcode     <= own_snoop_valid ? own_snoop_opcode
                          : (victim_snoop_line ? OP_SNPUNIQUE : OP_SNPMAKEINVALID);
-    snp_push_tag        <= own_snoop_valid ? op_tag : victim_fields[TAG_W-1:0];
-    snp_push_targets    <= own_snoop_valid ? own_snoop_targets : victim_presence;
+    snp_push_own_targets    <= own_snoop_targets;
+    snp_push_victim_targets <= victim_presence;
     snp_push_use_trk1   <= ~own_snoop_valid;
     snp_push_line_valid <= own_snoop_valid ? own_snoop_line : victim_snoop_line;
     snp_push_fwd        <= own_snoop_valid & own_snoop_fwd;

@@ -15,11 +15,8 @@ module bank_ids
   output logic [3:0]               pick_line,
   input  logic                     take,
 
-  // ids that a decision left unused
-  input  logic [TRK_PER_BANK-1:0]  return_trk,
-  input  logic [LINE_PER_BANK-1:0] return_line,
-
-  // lines that a decision made outstanding
+  // decision of a read, and the lines that it made outstanding
+  input  logic                     record_read,
   input  logic                     record_trk0_valid,
   input  logic [2:0]               record_trk0_id,
   input  logic                     record_trk1_valid,
@@ -82,6 +79,23 @@ module bank_ids
   end
 
   assign ids_ready = (|trk_second) & (|line_first);
+
+  // ids that a decision left unused come back from the decision registers, one cycle after it
+  logic [TRK_PER_BANK-1:0]  return_trk;
+  logic [LINE_PER_BANK-1:0] return_line;
+
+  always_comb begin
+    return_trk  = '0;
+    return_line = '0;
+    if (record_read) begin
+      if (!record_trk0_valid)
+        return_trk[record_trk0_id] = 1'b1;
+      if (!record_trk1_valid)
+        return_trk[record_trk1_id] = 1'b1;
+      if (!record_line_valid)
+        return_line[record_line_id] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -195,10 +195,17 @@ package juliaca_pkg;
       ecc_check = ecc_check ^ ({6{payload[i]}} & ecc_position(i));
   endfunction
 
+  // overall parity straight from the payload: bit i counts once itself and once per check bit
+  // it feeds, so only positions of even weight remain, and the tree is not stacked on the check bits
+  function automatic logic ecc_parity(input logic [ECC_DATA_W-1:0] payload);
+    ecc_parity = 1'b0;
+    for (int i = 0; i < ECC_DATA_W; i++)
+      if (!(^ecc_position(i)))
+        ecc_parity = ecc_parity ^ payload[i];
+  endfunction
+
   function automatic logic [WAY_W-1:0] ecc_encode(input logic [ECC_DATA_W-1:0] payload);
-    logic [5:0] check;
-    check = ecc_check(payload);
-    ecc_encode = {^{check, payload}, check, payload};
+    ecc_encode = {ecc_parity(payload), ecc_check(payload), payload};
   endfunction
 
 endpackage

@@ -101,7 +101,7 @@ module range_splitter
   logic [1:0]   turn;
   logic [1:0]   chosen;
   logic         any_walking;
-  logic         push;
+  logic         take;
 
   for (genvar r = 0; r < RANGES; r++) begin : g_walking
     assign walking[r] = (state[r] == SWEEP_WALK);
@@ -118,50 +118,125 @@ module range_splitter
     end
   end
 
-  assign push = any_walking && (&probe_space);
+  // two group registers: the chosen group, then its probes with their empty flags. Each is
+  // refilled in the cycle that the next one takes its group, so a sweep keeps one group per cycle.
+  logic group_valid;
+  logic group_move;
+  logic probe_valid;
+  logic probe_drain;
 
-  // probes of the chosen group
-  logic [33:0] chosen_group;
-  logic [41:0] chosen_base;
-  logic [41:0] chosen_limit;
-  logic [1:0]  chosen_op;
-  logic        chosen_last;
+  assign probe_drain = probe_valid && (&probe_space);
+  assign group_move = group_valid && (!probe_valid || probe_drain);
+  assign take = any_walking && (!group_valid || group_move);
 
-  assign chosen_group = group[chosen];
-  assign chosen_base = range_base[chosen];
-  assign chosen_limit = range_limit[chosen];
-  assign chosen_op = range_op[chosen];
-  assign chosen_last = (chosen_group >= chosen_limit[41:8]);
+  // last group of each range, compared beside its pointer
+  logic [RANGES-1:0] last;
+
+  for (genvar r = 0; r < RANGES; r++) begin : g_last
+    assign last[r] = (group[r] >= range_limit[r][41:8]);
+  end
+
+  logic chosen_last;
+
+  assign chosen_last = last[chosen];
+
+  // chosen group register
+  logic        chosen_clk;
+  logic [33:0] group_q;
+  logic [1:0]  range_q;
+  logic [1:0]  op_q;
+  logic        last_q;
+  logic [41:0] base_q;
+  logic [41:0] limit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else if (take) begin
+      group_valid <= 1'b1;
+    end else if (group_move) begin
+      group_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (chosen_clk)
+  );
+
+  always_ff @(posedge chosen_clk) begin
+    group_q <= group[chosen];
+    range_q <= chosen;
+    op_q    <= range_op[chosen];
+    last_q  <= chosen_last;
+    base_q  <= range_base[chosen];
+    limit_q <= range_limit[chosen];
+  end
+
+  // probes of the group; the page compares do not wait for the line offset
+  logic [3:0] group_empty;
+  logic [6:0] group_opcode;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_probe
     logic [35:0] page;
-    logic [41:0] line;
+    logic [5:0]  offset;
+    logic        below;
+    logic        above;
 
-    assign page = {chosen_group, 2'(b)};
-    assign line = {page, line_offset(page, hn_id)};
-    assign probe_empty[b] = (line < chosen_base) || (line > chosen_limit) || (chosen_op == 2'd0);
+    assign page   = {group_q, 2'(b)};
+    assign offset = line_offset(page, hn_id);
+    assign below  = (page < base_q[41:6]) || ((page == base_q[41:6]) && (offset < base_q[5:0]));
+    assign above  = (page > limit_q[41:6]) || ((page == limit_q[41:6]) && (offset > limit_q[5:0]));
+    assign group_empty[b] = below || above || (op_q == 2'd0);
   end
-
-  assign probe_push = push;
-  assign probe_last = chosen_last;
-  assign probe_range = chosen;
-  assign probe_set = chosen_group[7:0];
-  assign probe_tag = chosen_group[33:8];
 
   always_comb begin
-    case (chosen_op)
-      2'd2:    probe_opcode = OP_CLEANINVALID;
-      2'd3:    probe_opcode = OP_MAKEINVALID;
-      default: probe_opcode = OP_CLEANSHARED;
+    case (op_q)
+      2'd2:    group_opcode = OP_CLEANINVALID;
+      2'd3:    group_opcode = OP_MAKEINVALID;
+      default: group_opcode = OP_CLEANSHARED;
     endcase
   end
+
+  // probe group register, the only source of the bank ports' probe queues
+  logic probe_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_valid <= 1'b0;
+    end else if (group_move) begin
+      probe_valid <= 1'b1;
+    end else if (probe_drain) begin
+      probe_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (group_move),
+    .test_enable (scan_en),
+    .gated_clk   (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
+    probe_empty  <= group_empty;
+    probe_last   <= last_q;
+    probe_range  <= range_q;
+    probe_opcode <= group_opcode;
+    probe_set    <= group_q[7:0];
+    probe_tag    <= group_q[33:8];
+  end
+
+  assign probe_push = probe_drain;
 
   // per-range walk
   for (genvar r = 0; r < RANGES; r++) begin : g_sweep
     logic advance;
     logic group_clk;
 
-    assign advance = push && (chosen == 2'(r));
+    assign advance = take && (chosen == 2'(r));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -174,7 +249,7 @@ module range_splitter
             end
           end
           SWEEP_WALK: begin
-            if (advance && chosen_last) begin
+            if (advance && last[r]) begin
               state[r] <= SWEEP_IDLE;
             end
           end
@@ -219,7 +294,7 @@ module range_splitter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= '0;
-    end else if (push) begin
+    end else if (take) begin
       turn <= chosen + 1'b1;
     end
   end

@@ -77,8 +77,7 @@ module result_merge
   end
 
   // age order among the arrivals of one cycle
-  // decode stamps seq s only after seq s - 8 has retired, so a forward distance of 1 to 7
-  // means older
+  // Decode stamps seq s only after seq s - 8 has retired, so a forward distance of 1 to 7 means older.
   logic                     goes_before [SOURCES][SOURCES];
   logic [2:0]               rank [SOURCES];
   logic [SOURCES-1:0]       arrival_first;
@@ -247,10 +246,10 @@ module result_merge
     assign entry_seq[s] = seq_stored;
   end
 
-  // victim read selection, round robin over the writeback queue heads
-  // wb_ready is raised only after the victim read is on tagres, so the bank frees the way for
-  // allocation behind it; the bank's head shows the sent entry until its pop, and that entry is
-  // recognized by its buffer line, which cannot come back before the line is written to memory
+  // victim reads, round robin over the writeback queue heads
+  // wb_ready rises only after the victim read is on tagres, so the bank frees the way for allocation
+  // behind it. The sent entry stays at the bank's head until the pop and is recognized by its buffer
+  // line, which cannot return before that line has been written to memory.
   logic       sent_valid [BANKS];
   logic [5:0] sent_line [BANKS];
   logic [BANKS-1:0] eligible;

@@ -95,7 +95,7 @@ module tag_bank
 
   localparam int SRAMS   = WAYS / 2;
   localparam int INPUT_W = 1 + 1 + 1 + 2 + 7 + 7 + 12 + 4 + SET_W + TAG_W;
-  localparam int WB_W    = SET_W + 3 + 4 + 13;
+  localparam int WB_W    = SET_W + 3 + 2 + 4 + 13;
   localparam int SNP_W   = 5 + SET_W + TAG_W + RNF + 3 + 1 + 4 + 7 + 12;
 
   assign scan_out = '0;
@@ -151,8 +151,6 @@ module tag_bank
   logic [2:0]               pick_trk0;
   logic [2:0]               pick_trk1;
   logic [3:0]               pick_line;
-  logic [TRK_PER_BANK-1:0]  return_trk;
-  logic [LINE_PER_BANK-1:0] return_line;
   logic                     outstanding_match;
 
   // pipeline registers, edge 4 and edge 5
@@ -256,19 +254,17 @@ module tag_bank
   // decision outputs used inside the bank
   logic                 rewrite_valid;
   logic [SET_W-1:0]     rewrite_set;
-  logic                 rewrite_way0_valid;
-  logic [3:0]           rewrite_way0;
+  logic [WAYS-1:0]      rewrite_select0;
   logic [47:0]          rewrite_payload0;
-  logic                 rewrite_way1_valid;
-  logic [3:0]           rewrite_way1;
+  logic [WAYS-1:0]      rewrite_select1;
   logic                 rewrite_age_llc;
   logic                 rewrite_age_sf;
   logic                 wb_push;
   logic [2:0]           wb_push_way;
   logic                 snp_push;
   logic [4:0]           snp_push_opcode;
-  logic [TAG_W-1:0]     snp_push_tag;
-  logic [RNF-1:0]       snp_push_targets;
+  logic [RNF-1:0]       snp_push_own_targets;
+  logic [RNF-1:0]       snp_push_victim_targets;
   logic                 snp_push_use_trk1;
   logic                 snp_push_line_valid;
   logic                 snp_push_fwd;
@@ -291,8 +287,7 @@ module tag_bank
     .pick_trk1         (pick_trk1),
     .pick_line         (pick_line),
     .take              (issue_read),
-    .return_trk        (return_trk),
-    .return_line       (return_line),
+    .record_read       (read6),
     .record_trk0_valid (res_trk0_valid),
     .record_trk0_id    (res_trk0_id),
     .record_trk1_valid (res_trk1_valid),
@@ -344,6 +339,7 @@ module tag_bank
   logic [WAYS-1:0]  way_uncorrectable;
   logic [WAYS-1:0]  way_corrected;
   logic [47:0]      way_fields [WAYS];
+  logic [4:0]       way_count [WAYS];
   logic [WAY_W-1:0] rewrite_code0;
   logic             inject_armed;
   logic [SRAMS-1:0] inject_hit;
@@ -362,6 +358,7 @@ module tag_bank
     logic [1:0]   uncorrectable;
     logic [1:0]   corrected;
     logic [47:0]  fields [2];
+    logic [4:0]   count [2];
 
     sram_256x128 u_sram (
       .clk        (clk),
@@ -385,12 +382,11 @@ module tag_bank
       .uncorrectable      (uncorrectable),
       .corrected          (corrected),
       .fields             (fields),
+      .count              (count),
       .rewrite_valid      (rewrite_valid),
-      .rewrite_way0_valid (rewrite_way0_valid),
-      .rewrite_way0       (rewrite_way0),
+      .rewrite_select0    (rewrite_select0[2*k +: 2]),
       .rewrite_code0      (rewrite_code0),
-      .rewrite_way1_valid (rewrite_way1_valid),
-      .rewrite_way1       (rewrite_way1),
+      .rewrite_select1    (rewrite_select1[2*k +: 2]),
       .rewrite_age_llc    (rewrite_age_llc),
       .rewrite_age_sf     (rewrite_age_sf),
       .inject_armed       (inject_armed),
@@ -408,6 +404,8 @@ module tag_bank
     assign way_corrected[2*k +: 2]     = corrected;
     assign way_fields[2*k]             = fields[0];
     assign way_fields[2*k+1]           = fields[1];
+    assign way_count[2*k]              = count[0];
+    assign way_count[2*k+1]            = count[1];
   end
 
   // decision, edge 5 to 6
@@ -435,8 +433,7 @@ module tag_bank
     .way_uncorrectable   (way_uncorrectable),
     .way_corrected       (way_corrected),
     .way_fields          (way_fields),
-    .return_trk          (return_trk),
-    .return_line         (return_line),
+    .way_count           (way_count),
     .res_valid           (res_valid),
     .res_request         (res_request),
     .res_seq             (res_seq),
@@ -471,19 +468,17 @@ module tag_bank
     .err_way             (err_way),
     .rewrite_valid       (rewrite_valid),
     .rewrite_set         (rewrite_set),
-    .rewrite_way0_valid  (rewrite_way0_valid),
-    .rewrite_way0        (rewrite_way0),
+    .rewrite_select0     (rewrite_select0),
     .rewrite_payload0    (rewrite_payload0),
-    .rewrite_way1_valid  (rewrite_way1_valid),
-    .rewrite_way1        (rewrite_way1),
+    .rewrite_select1     (rewrite_select1),
     .rewrite_age_llc     (rewrite_age_llc),
     .rewrite_age_sf      (rewrite_age_sf),
     .wb_push             (wb_push),
     .wb_push_way         (wb_push_way),
     .snp_push            (snp_push),
     .snp_push_opcode     (snp_push_opcode),
-    .snp_push_tag        (snp_push_tag),
-    .snp_push_targets    (snp_push_targets),
+    .snp_push_own_targets    (snp_push_own_targets),
+    .snp_push_victim_targets (snp_push_victim_targets),
     .snp_push_use_trk1   (snp_push_use_trk1),
     .snp_push_line_valid (snp_push_line_valid),
     .snp_push_fwd        (snp_push_fwd)
@@ -518,6 +513,21 @@ module tag_bank
   // the arm input stays high until the top has seen inj_fired, so one firing is held off until it drops
   assign inject_armed = inj_arm_q & ~inj_spent & ~inj_fired;
 
+  // queue pops one cycle after the ready pulse; the merge and the snoop issue skip a head that
+  // they have already taken, so the entry is neither sent twice nor freed before it is sent
+  logic wb_ready_q;
+  logic snp_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_ready_q  <= 1'b0;
+      snp_ready_q <= 1'b0;
+    end else begin
+      wb_ready_q  <= wb_ready;
+      snp_ready_q <= snp_ready;
+    end
+  end
+
   // writeback queue, written at edge 7
   bank_queue #(
     .WIDTH (WB_W),
@@ -526,21 +536,23 @@ module tag_bank
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (wb_push),
-    .push_data ({res_trk0_set, wb_push_way, res_line_id, res_tagres[TR_TAG_LO +: 13]}),
-    .pop       (wb_valid & wb_ready),
+    .push_data ({res_trk0_set, wb_push_way, res_tagres[TR_BANK_LO +: 2], res_line_id,
+                 res_tagres[TR_TAG_LO +: 13]}),
+    .pop       (wb_valid & wb_ready_q),
     .valid     (wb_entry_valid),
     .data      (wb_entry)
   );
 
   assign wb_valid = wb_entry_valid[0];
 
+  // the bank number travels in the entry, so every field comes from the head register
   always_comb begin
     wb_tagres = '0;
     wb_tagres[TR_KIND_LO +: 4]    = TR_VICTIM_READ;
-    wb_tagres[TR_BANK_LO +: 2]    = bank_q;
+    wb_tagres[TR_BANK_LO +: 2]    = wb_entry[0][18:17];
     wb_tagres[TR_SET_LO +: SET_W] = wb_entry[0][WB_W-1 -: SET_W];
     wb_tagres[TR_WAY_LO +: 3]     = wb_entry[0][WB_W-SET_W-1 -: 3];
-    wb_tagres[TR_LINE_LO +: 6]    = {bank_q, wb_entry[0][16:13]};
+    wb_tagres[TR_LINE_LO +: 6]    = wb_entry[0][18:13];
     wb_tagres[TR_TAG_LO +: 13]    = wb_entry[0][12:0];
   end
 
@@ -559,11 +571,13 @@ module tag_bank
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (snp_push),
-    .push_data ({snp_push_opcode, res_trk0_set, snp_push_tag, snp_push_targets,
+    .push_data ({snp_push_opcode, res_trk0_set,
+                 snp_push_use_trk1 ? res_trk1_tag : res_trk0_tag,
+                 snp_push_use_trk1 ? snp_push_victim_targets : snp_push_own_targets,
                  snp_push_use_trk1 ? res_trk1_id : res_trk0_id, snp_push_line_valid, res_line_id,
                  snp_push_fwd ? res_tagres[TR_SRCID_LO +: 7] : 7'd0,
                  snp_push_fwd ? res_tagres[TR_TXNID_LO +: 12] : 12'd0}),
-    .pop       (snp_valid & snp_ready),
+    .pop       (snp_valid & snp_ready_q),
     .valid     (snp_entry_valid),
     .data      (snp_entry)
   );
