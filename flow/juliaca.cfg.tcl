@@ -13,17 +13,17 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 
-# Floorplan: the partitions (102 x 226 um) stand in a row with 6 um channels, 3.888 um in from the west edge
+# Floorplan: the partitions (105.6 x 234.36 um) stand in a row with 6 um channels, 3.888 um in from the west edge
 # and 4.032 um up from the south edge, so that their pins and supply straps fall on the top's M5 and M6 tracks.
 # Standard cells stand only in the band above them, from 1.08 um over the partitions' north edge.
-set die_area {0 0 434 310}
+set die_area {0 0 448.176 318.4}
 set core_margin 2.16
 set site asap7sc7p5t
 set partition_master tag_bank
 set partition_origin {3.888 4.032}
 set partition_channel 6.0
-set band_y0 [expr {4.032 + 226.0}]
-set row_band [list [expr {$band_y0 + 1.08}] 310]
+set band_y0 [expr {4.032 + 234.36}]
+set row_band [list [expr {$band_y0 + 1.08}] 318.4]
 
 # macros: the coalescer's SRAMs in the north-east of the band
 set sram_master fakeram7_64x256
@@ -56,7 +56,7 @@ set pin_edges {
     }
 }
 set pin_layers {west {M4 M6} east {M4 M6} north {M5}}
-set pin_span [list west [list [expr {$band_y0 + 2.0}] 306.0] east [list [expr {$band_y0 + 2.0}] 306.0] north {150.0 284.0}]
+set pin_span [list west [list [expr {$band_y0 + 2.0}] 314.4] east [list [expr {$band_y0 + 2.0}] 314.4] north {157.0 291.0}]
 set clock_pins {north clk}
 
 # taps

@@ -12,8 +12,9 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
 
-# floorplan: 2.16 um is a whole number of rows (0.27) and of M4 tracks (0.048)
-set die_area {0 0 102 226}
+# Floorplan: 105.6 um is a whole number of M5 tracks (0.048) and 234.36 um of rows (0.27), and 2.16 um is both.
+# The outline was widened from 102 x 226 um after the first placement, which came to 56% utilization.
+set die_area {0 0 105.6 234.36}
 set core_margin 2.16
 set site asap7sc7p5t
 
@@ -40,7 +41,7 @@ set pin_edges {
     }
 }
 set pin_layers {north {M5}}
-set pin_span {north {4.0 98.0}}
+set pin_span {north {4.0 101.6}}
 set clock_pins {north clk}
 
 # taps
