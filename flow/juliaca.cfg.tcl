@@ -88,3 +88,6 @@ set scan_first_stage_pattern {*.meta*}
 # repair; utilization counts the partitions
 set repair_max_utilization 90
 set repair_setup_margin 0
+
+# picture of the placed level, in pixels across
+set picture_width 800

@@ -69,3 +69,6 @@ set scan_first_stage_pattern {*.meta*}
 # repair
 set repair_max_utilization 75
 set repair_setup_margin 0
+
+# picture of the placed level, in pixels across
+set picture_width 360

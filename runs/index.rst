@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
+
+===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
+run   level    source        stage        WNS 869.6 ps   WNS 833.3 ps   hold   overflow DRC   cells            utilization
+                                           (TNS)          (TNS)
+===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
+R01   tag_bank working tree  placement    +4.8 (0)       -17.5 (-691)   \-     \-       \-    24,752           56.3%
+R01   juliaca  working tree  placement    +18.1 (0)      -18.2 (-192)   \-     \-       \-    49,971           79%
+R02   tag_bank abf012c       placement    +37.8 (0)      +18.3 (0)      \-     \-       \-    25,219           52.6%
+R02   juliaca  abf012c       placement    +19.0 (0)      -17.3 (-192)   \-     \-       \-    50,762           79%
+===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
+
+Records
+-------
+
+.. toctree::
+
+   r01_trial_placement
+   r02_partition_resize
