@@ -57,3 +57,11 @@ equivalence: $(2) flow/equivalence_netlist.tcl
 .PHONY: eqcheck
 eqcheck: equivalence
 endef
+
+# simulation (poppy) of the scan shift and reset checks: four states, compiled and run in one call
+
+SIM_TOOL    := poppy
+SIM_THREADS ?= 4
+
+# one simulation: $(1) top, $(2) file list, $(3) plusargs, $(4) log
+simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1
