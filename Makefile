@@ -168,3 +168,47 @@ model:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# scan shift through all 24 chains of the placed levels, flat, on cell models read from the typical Liberty. It
+# takes the netlists and stitch reports that bank-place and top-place leave, and rebuilds neither.
+SCAN_SIM     := $(BUILD)/scan_sim
+SCAN_NETLISTS := $(BUILD)/tag_bank/pnr/tag_bank_placed.v $(BUILD)/juliaca/pnr/juliaca_placed.v
+SCAN_INPUTS  := $(SCAN_NETLISTS) $(BUILD)/tag_bank/reports/scan_chains.rpt $(BUILD)/juliaca/reports/scan_chains.rpt
+SCAN_CASES   := $(wildcard tests/cases/scan_*.expected)
+scan_run = tests/scan/prepare.sh $(SCAN_SIM)/$(1) $(SCAN_INPUTS) $(SCAN_SIM)/cells.v $(2) && \
+	{ $(call simulate,scan_tb,$(SCAN_SIM)/$(1)/files.f,+lengths=$(SCAN_SIM)/$(1)/lengths.txt,$(SCAN_SIM)/$(1)/run.log); \
+	  echo $$? > $(SCAN_SIM)/$(1)/status; } && tests/verdict.sh "scan shift" $(SCAN_SIM)/$(1)/run.log $(SCAN_SIM)/$(1)/status $(2)
+
+# The Liberty gives no function for the tap cell and the clock gate, so neither is modelled here. The tap cells
+# are dropped from the netlist copies, and the clock gate's model is in models/.
+$(SCAN_SIM)/cells.v: $(TYPICAL_LIBS)
+	@mkdir -p $(SCAN_SIM)
+	yosys -q -l $(SCAN_SIM)/cells.log -p "$(foreach lib,$(TYPICAL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim: $(SCAN_INPUTS) $(SCAN_SIM)/cells.v
+	@$(call scan_run,placed,)
+
+scan-sim-bad: $(SCAN_INPUTS) $(SCAN_SIM)/cells.v
+	@test -n "$(SCAN_CASES)" || { echo "scan-sim-bad: no cases in tests/cases"; exit 1; }
+	@status=0; for case in $(SCAN_CASES); do \
+	  name=$$(basename $$case .expected); $(call scan_run,$$name,$$case) || status=1; done; exit $$status
+
+# four-state reset from unknown, of the RTL and of the placed netlists, and the same on copies with a reset removed
+RESET_SIM    := $(BUILD)/reset_sim
+RESET_CASES  := $(wildcard tests/cases/reset_*.expected)
+reset_run = tests/reset/prepare.sh $(RESET_SIM)/$(1) $(2) $(SCAN_NETLISTS) $(SCAN_SIM)/cells.v $(3) && \
+	{ $(call simulate,reset_tb,$(RESET_SIM)/$(1)/files.f,,$(RESET_SIM)/$(1)/run.log); \
+	  echo $$? > $(RESET_SIM)/$(1)/status; } && tests/verdict.sh reset $(RESET_SIM)/$(1)/run.log $(RESET_SIM)/$(1)/status $(3)
+
+.PHONY: reset-sim reset-sim-netlist reset-sim-bad
+reset-sim: $(RTL_SOURCES)
+	@$(call reset_run,rtl,rtl,)
+
+reset-sim-netlist: $(SCAN_NETLISTS) $(SCAN_SIM)/cells.v
+	@$(call reset_run,netlist,netlist,)
+
+reset-sim-bad: $(RTL_SOURCES) $(SCAN_NETLISTS) $(SCAN_SIM)/cells.v
+	@test -n "$(RESET_CASES)" || { echo "reset-sim-bad: no cases in tests/cases"; exit 1; }
+	@status=0; for case in $(RESET_CASES); do \
+	  name=$$(basename $$case .expected); $(call reset_run,$$name,case,$$case) || status=1; done; exit $$status

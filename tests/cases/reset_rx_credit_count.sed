@@ -1,0 +1,1 @@
+/^      credits_out <= '0;$/d
