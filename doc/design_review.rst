@@ -56,12 +56,12 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - serious
      - Stage 6 held syndrome decode, correction, 26-bit compares, the 12-way select, the next state and the queue writes, about 825 ps of logic plus 90 to 150 ps of wire. All 768 bits went north and back.
      - Syndromes and a classed tag mismatch are registered at edge 5 beside the SRAM pins. Queue entries are written at edge 7. The corrected words stay in the channels and only the decision travels north.
-     - Placed timing of ``tag_bank`` at the slow corner (run record).
+     - Placed timing of ``tag_bank`` at the slow corner, runs R01 and R02.
    * - DR-10
      - serious
      - In a 62 um band the 933 east outputs pass the coalescer SRAMs (46.8 um tall, blocking M1 to M4) on about 1,090 usable tracks.
      - The band is 80 um tall and keeps at least 30 um beside the SRAMs, about 1,650 usable tracks.
-     - Global route of the top without overflow (run record).
+     - Global route of the top without overflow (not yet run).
    * - DR-11
      - serious
      - At 1.3 to 1.5 W/mm2, bumps shared between the rails on a 40 um grid give 2.7 to 3.3% of static drop, above a 1.5% share at the top.
@@ -86,14 +86,14 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - minor
      - The 680 ps stage budget was the 1.15 GHz figure and left out the variation of the clock paths.
      - 646 ps inside a bank and 634 ps across its boundary at 1.2 GHz, derived in the plan (Stage budgets).
-     - Placed timing at 833.3 ps reported beside the 869.6 ps run (run record).
+     - Placed timing at 833.3 ps reported beside the 869.6 ps run, runs R01 and R02.
    * - DR-16
      - minor
      - Partitions of 96 x 224 um come out at 56 to 60% utilization.
-     - Partitions of 102 x 226 um on a die of 434 x 310 um.
-     - Floorplan check of the placed partition.
+     - Partitions of 102 x 226 um on a die of 434 x 310 um. The first placement (run R01) still came to 56.3%, so the partition was widened again to 105.6 x 234.36 um on a die of 448.2 x 318.4 um.
+     - Floorplan check of the placed partition: 52.6% in run R02.
    * - DR-17
      - minor
      - The top's storage, about 9,300 flops, does not fit its estimate of 17,000 cells.
      - DAT flits are written straight into their reserved buffer lines, the top's FIFOs are clock-gated, and the estimate is checked at the first synthesis.
-     - Cell count of the first synthesis (run record).
+     - Cell count of the first synthesis, run R01. The top came to 42,320 cells with 11,481 flops, so the estimate is still not met. The fix did not cover the compares of the guard and the coalescer, nor the inverter that comes with each flop.

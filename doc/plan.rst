@@ -467,11 +467,13 @@ Both macros have typical Liberty only and are derated by 10% at sign-off. Their 
 Floorplan
 ---------
 
-The die is 434 x 310 um, 1.40 times wider than tall. A band of top-level logic 80 um tall runs along the whole north edge. The four partitions stand in a row south of it, each 102 x 226 um, with 6 um channels between them that carry only routing and power. Across the die, 4 x 102 + 3 x 6 = 426 um leaves a 4 um margin at the west and east edges, and 80 + 226 = 306 um leaves 4 um at the south edge. Bank k spans x = 4 + 108k to 106 + 108k and y = 4 to 230 um, so the banks' north edges are centred at x = 55, 163, 271 and 379 um.
+The die is 448.176 x 318.4 um, 1.41 times wider than tall. A band of top-level logic 80 um tall runs along the whole north edge. The four partitions stand in a row south of it, each 105.6 x 234.36 um, with 6 um channels between them that carry only routing and power. Across the die, 4 x 105.6 + 3 x 6 = 440.4 um leaves a margin of 3.888 um at the west and east edges, and the partitions stand 4.032 um above the south edge. These offsets put the partitions' pins on the top's M5 tracks (48 nm) and their rows on the row grid (270 nm). Bank k spans x = 3.888 + 111.6k to 109.488 + 111.6k and y = 4.032 to 238.392 um.
+
+The first cut was a die of 434 x 310 um with partitions of 102 x 226 um. Its first placement (run R01) came to 56.3% utilization in the partition, so the partition was widened and raised to the present outline, which places at 52.6% (run R02).
 
 The band holds, from west to east, the ingress links, decode, the guard and held buffer, the splitter and the bank ports, the ring node under its pins, then the merge, snoop issue, the coalescer with its two SRAMs (pins facing west) and the egress links. DAT data runs straight along the band from the west pins to the coalescer and from it to the east pins.
 
-Each partition has three stacks of two SRAMs, 168 um tall, along its south part. Their pin edges face two logic channels, and the check logic of each SRAM sits in the channel beside its pins. The 58 um region under the north edge (226 - 168) holds the decision, the queues and the port registers. The macros take 3 x 16.72 = 50.2 um of the 102 um width, which leaves 51.8 um for the two channels.
+Each partition has three stacks of two SRAMs, 168 um tall, along its south part. Their pin edges face two logic channels, and the check logic of each SRAM sits in the channel beside its pins. The 66.4 um region under the north edge (234.36 - 168) holds the decision, the queues and the port registers. The macros take 3 x 16.72 = 50.2 um of the 101.28 um core width, which leaves 51.1 um for the two channels. The west channel faces four pin edges and is 34.0 um wide, and the east channel faces two and is 17.1 um wide.
 
 Band width beside the coalescer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,19 +525,19 @@ West pins sit on the band's west edge, east pins on its east edge, and ring, clo
      - 64%
    * - top north
      - 158
-     - 434
-     - 9,041 M5 tracks
+     - 448
+     - 9,337 M5 tracks
      - under 2%
    * - partition north
      - 507
-     - 102
-     - every third M5 track, 708
-     - 72%, 73 um of the edge
+     - 105.6
+     - every third M5 track, 733
+     - 69%, 94 um of the edge
 
 Utilization
 ~~~~~~~~~~~
 
-Utilization is the area of the standard cells and macros over the core area, and the partitions are planned at 53%. The core of a partition is 102 x 226 = 23,052 um2 and its six macros take 6 x 16.72 x 84.0 = 8,427 um2. At 53% the cells have 0.53 x 23,052 - 8,427 = 3,791 um2, an average of 0.158 um2 for each of 24,000 cells. That matches an estimated 4,500 scan flops at 0.3645 um2 (SDFHx1), 1,640 um2, and 19,500 gates and buffers at an average of 0.11 um2. The flop estimate counts the edge 5 and 6 registers of 12 ways (about 1,700), the queues at ``QUEUE_DEPTH`` 8 (1,170), the lines outstanding from the bank's own decisions (24 x 34 bits), the input queue and the port registers.
+Utilization is the area of the standard cells, taps included, and macros over the core area, and the partitions are planned at 53%. The core is the die less 2.16 um at each edge. For the first cut it was 97.68 x 221.68 = 21,654 um2, and its six macros take 6 x 16.72 x 84.0 = 8,427 um2. At 53% the cells would have had 0.53 x 21,654 - 8,427 = 3,050 um2, an average of 0.127 um2 for each of 24,000 cells. The first placement needed 3,751 um2, so the core is now 101.28 x 230.04 = 23,298 um2, which leaves 3,921 um2 at 53%. That matches an estimated 4,500 scan flops at 0.3645 um2 (SDFHx1), 1,640 um2, and 19,500 gates and buffers at an average of 0.11 um2. The flop estimate counts the edge 5 and 6 registers of 12 ways (about 1,700), the queues at ``QUEUE_DEPTH`` 8 (1,170), the lines outstanding from the bank's own decisions (24 x 34 bits), the input queue and the port registers.
 
 The band is sized by routing, not by area. Its 426 x 76 um of core holds the two coalescer SRAMs (3,112 um2) and about 17,000 cells (about 4,100 um2), about 22% of it.
 
@@ -606,7 +608,7 @@ The writeback and snoop queues of each bank each hold ``QUEUE_DEPTH`` entries, a
 Size at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The cell count of the first synthesis, and the ``QUEUE_DEPTH`` chosen from it, are recorded in the run records once that synthesis has run.
+The first synthesis of ``tag_bank`` (run R01) gave 20,298, 21,981 and 24,442 cells at ``QUEUE_DEPTH`` 4, 8 and 12. The estimate of 24,000 cells for a partition is a placed figure, like the block's 113,000, and depth 8 places at 24,752 cells, the nearest. ``QUEUE_DEPTH`` stays at 8. The top synthesized to 42,320 cells with 11,481 flops, far above its estimate of 17,000 cells. Its largest parts are the coalescing buffer's line addresses and their compares, the range guard's compares and the line tracker, and every flop brings an inverter, because the scan flop has only an inverted output and the flow keeps the register polarity. With the registered ports of run R02 the block places at 151,638 cells.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
