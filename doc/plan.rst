@@ -473,7 +473,7 @@ The first cut was a die of 434 x 310 um with partitions of 102 x 226 um. Its fir
 
 The band holds, from west to east, the ingress links, decode, the guard and held buffer, the splitter and the bank ports, the ring node under its pins, then the merge, snoop issue, the coalescer with its two SRAMs (pins facing west) and the egress links. DAT data runs straight along the band from the west pins to the coalescer and from it to the east pins.
 
-Each partition has three stacks of two SRAMs, 168 um tall, along its south part. Their pin edges face two logic channels, and the check logic of each SRAM sits in the channel beside its pins. The 66.4 um region under the north edge (234.36 - 168) holds the decision, the queues and the port registers. The macros take 3 x 16.72 = 50.2 um of the 101.28 um core width, which leaves 51.1 um for the two channels. The west channel faces four pin edges and is 34.0 um wide, and the east channel faces two and is 17.1 um wide.
+Each partition has three stacks of two SRAMs, 168 um tall, along its south part. Their pin edges face two logic channels, and the check logic of each SRAM sits in the channel beside its pins. The region under the north edge, 61.5 um of core (230.04 - 168.0 less the halo) holds the decision, the queues and the port registers. The macros take 3 x 16.72 = 50.2 um of the 101.28 um core width, which leaves 51.1 um for the two channels. The west channel faces four pin edges and is 34.1 um wide, and the east channel faces two and is 17.0 um wide.
 
 Band width beside the coalescer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
