@@ -82,7 +82,7 @@ DAT flit, 640 bits, ``rxdat_flit``: TgtID 4:10, SrcID 11:17, TxnID 18:29, HomeNI
 Transmit flits
 ~~~~~~~~~~~~~~
 
-SNP flit, 96 bits, ``txsnp_flit``: TgtID 0:6, SrcID 7:13, TxnID 14:25, FwdNID 26:32, FwdTxnID 33:44, Opcode 45:49, Addr 50:91 (address bits 47:6), NS 92 (0), RetToSrc 93 (0), bits 94:95 zero. SrcID is ``{1'b1, strap_hn_id}``. TgtID is the holder's presence index, zero-extended. TxnID is ``{1'b0, tracker[4:0], line[5:0]}``, where tracker is the global tracker entry and line the coalescing-buffer line reserved for the snoop's data (zero when none). A snoop without a reserved line is one that never returns data (SnpMakeInvalid, and forwarding snoops whose data goes to the requester), so no data response carries such a TxnID. Data for a line that is not reserved is ignored. FwdNID and FwdTxnID are the requester's SrcID and TxnID for SnpSharedFwd and SnpUniqueFwd, and zero otherwise.
+SNP flit, 96 bits, ``txsnp_flit``: TgtID 0:6, SrcID 7:13, TxnID 14:25, FwdNID 26:32, FwdTxnID 33:44, Opcode 45:49, Addr 50:91 (address bits 47:6), NS 92 (0), RetToSrc 93 (0), bits 94:95 zero. SrcID is ``{1'b1, strap_hn_id}``. TgtID is the holder's presence index, zero-extended. TxnID is ``{1'b0, tracker[4:0], line[5:0]}``, where tracker is the global tracker entry and line the coalescing-buffer line reserved for the snoop's data (zero when none). A snoop without a reserved line is a SnpMakeInvalid, which never returns data, so no data response carries such a TxnID. Data for a line that is not reserved is ignored. The block sends no forwarding snoop, so FwdNID and FwdTxnID are zero.
 
 REQ flit, 128 bits, ``txreq_flit``: a memory write of one burst. Opcode WriteNoSnpFull (0x1D), SrcID ``{1'b1, strap_hn_id}``, TgtID 0, TxnID ``{6'b0, first line}``, Size 6 (64 bytes), Addr the first line's whole address (``A[47:12]`` of the first line, ``A[11:6]`` from the hash, ``A[5:0]`` zero), Count the number of lines minus one (0 to 3), every other field zero.
 
@@ -157,7 +157,7 @@ lookup                               tag result  directory after                
 ==================================== =========== ================================================= =====================================
 data way                             DATA_LLC    presence ``|= r``                                 none
 held, unique, holder is ``r``        DATA_MEM    presence ``{r}``, unique 0                        none
-held, unique, holder ``h`` not ``r`` DATA_FWD    presence ``{h, r}``, unique 0                     SnpSharedFwd to ``h``, data line reserved
+held, unique, holder ``h`` not ``r`` DATA_MEM    presence ``{h, r}``, unique 0                     SnpShared to ``h``, data line reserved, wait
 held, not unique                     DATA_MEM    presence ``|= r``                                 none
 miss                                 FILL_MEM    new LLC way: SC, presence ``{r}``                 LLC victim, below
 ==================================== =========== ================================================= =====================================
@@ -167,14 +167,14 @@ ReadUnique (allocating):
 ==================================== =========== ================================================= =====================================
 lookup                               tag result  directory after                                   snoop and other effect
 ==================================== =========== ================================================= =====================================
-data way                             DATA_LLC    same way held: state I, presence ``{r}``, unique  SnpMakeInvalid to the other holders; pass-dirty set if the way was SD
+data way                             DATA_LLC    same way held: state I, presence ``{r}``, unique  SnpMakeInvalid to the other holders, wait if there are any; pass-dirty set if the way was SD
 held, unique, holder is ``r``        DATA_MEM    unchanged                                         none
-held, unique, holder ``h`` not ``r`` DATA_FWD    presence ``{r}``, unique 1                        SnpUniqueFwd to ``h``
-held, not unique                     DATA_MEM    presence ``{r}``, unique 1                        SnpMakeInvalid to the other holders
+held, unique, holder ``h`` not ``r`` DATA_MEM    presence ``{r}``, unique 1                        SnpUnique to ``h``, data line reserved, wait
+held, not unique                     DATA_MEM    presence ``{r}``, unique 1                        SnpMakeInvalid to the other holders, wait if there are any
 miss                                 DATA_MEM    new SF way: presence ``{r}``, unique 1            SF victim, below
 ==================================== =========== ================================================= =====================================
 
-CleanUnique: as ReadUnique, with COMP in place of every data result, with two differences. A data way in state SD also has its own victim read, so that the LLC's dirty data is written to memory. A line held unique by another requester ``h`` gets SnpCleanInvalid to ``h`` with a data line reserved, in place of SnpUniqueFwd, because the requester takes no data. A miss allocates an SF way as ReadUnique does. CleanUnique is not an allocating request for the range guard.
+CleanUnique: as ReadUnique, with COMP in place of every data result, with two differences. A data way in state SD also has its own victim read, so that the LLC's dirty data is written to memory. A line held unique by another requester ``h`` gets SnpCleanInvalid to ``h`` with a data line reserved, in place of SnpUnique, and wait. A miss allocates an SF way as ReadUnique does. CleanUnique is not an allocating request for the range guard.
 
 Evict: if the way has ``r``, ``r`` is removed from presence and unique is cleared. A held way whose presence becomes zero is freed (LLC: presence 0, state I; SF: state I). The tag result is COMP in every case. If the way lacks ``r``, or on a miss, nothing changes.
 
@@ -208,18 +208,23 @@ A request's own victim read is given in its own tag result (``VICTIM`` = 1 with 
 Outstanding lines
 ~~~~~~~~~~~~~~~~~
 
-A line is outstanding from the decision that snoops it, reserves a buffer line for its data or grants it to a requester, until every snoop response, its memory write completion and its CompAck have arrived. Grants that wait for a CompAck are DATA_LLC, DATA_MEM, FILL_MEM and DATA_FWD, and COMP for CleanUnique.
+A line is outstanding from the decision that snoops it, reserves a buffer line for its data or grants it to a requester, until every snoop response, its memory write completion and its CompAck have arrived. Grants that wait for a CompAck are DATA_LLC, DATA_MEM and FILL_MEM, and COMP for CleanUnique.
 
-The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed, or some held request has re-entered or left the buffer, since it was held. It is then compared again. One held request re-enters at a time, and it keeps its place and age in the buffer until it passes. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
+Grants that wait for snoops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A grant whose decision also snoops other holders of its own line has ``wait`` set in its tag result. The response side must not answer the requester until the block gives a SNOOPS_DONE tag result with the same DBID. The block gives it when every snoop of that tracker entry has been answered and, if a snoop returned data, when that data's memory write has completed. A grant with ``wait`` clear may be answered at once. This keeps a unique grant behind the invalidation of every other copy, and a read behind the memory write of a dirty holder's data. The block sends no forwarding snoop, so that a holder that has dropped its copy never leaves a requester without data.
+
+The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed, or some held request has re-entered or left the buffer, since it was held. It is then compared again, with the ranges, the outstanding lines and the older held requests on its line only, so that two held requests on one line never hold each other. One held request re-enters at a time, and it keeps its place and age in the buffer until it passes. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
 
 A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. A match gives a RETRY tag result and changes nothing. An unknown opcode gets ERROR ahead of this compare. Probes are not compared, so that a sweep never stalls on them.
 
-The snoop issue unit sends a snoop only when no other tracker entry for the same line waits for a CompAck. Snoops of one entry go out one flit per cycle, in presence order, lowest index first.
+The snoop issue unit sends a snoop only when no other tracker entry for the same line waits for a CompAck or has a snoop sent and not yet answered, because CHI does not order two snoops of one line to one requester. Snoops of one entry go out one flit per cycle, in presence order, lowest index first.
 
 Tag result
 ----------
 
-``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue.
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, with the same 16-cycle rule. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue.
 
 ========= ===== ===================================================================
 field     bits  meaning
@@ -236,7 +241,8 @@ victim    38    the LLC way holds a dirty victim to be read first (FILL_MEM, WB_
 line      44:39 coalescing-buffer line for the victim's data, 0 unless victim or VICTIM_READ
 DBID      49:45 tracker entry awaiting the CompAck, 0 unless DBIDvalid
 DBIDvalid 50    a CompAck is expected, with TxnID equal to DBID
-tag       63:51 bits 12:0 of the line's tag
+tag       62:51 bits 11:0 of the line's tag
+wait      63    the response side waits for SNOOPS_DONE with this DBID
 ========= ===== ===================================================================
 
 ========== ===== ===================================================================
@@ -245,16 +251,17 @@ kind       value data banks and response side
 DATA_LLC   0     read the LLC way and send it to the requester
 DATA_MEM   1     read memory and send it to the requester
 FILL_MEM   2     read memory, send it and write it into the LLC way
-DATA_FWD   3     the holder forwards the data to the requester
+(unused)   3     not produced
 COMP       4     completion without data
 WB_WRITE   5     take the WriteBackFull data into the LLC way
 WB_DROP    6     take and discard the WriteBackFull data
 RETRY      7     send a retry to the requester; nothing changed
 ERROR      8     answer with an error; nothing changed
 VICTIM_READ 9    read the LLC way and send it on ``rxdat`` as CopyBackWrData with TxnID ``line``
+SNOOPS_DONE 10   the snoops of the grant with this DBID are answered and their data is in memory
 ========== ===== ===================================================================
 
-For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
+For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. For SNOOPS_DONE every field but kind, bank, DBID and DBIDvalid is zero. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
 
 Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, when two request results reach the merge in one cycle, or when a victim read that has waited 16 cycles leaves ahead of it.
 
@@ -268,7 +275,7 @@ A victim read's data arrives on ``rxdat`` as CopyBackWrData with TxnID equal to 
 Coalescing buffer
 ~~~~~~~~~~~~~~~~~
 
-The buffer has 64 lines, 16 for each bank (line ``16b + i``). A line with data waits in arrival order. A burst is the oldest waiting line followed by the next lines in arrival order for as long as each continues ``A[47:12]`` by one, up to four lines. A burst is sent when four lines are waiting or when its first line has waited 16 cycles. Its lines are released when the memory's Comp arrives.
+The buffer has 64 lines, 16 for each bank (line ``16b + i``). A line with data waits in arrival order. A burst is the oldest waiting line followed by the next lines in arrival order for as long as each continues ``A[47:12]`` by one, up to four lines. A burst is sent when four lines are waiting or when its first line has waited 16 cycles. Its lines are released when the memory's Comp arrives. A line is not sent while another line of the same address has been sent and waits for its Comp, and lines of one address leave in arrival order, because the memory does not order two writes of one address.
 
 Range operations
 ----------------
