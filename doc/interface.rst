@@ -215,7 +215,7 @@ Grants that wait for snoops
 
 A grant whose decision also snoops other holders of its own line has ``wait`` set in its tag result. The response side must not answer the requester until the block gives a SNOOPS_DONE tag result with the same DBID. The block gives it when every snoop of that tracker entry has been answered and, if a snoop returned data, when that data's memory write has completed. A grant with ``wait`` clear may be answered at once. This keeps a unique grant behind the invalidation of every other copy, and a read behind the memory write of a dirty holder's data. The block sends no forwarding snoop, so that a holder that has dropped its copy never leaves a requester without data.
 
-The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed, or some held request has re-entered or left the buffer, since it was held. It is then compared again, with the ranges, the outstanding lines and the older held requests on its line only, so that two held requests on one line never hold each other. One held request re-enters at a time, and it keeps its place and age in the buffer until it passes. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
+The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed, or some held request has re-entered or left the buffer, since it was held. It is then compared again, with the ranges, the outstanding lines and the older held requests on its line only, so that two held requests on one line never hold each other. One held request re-enters at a time, the oldest of those that are ready, so a younger one may re-enter while an older one still waits. It keeps its place and age in the buffer while it is compared again, until it passes. A new request is compared with the line of every held request. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
 
 A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. A match gives a RETRY tag result and changes nothing. An unknown opcode gets ERROR ahead of this compare. Probes are not compared, so that a sweep never stalls on them.
 
@@ -224,7 +224,7 @@ The snoop issue unit sends a snoop only when no other tracker entry for the same
 Tag result
 ----------
 
-``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, with the same 16-cycle rule. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue.
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind every request result that is ready and are taken ahead of victim reads. They are never forced ahead, so a SNOOPS_DONE never leaves before the grant with its DBID, which reaches the merge before any of its snoops is sent. Under request results on every cycle a SNOOPS_DONE can wait without bound, and the grant that waits for it with it. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue.
 
 ========= ===== ===================================================================
 field     bits  meaning
@@ -261,7 +261,7 @@ VICTIM_READ 9    read the LLC way and send it on ``rxdat`` as CopyBackWrData wit
 SNOOPS_DONE 10   the snoops of the grant with this DBID are answered and their data is in memory
 ========== ===== ===================================================================
 
-For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. For SNOOPS_DONE every field but kind, bank, DBID and DBIDvalid is zero. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
+For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. For SNOOPS_DONE every field but kind, bank, DBID and DBIDvalid is zero, and DBIDvalid is 1 without a second CompAck being expected. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
 
 Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, when two request results reach the merge in one cycle, or when a victim read that has waited 16 cycles leaves ahead of it.
 

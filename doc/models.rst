@@ -1,0 +1,261 @@
+Protocol models
+===============
+
+The message protocol of the home node and the pipeline of one tag bank are model-checked with Rumur, an explicit-state checker for the Murphi language. There are two models. ``model/messages.m`` holds two caching requesters, the home node and memory, exchanging CHI messages. ``model/pipeline.m`` holds one tag bank clocked cycle by cycle, with its tables and queues, the merge and the data banks. Both follow the Juliaca-CMO interface specification (sections Directory, Requests, Victims, Outstanding lines, Grants that wait for snoops, Tag result, Snoops and data, Coalescing buffer, Range operations and Bank pipeline) in its version without forwarding snoops.
+
+Running the models
+------------------
+
+``make model`` runs ``make -C model model``. It needs the Debian package ``rumur`` and a C compiler, and installs nothing. Each model is translated to C with ``rumur --threads 4``, compiled with ``cc -O2 -mcx16`` and run. The generated checker takes no options, so the thread count is fixed when the C is generated. Outputs go to ``build/model``. A run fails when it reports an error or a deadlock, when it does not print ``No error found``, or when it takes more than 300 seconds.
+
+The message model is run three times, with its constant ``RUN`` set to 0, 1 and 2 (``messages-0`` to ``messages-2``). The figures below are from one ``make model`` on the project machine (15 cores, four threads used, other jobs running beside it). The whole target took 352 seconds, of which about 110 seconds were translation and compilation.
+
+============= =========== ============== ======== ==============================================
+run           states      rules fired    time (s) content
+============= =========== ============== ======== ==============================================
+messages-0    2,544,943   9,300,728      62       one line, every request, both range operations
+messages-1    2,520,364   11,072,304     60       two lines, LLC victims, CleanInvalid range
+messages-2    4,773,540   20,798,973     118      two lines, SF victims, both range operations
+pipeline      80,520      239,382        0        one bank, two lines of one set
+============= =========== ============== ======== ==============================================
+
+``make model-faults`` checks that the models can fail. It sets each rule constant of the table below to ``false`` in turn, in the run named, and fails unless that run then reports a violation. One ``make model-faults`` took 475 seconds, and every entry failed with the message given.
+
+=================================== ============ ============================================ =========================================================
+constant set false                  run          rule switched off                            violation reported
+=================================== ============ ============================================ =========================================================
+``CLEAR_BY_SNOOP_ONLY``             messages-0   only a snoop clears a presence bit           directory covers every unique holder
+``MARK_AT_LAST_PROBE``              messages-1   marking at the last probe                    memory stale when the range is done
+``HOLD_VICTIM_WAY``                 messages-1   no allocation of a way with a victim read    victim read returns another line's data
+``GUARD_OUTSTANDING``               messages-0   hold or retry on an outstanding line         no deadlock
+``NO_FORWARD_ON_READ``              messages-0   plain snoop for a read of a held line (F3)   no deadlock
+``NO_FORWARD_ON_CLEAN_UNIQUE``      messages-0   SnpCleanInvalid for CleanUnique (F2)         second response in flight to one requester
+``WAIT_FOR_SNOOPS``                 messages-0   wait flag and SNOOPS_DONE (F1)               single writer
+``SNOOPS_DONE_AFTER_WRITE``         messages-0   SNOOPS_DONE after the memory write           every cached copy holds the latest value
+``ONE_SNOOP_PER_LINE``              messages-2   one snoop of a line in flight (F4)           memory stale when the range is done
+``ONE_WRITE_PER_LINE``              messages-0   one memory write of a line in flight (F5)    memory and LLC are current when quiet
+``REENTRY_AFTER_OLDER_ONLY``        messages-1   re-entry compared with older held only (F6)  no deadlock
+``SET_INTERLOCK``                   pipeline     set interlock                                decision made on words that miss an earlier operation
+``REWRITE_STALL``                   pipeline     no issue in the rewrite cycle                decision made on words that miss an earlier operation
+``HOLD_VICTIM_WAY``                 pipeline     no allocation of a way with a victim read    victim read returns another line's data
+``OUTSTANDING_RETRY``               pipeline     bank retry on its own outstanding lines      FILL_MEM returns stale data
+``VICTIM_AFTER_OWN_BANK``           pipeline     forced victim read passes other banks only   victim read of a way that holds no data
+=================================== ============ ============================================ =========================================================
+
+With ``NO_FORWARD_ON_READ`` or ``NO_FORWARD_ON_CLEAN_UNIQUE`` false the model sends the forwarding snoops of the earlier tables (SnpSharedFwd or SnpUniqueFwd with a DATA_FWD grant, or SnpUniqueFwd with COMP). Forwarding is reachable only through these two constants.
+
+Message model
+-------------
+
+Contents
+~~~~~~~~
+
+The model has two requesters (a scalarset, so that the two are interchangeable), the home node, memory, one range and the lines ``LineX`` and ``LineY`` of one set. The range covers ``LineX`` only, so its sweep is one probe. Each line carries a data value from a two-value scalarset, and a ghost copy of the value last written is kept for the checks.
+
+Requesters follow the CHI states I, SC, UC and UD. Each has at most one request in flight. From I a requester sends ReadShared or ReadUnique. From SC it sends CleanUnique or Evict, or drops the line silently. From UC it sends Evict, drops the line silently or writes it. From UD it writes the line again or sends WriteBackFull. A requester with a WriteBackFull in flight keeps the line until CompDBIDResp arrives and answers snoops meanwhile, and its CopyBackWrData then carries the state it has left (invalid data from I). A RetryAck makes the requester send the same request again.
+
+The home node holds:
+
+- the set, reduced to one LLC way and one SF way, with the classes free, data and held, presence per requester and the unique flag;
+- the range guard, which holds a request on an outstanding line, an allocating request to an active range and a request on a held request's line, and a held buffer of one entry in run 0 and two in runs 1 and 2 (a further request that would be held gets RETRY);
+- re-entry of held requests one at a time, oldest first, after a completion, a re-entry or a departure from the held buffer, with the re-entering request keeping its entry and its age;
+- the bank queue (three entries, first in first out) and the bank decision, which retries a request whose line its own decisions made outstanding, and which issues only with two free tracker entries and a free buffer line;
+- three tracker entries with their snoop targets, CompAck wait, wait flag and reserved buffer line;
+- the snoop queue and the snoop issue unit, one flit at a time from the head entry;
+- two coalescing-buffer lines (reserved, filled, written, released at the memory's Comp);
+- the writeback queue for the probe's victim read;
+- the data banks of the LLC way as an ordered queue of tag results, holding later results behind a WB_WRITE until its CopyBackWrData arrives, and the response side, which reads memory for DATA_MEM;
+- the range: activation in the guard, the probe sent after every request that passed the guard before activation is decided, marking of every outstanding tracker entry and buffer line at the probe's decision, and done when the marked entries have completed.
+
+A grant whose tracker entry has the wait flag is answered only when every snoop of that entry has been answered at the home node and the buffer line that took snoop data, if any, has had its memory Comp. This condition stands for the SNOOPS_DONE tag result. Once true it stays true, and the answer itself may come at any later step, so a SNOOPS_DONE delayed in the merge gives no behaviour that the model lacks.
+
+Every message is a slot of its own (a requester's response, each snoop and snoop response of a tracker entry, a CompAck, a CopyBackWrData, a memory write and its Comp), and any slot can be delivered at any time. The channels are therefore unordered, which is the CHI guarantee between a home node and a requester on all four links. Memory writes are unordered as well.
+
+The three runs bound the state space as follows. Run 0 uses ``LineX`` alone with every request and both range operations (CleanInvalid and CleanShared). Runs 1 and 2 add ``LineY`` to make victims. Requesters read ``LineY`` and drop their copy as soon as it arrives, so ``LineY`` stays in the directory with a stale presence. In run 1 ``LineY`` is read with ReadShared, which takes the LLC way, and in run 2 with ReadUnique, which takes the SF way. In both, ``LineX`` is only read with ReadUnique, written and written back. Run 1 has only the CleanInvalid range.
+
+Properties
+~~~~~~~~~~
+
+================================================ ==========================================================
+check                                            meaning
+================================================ ==========================================================
+single writer                                    a requester in UC or UD is the only one with the line
+every cached copy holds the latest value         every SC, UC or UD copy equals the last value written
+directory covers every holder                    a requester with the line is in the presence of its way, or a snoop to it is pending, or its WriteBackFull has been decided
+directory covers every unique holder             a requester in UC or UD is the holder of a held unique way, with the same exceptions
+a line is in one way                             never in both ways of the set
+memory and LLC are current when quiet            with nothing in flight and no UD copy, memory (or the LLC for a data way in SD) holds the latest value
+no deadlock                                      with work in progress, some step other than a new request, and other than a re-entry that the guard would hold again at once, can be taken
+memory stale when the range is done              at done, memory holds the value of the probe's decision, unless the line was written since
+unexpected messages                              every response, snoop response, CompAck and CopyBackWrData is checked against the state that receives it
+second response in flight to one requester       a requester never has two responses to one request
+victim read returns another line's data          the data banks read a victim from a way that holds that line
+WB_WRITE took invalid CopyBackWrData             the LLC never takes data from a requester that lost the line
+dirty line dropped by WB_DROP                    WB_DROP never meets a requester still in UD
+data with no reserved sink                       snoop data and victim data always find a reserved buffer line
+================================================ ==========================================================
+
+A re-entry that is held again at once changes only the wake flags of the held requests, so two held requests could pass the turn between them for ever. The ``no deadlock`` check therefore does not count such a re-entry as a step. Rumur's own deadlock check (a state without a step to a different state) is also on, but it cannot fire while a requester can always send a new request. Livelock in general is not checked: a request that is retried or held may be so for ever while other requests proceed. Rumur's ``liveness`` property is not used, because on run 0 it proved about 1,500 of 2.5 million states a second, far beyond the five-minute limit.
+
+Left out
+~~~~~~~~
+
+- The set is one LLC way and one SF way, so replacement age is never consulted and every allocation takes the only way of its class.
+- Queue depths are those of the list above, not those of the design. A held buffer of eight entries, 32 tracker entries and 64 buffer lines are not modelled.
+- Only ``LineX`` is in the range, the range is started once, and MakeInvalid ranges are not modelled.
+- ReadClean is not modelled (it is decided as ReadShared). MakeInvalid and the single-line CMOs are not sent by requesters. ReadUnique is not sent from SC.
+- Requests on ``LineY`` in runs 1 and 2 do not leave copies behind, and in those runs ``LineX`` is not read shared, cleaned unique or evicted. The SnpShared of a ReadShared is therefore checked in run 0 only.
+- Error correction, the ERROR tag result and link credits are not modelled. Memory bursts are single lines.
+- The response side and the data banks are modelled only as far as the ordering of tag results, the wait for SNOOPS_DONE and the reading of memory. The place of SNOOPS_DONE among other tag results in the merge is not modelled.
+
+Pipeline model
+--------------
+
+Contents
+~~~~~~~~
+
+The model is one tag bank, clocked one edge per step, with its four stages: issue (SRAM address, edge 4), check (words and the outstanding-line compare, edge 5), decision (edge 6), and rewrite with the queue writes (edge 7). Every register takes its next value from the current state, so the words read at issue are the SRAM contents before that edge. The bank issues from its input queue (two entries) when no operation was issued in either of the two previous cycles (both lines share one set, so this is the set interlock), not in the cycle in which the decision in stage 6 rewrites, and only when the writeback and snoop queues (depth 2) have more free entries than operations in flight, two of three tracker entries are free and one of two buffer lines is free. There is no bypass.
+
+The set has two LLC ways with tag, state (I, SC, SD) and a held flag. One abstract requester sends ReadShared and ReadUnique on a line it does not hold and WriteBackFull on a line it holds, at most one operation a cycle, and the range sends one CleanInvalid probe of ``LineX``. A ReadUnique miss takes an LLC way as held, in place of an SF way. A requester that is granted a line unique writes it at once, so memory and the LLC copy become stale until the line comes back.
+
+The decision follows the request tables for these operations, including own victim reads in the tag result and snoops for held victims, and retries a request whose line is outstanding at the check stage. A way with a victim read in the writeback queue is not chosen for allocation. Request results go through the merge to the data banks at edge 8. In any cycle the merge may instead give its output to an older result of another bank. A victim read that has waited its 16 cycles passes only results of other banks, and every result in this model's merge comes from its own bank, so with the rule in force a victim read leaves only when the merge holds no request result. The data banks apply tag results in the order given. Snoops are answered with the holder's data only when no grant of the line waits for its CompAck, CompAck follows the grant, and the memory's Comp follows the data.
+
+Properties
+~~~~~~~~~~
+
+================================================ ==========================================================
+check                                            meaning
+================================================ ==========================================================
+decision made on words that miss an earlier op   the words read at issue equal the directory after every earlier decision, so two operations on one line take effect in issue order
+victim read returns another line's data          a victim read finds the victim's own current data in the way (design review DR-3)
+DATA_LLC, DATA_MEM, FILL_MEM return stale data   the data banks and memory hold the latest data of the line when it is read
+merge input overflow, data bank queue overflow   the model's finite queues are never exceeded
+no deadlock                                      with work in progress, a stage, queue, merge or environment step is possible
+================================================ ==========================================================
+
+Left out
+~~~~~~~~
+
+- One bank, one set and two LLC ways. SF ways, presence of several requesters, ages and error correction are not modelled.
+- With one requester no grant snoops other holders of its own line, so no grant has the wait flag and no SNOOPS_DONE result is made.
+- Other banks appear only as merge cycles taken from this bank.
+- Queue depths are 2, against a design range of 4 to 12.
+- CleanShared probes, CleanUnique, Evict and the range guard are not modelled. The guard would only keep more requests away from the bank.
+- The CopyBackWrData of a WB_WRITE is taken to arrive with the tag result.
+
+Decisions
+---------
+
+These readings of the specification were needed to write the models. Each is a rule that the design and its testbench must follow.
+
+1. A requester answers SnpCleanShared from UD with SnpRespData and keeps the line in UC. It answers SnpShared from UD with SnpRespData and from UC with SnpResp, and keeps the line in SC in both cases. It answers SnpUnique and SnpCleanInvalid from UD with SnpRespData and from SC or UC with SnpResp, and goes to I.
+2. A requester in I answers every snoop with SnpResp and no data, including a requester whose WriteBackFull is in flight.
+3. SnpMakeInvalid is sent only to clean holders. A requester in UD that receives one is an error in the model, because its dirty data would be lost.
+4. A CleanUnique Comp that reaches a requester that has lost its copy leaves the requester in I. The directory then names it as the unique holder, which over-approximates.
+5. The response side reads memory for DATA_MEM when it answers, not when the tag result is given. Reading later is the stricter case, and the guard must keep the line's memory write ahead of it. A DATA_MEM with wait reads memory only after SNOOPS_DONE, so it reads the data that a dirty holder returned.
+6. The snoops of a grant with wait are sent although that grant's own tracker entry waits for its CompAck. The snoop issue rule looks only at other entries of the line.
+7. The bank's outstanding-line compare uses the lines of tracker entries and buffer lines, whether from requests or probes, as they stand in the check cycle.
+8. A request that the bank retries re-enters from the requester as a new request.
+9. A request that re-enters from the held buffer keeps its entry while it is compared again, so a new request cannot take that entry, and it is older than every request held after it first entered the buffer. A request is held behind a re-entering request of its line as behind any held request.
+
+Findings
+--------
+
+Seven faults in the earlier specification were found by the models. The specification now holds a fix for each, and each fix is in the models behind the constant named. R0 and R1 are requesters, X and Y lines of one set, and X lies in the range. Every scenario is to be built as a bench test. The last column of the table names the existing bench run proposed to hold it.
+
+===== ================================================= ============================== ==========
+id    fault in the earlier specification               constant                       bench run
+===== ================================================= ============================== ==========
+F1    unique grant before other copies are invalidated  ``WAIT_FOR_SNOOPS``            dr_order
+F2    CleanUnique answered by a forwarded CompData      ``NO_FORWARD_ON_CLEAN_UNIQUE`` dr_order
+F3    forwarding snoop to a holder without a copy       ``NO_FORWARD_ON_READ``         dr_data
+F4    two snoops of one line in flight to one holder    ``ONE_SNOOP_PER_LINE``         dr_data
+F5    two memory writes of one line in flight           ``ONE_WRITE_PER_LINE``         dr_data
+F6    held requests on one line hold each other         ``REENTRY_AFTER_OLDER_ONLY``   dr_order
+F7    victim read ahead of an older result for its way  ``VICTIM_AFTER_OWN_BANK``      dr_order
+===== ================================================= ============================== ==========
+
+``SNOOPS_DONE_AFTER_WRITE`` is part of the fix for F1 and F3 and has its scenario under F3.
+
+Adopted fix for F1, F2 and F3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first fixes proposed for these three findings kept the forwarding snoops. They delayed the requester's answer until the snoops of its entry were answered (F1), sent SnpUnique with a reserved line in place of a forwarding snoop for CleanUnique (F2), and gave a DATA_MEM tag result when a forwarding snoop was answered without forwarding (F3). The last of these needed a second tag result for one grant, and a reserved line for SnpUniqueFwd as well, because the fallback can read memory only after a dirty holder's data has been written.
+
+The specification adopted one rule in their place. The block sends no forwarding snoop. A read of a line held unique by another requester gets DATA_MEM, with SnpShared (ReadShared, ReadClean) or SnpUnique (ReadUnique) to the holder and a data line reserved. A CleanUnique against another unique holder gets COMP, with SnpCleanInvalid to the holder and a data line reserved. Every grant whose decision also snoops other holders of its own line has ``wait`` set in its tag result. The response side answers such a grant only after the SNOOPS_DONE tag result with the same DBID, which the block gives when every snoop of the entry has been answered and any data that a snoop returned has had its memory Comp. A holder that has dropped its copy then simply answers SnpResp, and the requester reads memory, which is current. One mechanism thus covers F1 and F3, every grant has exactly one tag result, and no requester is ever left without data. The cost is a memory read where a holder could have forwarded, and the wait of a read behind the memory write of a dirty holder's data.
+
+F1 Unique grant before other copies are invalidated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the earlier specification a ReadUnique or CleanUnique on a data way, or on a held way that is not unique, sent SnpMakeInvalid to the other holders and gave its grant at once. In the trace, R1 reads X with ReadShared and holds it in SC. R0 then sends ReadUnique X, which hits the data way and is granted DATA_LLC with SnpMakeInvalid to R1 queued. The data banks send CompData in UC to R0 before the snoop reaches R1, so R0 holds X unique while R1 still holds it shared, and ``single writer`` fails. With ``WAIT_FOR_SNOOPS`` false in the present model the shortest trace is the same fault on the SnpShared path. R0 holds X unique in the SF way, R1's ReadShared X is granted DATA_MEM with SnpShared to R0, and R1 is answered in SC before R0 has left UC.
+
+The fix is the wait flag and SNOOPS_DONE above. The tables give ``wait`` to the data-way and held-not-unique rows of ReadUnique and CleanUnique when they have other holders to snoop, and to every row that snoops another unique holder.
+
+Scenario: R1 ReadShared X (FILL_MEM, R1 in SC). R0 ReadUnique X. Hold R1's snoop response. Check that the tag result is DATA_LLC with ``wait`` set and SnpMakeInvalid to R1 on ``txsnp``, that no SNOOPS_DONE for its DBID appears on ``tagres`` until R1's SnpResp has been sent on ``rxrsp``, and that exactly one SNOOPS_DONE with that DBID follows it. Repeat with X held unique by R0 in the SF way and a ReadShared X from R1, which must give DATA_MEM with ``wait`` and SnpShared to R0.
+
+F2 CleanUnique against another unique holder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CleanUnique followed the ReadUnique table with COMP in place of data, so a line held unique by another requester gave SnpUniqueFwd and COMP. In the trace, R0 reads X with ReadShared and holds it in SC, and sends CleanUnique X. R1's ReadUnique X is decided first (SnpMakeInvalid to R0, which goes to I), and R1 gets UC and sends its CompAck. R0's CleanUnique is then decided against the line held unique by R1 and gets COMP with SnpUniqueFwd to R1. R1 forwards CompData to R0 while the Comp is still in flight, and the model reports a second response in flight to one requester.
+
+The first proposal sent SnpUnique with a reserved line and COMP. The specification sends SnpCleanInvalid with a reserved line, COMP and ``wait``. The two snoops behave alike in the model, because the requester takes no data in either case.
+
+Scenario: R0 ReadShared X (R0 in SC). R0 sends CleanUnique X and R1 sends ReadUnique X, with R1's request ahead at the bank. R0 answers the SnpMakeInvalid and R1 sends its CompAck. Check that R0's CleanUnique then gives COMP with ``wait`` set, that ``txsnp`` carries SnpCleanInvalid to R1 with a non-zero line in its TxnID and FwdNID and FwdTxnID zero, and that SNOOPS_DONE follows R1's answer (and the memory Comp when R1 answers with data).
+
+F3 Forwarding snoop to a holder without a copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A unique holder in UC may drop the line silently or have an Evict in flight. In the trace, R0 reads X with ReadUnique, gets it in UC in the SF way, sends its CompAck, and drops X silently. R1's ReadShared X is then decided as DATA_FWD with SnpSharedFwd to R0. R0 answers SnpResp from I without forwarding, so R1 never gets data, its CompAck never comes and its tracker entry never completes. The model reports ``no deadlock``.
+
+The fix is the one described above. R1's ReadShared now gets DATA_MEM with ``wait`` and SnpShared to R0, R0 answers SnpResp, and R1 reads memory after SNOOPS_DONE. With ``SNOOPS_DONE_AFTER_WRITE`` false the model shows why SNOOPS_DONE must also wait for the memory write. R0 holds X in UD, R1's ReadUnique X gets DATA_MEM with SnpUnique to R0, R0 answers with the dirty data into the reserved line, and R1 is answered from memory before that line is written, so ``every cached copy holds the latest value`` fails.
+
+Scenario: R0 ReadUnique X (SF way, DATA_MEM) and CompAck. R0 sends Evict X, held in the network. R1 ReadUnique X. Check DATA_MEM with ``wait`` and SnpUnique to R0, R0 answers SnpResp, SNOOPS_DONE follows, R1's CompAck completes the entry, and the Evict then gives COMP. In a second case R0 writes X first and answers SnpUnique with SnpRespData. Check that SNOOPS_DONE comes only after the memory's Comp for that line, and that memory then holds R0's data.
+
+F4 Two snoops to one line in flight to one holder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe's SnpCleanShared and a later back-invalidation SnpUnique of the same line could both be in flight to its holder. In the trace, R0 reads X with ReadUnique into the SF way and writes it. A CleanShared range over X is started, and its probe sends SnpCleanShared to R0 with a line reserved and marked. R1's ReadUnique Y misses and evicts X from the SF way, which sends SnpUnique to R0 with a second, unmarked line. R0 answers the SnpUnique first with its dirty data and the SnpCleanShared with SnpResp. The probe's entry completes, the range is done, and X's data is still in the unmarked line, so memory is stale at done. The specification now sends a snoop only when no other tracker entry of the line waits for a CompAck or has a snoop sent and not yet answered, as proposed.
+
+Scenario: as in the trace, with R0's answer to the SnpCleanShared held back. Check that the SnpUnique of X is not sent on ``txsnp`` before that answer has arrived on ``rxrsp`` or ``rxdat``, and that memory holds R0's data when ``RANGE_STATUS.done`` is read.
+
+F5 Two memory writes of one line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Probes are not compared with outstanding lines, so a probe could place data of a line in a second buffer line while the first still waited for its Comp, and the memory does not order two writes of one address. In the trace, R0 reads X with ReadUnique, writes it and writes it back (WB_WRITE, LLC in SD). R1 reads X with ReadShared and sends CleanUnique X, which gets COMP with its own victim read of the LLC's data into buffer line A. R1 writes X. A CleanShared probe then sends SnpCleanShared to R1, whose new data goes into buffer line B. B's write completes before A's, and memory ends with the older value. The specification now sends no line while a line of the same address waits for its Comp, and lines of one address leave in arrival order, as proposed.
+
+Scenario: as in the trace, with the memory's Comp for line A held back. Check that the WriteNoSnpFull carrying B is not sent on ``txreq`` before A's Comp, and that memory holds R1's data at range done.
+
+F6 Held requests on one line hold each other
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held request was compared again on re-entry with every held request, so two requests held on one line held each other. The model finds this without a range. R0's ReadShared Y is granted, and R1's ReadShared Y is retried by the bank and then held because Y is outstanding. R0 reads Y again and is held as well, by the outstanding line and by R1's line. R0's CompAck completes the entry and wakes both. R1, the older, re-enters and is held again by R0's line, which wakes R0, and R0 re-enters and is held again by R1's line, for ever. Nothing else is outstanding, so no request on Y is ever decided. The first proposal left out the held lines from the compare altogether. The specification compares a re-entering request with the ranges, the outstanding lines and the older held requests on its line, so the oldest request on a line always passes once its line and ranges are free, while a younger request still waits behind it.
+
+Scenario: R0 ReadShared X and hold its CompAck. R1 ReadShared X and then R2 ReadShared X, so that both are held (``STATUS`` bits 11:8 read 2). Send R0's CompAck. Check that both requests are decided, R1's first, with no RETRY. Repeat with R1 and R2 held by an active CleanInvalid range over X and nothing outstanding on X when the range is done.
+
+F7 Victim read ahead of an older result for its way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A victim read waits at most 16 cycles. When other banks kept the merge busy, a request result decided before the probe, such as a WB_WRITE into the same way, could still be waiting when the 16 cycles ended. The victim read then reached the data banks first and read the way before the write. In the trace, R0's ReadUnique X is granted in way 1 and its WriteBackFull X gives WB_WRITE of way 1, which waits in the merge. A CleanInvalid probe of X then queues a VICTIM_READ of way 1, which leaves first and reads a way that does not yet hold X's data. The first proposal let the victim read pass only results decided after it. The specification lets a forced victim read pass only results of other banks, which needs no age compare in the merge.
+
+Scenario: in one bank, R0 ReadUnique X and WriteBackFull X (WB_WRITE of way w). Keep the other three banks sending request results for more than 16 cycles while a CleanInvalid probe of X queues a VICTIM_READ of way w. Check on ``tagres`` that the WB_WRITE of way w comes before the VICTIM_READ of way w, that the VICTIM_READ does leave ahead of later results of the other banks, and that memory holds R0's data.
+
+Design review coverage
+----------------------
+
+======= =========================================================== ====================================
+review  model check                                                 run with the rule off
+======= =========================================================== ====================================
+DR-1    WriteBackFull after its requester lost the line completes   messages-0, ``CLEAR_BY_SNOOP_ONLY``: the LLC way is allocated while another requester holds the line unique
+        without allocation (WB_DROP); the LLC never takes invalid
+        data
+DR-2    memory holds the line's data when the range is done         messages-1, ``MARK_AT_LAST_PROBE``: a ReadShared of Y evicts dirty X before the probe, and the range is done with X's data in the buffer
+DR-3    a victim read never reads a later fill                      messages-1 and pipeline, ``HOLD_VICTIM_WAY``: a fill of Y takes the way of X's queued victim read
+DR-4    requests on outstanding lines are held or retried           messages-0, ``GUARD_OUTSTANDING``: a second grant to a requester that already has one on the line reaches a state with work in progress and no possible step; pipeline, ``OUTSTANDING_RETRY``: a read is served from memory before the line's write completes
+======= =========================================================== ====================================
+
+Bench tests for DR-1 to DR-4 are those of the design review table. The model traces give their message sequences:
+
+- DR-1: R0 ReadUnique X and writes it, R0 sends WriteBackFull X, R1 ReadUnique X is decided first (DATA_MEM with ``wait``, SnpUnique to R0, R0 answers with its dirty data and goes to I). The WriteBackFull is then decided and must give WB_DROP.
+- DR-2: R1 ReadUnique X, writes it and sends WriteBackFull X (LLC SD). R0 ReadShared Y takes the LLC way (victim read of X into a buffer line). A CleanInvalid range over X is started and its probe misses. The range must not be done before the memory's Comp for X.
+- DR-3: as DR-2, but X's victim read comes from the CleanInvalid probe (the way is freed with a VICTIM_READ queued), and R0 ReadShared Y follows. Y must not be filled into that way while the VICTIM_READ waits.
+- DR-4: with a back-invalidation, a victim read or a grant awaiting CompAck outstanding on X, a request on X must be held by the guard or retried by the bank, and a DATA_MEM or FILL_MEM for X must come after the memory's Comp for X.
