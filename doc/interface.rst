@@ -224,7 +224,7 @@ The snoop issue unit sends a snoop only when no other tracker entry for the same
 Tag result
 ----------
 
-``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind every request result that is ready and are taken ahead of victim reads. They are never forced ahead, so a SNOOPS_DONE never leaves before the grant with its DBID, which reaches the merge before any of its snoops is sent. Under request results on every cycle a SNOOPS_DONE can wait without bound, and the grant that waits for it with it. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue.
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, lowest tracker entry first. After 16 cycles a SNOOPS_DONE passes request results of other banks, never one of its own bank. Its grant comes from its own bank and reaches the merge before any of its snoops is sent, so a SNOOPS_DONE never leaves before the grant with its DBID. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue.
 
 ========= ===== ===================================================================
 field     bits  meaning

@@ -43,6 +43,7 @@ module bank_decide
   output logic [TAG_W-1:0]         res_trk0_tag,
   output logic [4:0]               res_trk0_snoops,
   output logic                     res_trk0_compack,
+  output logic                     res_trk0_wait,
   output logic                     res_trk0_line_valid,
   output logic [3:0]               res_trk0_line,
   output logic                     res_trk1_valid,
@@ -81,8 +82,7 @@ module bank_decide
   output logic [RNF-1:0]           snp_push_own_targets,
   output logic [RNF-1:0]           snp_push_victim_targets,
   output logic                     snp_push_use_trk1,
-  output logic                     snp_push_line_valid,
-  output logic                     snp_push_fwd
+  output logic                     snp_push_line_valid
 );
 
   // way classes, per way so that only class bits pass the hit select
@@ -305,7 +305,6 @@ module bank_decide
   logic [RNF-1:0] own_snoop_targets;
   logic           own_snoop_all;
   logic           own_snoop_line;
-  logic           own_snoop_fwd;
   logic           own_victim_read;
 
   always_comb begin
@@ -331,7 +330,6 @@ module bank_decide
     own_snoop_targets = others;
     own_snoop_all     = 1'b0;
     own_snoop_line    = 1'b0;
-    own_snoop_fwd     = 1'b0;
     own_victim_read   = 1'b0;
 
     if (!known) begin
@@ -352,15 +350,14 @@ module bank_decide
           new_presence = requester;
           new_unique   = 1'b0;
         end else if (hit_unique) begin
-          kind              = TR_DATA_FWD;
+          kind              = TR_DATA_MEM;
           new_presence      = hit_presence | requester;
           new_unique        = 1'b0;
           own_snoop         = 1'b1;
-          own_snoop_opcode  = OP_SNPSHAREDFWD;
+          own_snoop_opcode  = OP_SNPSHARED;
           own_snoop_targets = hit_presence;
           own_snoop_all     = 1'b1;
           own_snoop_line    = 1'b1;
-          own_snoop_fwd     = 1'b1;
         end else begin
           kind         = TR_DATA_MEM;
           new_presence = hit_presence | requester;
@@ -380,16 +377,15 @@ module bank_decide
         end else if (hit_unique && has_requester) begin
           kind = is_read_unique ? TR_DATA_MEM : TR_COMP;
         end else if (hit_unique) begin
-          kind              = is_read_unique ? TR_DATA_FWD : TR_COMP;
+          kind              = is_read_unique ? TR_DATA_MEM : TR_COMP;
           own_write         = 1'b1;
           new_presence      = requester;
           new_unique        = 1'b1;
           own_snoop         = 1'b1;
-          own_snoop_opcode  = is_read_unique ? OP_SNPUNIQUEFWD : OP_SNPCLEANINVALID;
+          own_snoop_opcode  = is_read_unique ? OP_SNPUNIQUE : OP_SNPCLEANINVALID;
           own_snoop_targets = hit_presence;
           own_snoop_all     = 1'b1;
-          own_snoop_line    = is_clean_unique;
-          own_snoop_fwd     = is_read_unique;
+          own_snoop_line    = 1'b1;
         end else begin
           kind         = is_read_unique ? TR_DATA_MEM : TR_COMP;
           own_write    = 1'b1;
@@ -520,6 +516,11 @@ module bank_decide
       corrected_count = corrected_count + 4'(way_corrected[w]);
   end
 
+  // a grant that also snoops other holders of its line is answered only after SNOOPS_DONE
+  logic grant_wait;
+
+  assign grant_wait = act & compack & own_snoop_valid;
+
   // back-invalidations never wait for a CompAck
   assign res_trk1_compack = 1'b0;
 
@@ -543,7 +544,8 @@ module bank_decide
     tagres_next[TR_LINE_LO +: 6]      = ((act & own_victim_read) | victim_read) ? {bank, op_line} : 6'd0;
     tagres_next[TR_DBID_LO +: 5]      = (act & compack) ? {bank, op_trk0} : 5'd0;
     tagres_next[TR_DBIDV_LO]          = act & compack;
-    tagres_next[TR_TAG_LO +: 13]      = op_tag[12:0];
+    tagres_next[TR_TAG_LO +: TR_TAG_W] = op_tag[TR_TAG_W-1:0];
+    tagres_next[TR_WAIT_LO]           = grant_wait;
   end
 
   always_ff @(posedge clk) begin
@@ -563,6 +565,7 @@ module bank_decide
       res_request         <= 1'b0;
       res_probe_last      <= 1'b0;
       res_trk0_compack    <= 1'b0;
+      res_trk0_wait       <= 1'b0;
       res_trk0_line_valid <= 1'b0;
       res_trk1_line_valid <= 1'b0;
       res_line_victim     <= 1'b0;
@@ -587,6 +590,7 @@ module bank_decide
       res_request         <= ~op_probe;
       res_probe_last      <= op_last;
       res_trk0_compack    <= act & compack;
+      res_trk0_wait       <= grant_wait;
       res_trk0_line_valid <= own_snoop_valid & own_snoop_line;
       res_trk1_line_valid <= victim_snoop_valid & victim_snoop_line;
       res_line_victim     <= (act & own_victim_read) | victim_read;
@@ -639,7 +643,6 @@ module bank_decide
     snp_push_victim_targets <= victim_presence;
     snp_push_use_trk1   <= ~own_snoop_valid;
     snp_push_line_valid <= own_snoop_valid ? own_snoop_line : victim_snoop_line;
-    snp_push_fwd        <= own_snoop_valid & own_snoop_fwd;
   end
 
 endmodule

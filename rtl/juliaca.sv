@@ -99,6 +99,7 @@ module juliaca
   logic [TAG_W-1:0]         res_trk0_tag [BANKS];
   logic [4:0]               res_trk0_snoops [BANKS];
   logic                     res_trk0_compack [BANKS];
+  logic                     res_trk0_wait [BANKS];
   logic                     res_trk0_line_valid [BANKS];
   logic [3:0]               res_trk0_line [BANKS];
   logic                     res_trk1_valid [BANKS];
@@ -124,8 +125,6 @@ module juliaca
   logic [2:0]               snp_trk [BANKS];
   logic                     snp_line_valid [BANKS];
   logic [3:0]               snp_line [BANKS];
-  logic [6:0]               snp_fwd_srcid [BANKS];
-  logic [11:0]              snp_fwd_txnid [BANKS];
   logic                     snp_ready [BANKS];
   logic                     err_valid [BANKS];
   logic                     err_uncorrectable [BANKS];
@@ -315,6 +314,10 @@ module juliaca
   logic [SET_W-1:0]    trk_set [TRK_ENTRIES];
   logic [TAG_W-1:0]    trk_tag [TRK_ENTRIES];
   logic                trk_compack [TRK_ENTRIES];
+  logic                trk_snooping [TRK_ENTRIES];
+  logic                done_valid;
+  logic [4:0]          done_entry;
+  logic                done_take;
   logic                line_valid [LINES];
   logic [SET_W-1:0]    line_set [LINES];
   logic [TAG_W-1:0]    line_tag [LINES];
@@ -495,6 +498,7 @@ module juliaca
     .res_trk0_tag        (res_trk0_tag[0]),
     .res_trk0_snoops     (res_trk0_snoops[0]),
     .res_trk0_compack    (res_trk0_compack[0]),
+    .res_trk0_wait       (res_trk0_wait[0]),
     .res_trk0_line_valid (res_trk0_line_valid[0]),
     .res_trk0_line       (res_trk0_line[0]),
     .res_trk1_valid      (res_trk1_valid[0]),
@@ -521,8 +525,8 @@ module juliaca
     .snp_trk             (snp_trk[0]),
     .snp_line_valid      (snp_line_valid[0]),
     .snp_line            (snp_line[0]),
-    .snp_fwd_srcid       (snp_fwd_srcid[0]),
-    .snp_fwd_txnid       (snp_fwd_txnid[0]),
+    .snp_fwd_srcid       (),
+    .snp_fwd_txnid       (),
     .snp_ready           (snp_ready[0]),
     .err_valid           (err_valid[0]),
     .err_uncorrectable   (err_uncorrectable[0]),
@@ -571,6 +575,7 @@ module juliaca
     .res_trk0_tag        (res_trk0_tag[1]),
     .res_trk0_snoops     (res_trk0_snoops[1]),
     .res_trk0_compack    (res_trk0_compack[1]),
+    .res_trk0_wait       (res_trk0_wait[1]),
     .res_trk0_line_valid (res_trk0_line_valid[1]),
     .res_trk0_line       (res_trk0_line[1]),
     .res_trk1_valid      (res_trk1_valid[1]),
@@ -597,8 +602,8 @@ module juliaca
     .snp_trk             (snp_trk[1]),
     .snp_line_valid      (snp_line_valid[1]),
     .snp_line            (snp_line[1]),
-    .snp_fwd_srcid       (snp_fwd_srcid[1]),
-    .snp_fwd_txnid       (snp_fwd_txnid[1]),
+    .snp_fwd_srcid       (),
+    .snp_fwd_txnid       (),
     .snp_ready           (snp_ready[1]),
     .err_valid           (err_valid[1]),
     .err_uncorrectable   (err_uncorrectable[1]),
@@ -647,6 +652,7 @@ module juliaca
     .res_trk0_tag        (res_trk0_tag[2]),
     .res_trk0_snoops     (res_trk0_snoops[2]),
     .res_trk0_compack    (res_trk0_compack[2]),
+    .res_trk0_wait       (res_trk0_wait[2]),
     .res_trk0_line_valid (res_trk0_line_valid[2]),
     .res_trk0_line       (res_trk0_line[2]),
     .res_trk1_valid      (res_trk1_valid[2]),
@@ -673,8 +679,8 @@ module juliaca
     .snp_trk             (snp_trk[2]),
     .snp_line_valid      (snp_line_valid[2]),
     .snp_line            (snp_line[2]),
-    .snp_fwd_srcid       (snp_fwd_srcid[2]),
-    .snp_fwd_txnid       (snp_fwd_txnid[2]),
+    .snp_fwd_srcid       (),
+    .snp_fwd_txnid       (),
     .snp_ready           (snp_ready[2]),
     .err_valid           (err_valid[2]),
     .err_uncorrectable   (err_uncorrectable[2]),
@@ -723,6 +729,7 @@ module juliaca
     .res_trk0_tag        (res_trk0_tag[3]),
     .res_trk0_snoops     (res_trk0_snoops[3]),
     .res_trk0_compack    (res_trk0_compack[3]),
+    .res_trk0_wait       (res_trk0_wait[3]),
     .res_trk0_line_valid (res_trk0_line_valid[3]),
     .res_trk0_line       (res_trk0_line[3]),
     .res_trk1_valid      (res_trk1_valid[3]),
@@ -749,8 +756,8 @@ module juliaca
     .snp_trk             (snp_trk[3]),
     .snp_line_valid      (snp_line_valid[3]),
     .snp_line            (snp_line[3]),
-    .snp_fwd_srcid       (snp_fwd_srcid[3]),
-    .snp_fwd_txnid       (snp_fwd_txnid[3]),
+    .snp_fwd_srcid       (),
+    .snp_fwd_txnid       (),
     .snp_ready           (snp_ready[3]),
     .err_valid           (err_valid[3]),
     .err_uncorrectable   (err_uncorrectable[3]),
@@ -774,6 +781,9 @@ module juliaca
     .wb_valid     (wb_valid),
     .wb_tagres    (wb_tagres),
     .wb_ready     (wb_ready),
+    .done_valid   (done_valid),
+    .done_entry   (done_entry),
+    .done_take    (done_take),
     .tagres_valid (tagres_valid),
     .tagres_data  (tagres_data),
     .req_retired  (req_retired),
@@ -797,6 +807,7 @@ module juliaca
     .res_trk0_tag        (res_trk0_tag),
     .res_trk0_snoops     (res_trk0_snoops),
     .res_trk0_compack    (res_trk0_compack),
+    .res_trk0_wait       (res_trk0_wait),
     .res_trk0_line_valid (res_trk0_line_valid),
     .res_trk0_line       (res_trk0_line),
     .res_trk1_valid      (res_trk1_valid),
@@ -811,11 +822,16 @@ module juliaca
     .rsp_flit            (rsp_flit),
     .dat_valid           (dat_valid),
     .dat_header          (dat_flit[63:0]),
+    .line_free           (line_free),
     .trk_free            (trk_free),
     .trk_valid           (trk_valid),
     .trk_set             (trk_set),
     .trk_tag             (trk_tag),
     .trk_compack         (trk_compack),
+    .trk_snooping        (trk_snooping),
+    .done_valid          (done_valid),
+    .done_entry          (done_entry),
+    .done_take           (done_take),
     .release_valid       (release_valid),
     .release_line        (release_line),
     .mark                (mark),
@@ -841,13 +857,12 @@ module juliaca
     .snp_trk          (snp_trk),
     .snp_line_valid   (snp_line_valid),
     .snp_line         (snp_line),
-    .snp_fwd_srcid    (snp_fwd_srcid),
-    .snp_fwd_txnid    (snp_fwd_txnid),
     .snp_ready        (snp_ready),
     .trk_valid        (trk_valid),
     .trk_set          (trk_set),
     .trk_tag          (trk_tag),
     .trk_compack      (trk_compack),
+    .trk_snooping     (trk_snooping),
     .credit_available (txsnp_credit_available),
     .credit_take      (txsnp_credit_take),
     .flit_valid       (txsnp_flit_valid),

@@ -133,6 +133,7 @@ package juliaca_pkg;
   localparam logic [3:0] TR_DATA_LLC    = 4'd0;
   localparam logic [3:0] TR_DATA_MEM    = 4'd1;
   localparam logic [3:0] TR_FILL_MEM    = 4'd2;
+  // value 3 was the forwarding result and is never produced
   localparam logic [3:0] TR_DATA_FWD    = 4'd3;
   localparam logic [3:0] TR_COMP        = 4'd4;
   localparam logic [3:0] TR_WB_WRITE    = 4'd5;
@@ -140,6 +141,7 @@ package juliaca_pkg;
   localparam logic [3:0] TR_RETRY       = 4'd7;
   localparam logic [3:0] TR_ERROR       = 4'd8;
   localparam logic [3:0] TR_VICTIM_READ = 4'd9;
+  localparam logic [3:0] TR_SNOOPS_DONE = 4'd10;
 
   // tag result fields
   localparam int TR_KIND_LO     = 0;   // 4
@@ -154,7 +156,9 @@ package juliaca_pkg;
   localparam int TR_LINE_LO     = 39;  // 6
   localparam int TR_DBID_LO     = 45;  // 5
   localparam int TR_DBIDV_LO    = 50;  // 1
-  localparam int TR_TAG_LO      = 51;  // 13, low bits of the tag, for tracing
+  localparam int TR_TAG_LO      = 51;  // 12, low bits of the tag, for tracing
+  localparam int TR_TAG_W       = 12;
+  localparam int TR_WAIT_LO     = 63;  // 1
 
   // line and page helpers
   function automatic logic [5:0] hash_hn(input logic [ADDR_W-1:0] a);

@@ -10,6 +10,7 @@ module line_tracker
   input  logic [TAG_W-1:0]      res_trk0_tag [BANKS],
   input  logic [4:0]            res_trk0_snoops [BANKS],
   input  logic                  res_trk0_compack [BANKS],
+  input  logic                  res_trk0_wait [BANKS],
   input  logic                  res_trk0_line_valid [BANKS],
   input  logic [3:0]            res_trk0_line [BANKS],
   input  logic                  res_trk1_valid [BANKS],
@@ -25,6 +26,7 @@ module line_tracker
   input  logic [RSP_FLIT_W-1:0] rsp_flit,
   input  logic                  dat_valid,
   input  logic [63:0]           dat_header,
+  input  logic [LINE_PER_BANK-1:0] line_free [BANKS],
 
   output logic [TRK_PER_BANK-1:0] trk_free [BANKS],
 
@@ -32,6 +34,11 @@ module line_tracker
   output logic [SET_W-1:0]      trk_set [TRK_ENTRIES],
   output logic [TAG_W-1:0]      trk_tag [TRK_ENTRIES],
   output logic                  trk_compack [TRK_ENTRIES],
+  output logic                  trk_snooping [TRK_ENTRIES],
+
+  output logic                  done_valid,
+  output logic [4:0]            done_entry,
+  input  logic                  done_take,
 
   output logic                  release_valid,
   output logic [5:0]            release_line,
@@ -91,6 +98,7 @@ module line_tracker
   logic             release_now [TRK_ENTRIES];
   logic [RANGES-1:0] entry_mark [TRK_ENTRIES];
   logic [5:0]       entry_line [TRK_ENTRIES];
+  logic [TRK_ENTRIES-1:0] done_pending;
 
   for (genvar e = 0; e < TRK_ENTRIES; e++) begin : g_entry
     localparam int BANK = e / TRK_PER_BANK;
@@ -108,6 +116,10 @@ module line_tracker
     logic [3:0] line;
     logic       data_seen;
     logic       complete;
+    logic       waiting;
+    logic       line_held;
+    logic       snoops_done;
+    logic       taken;
 
     assign write0 = res_trk0_valid[BANK] && (res_trk0_id[BANK] == 3'(LOCAL));
     assign write1 = res_trk1_valid[BANK] && (res_trk1_id[BANK] == 3'(LOCAL));
@@ -117,7 +129,14 @@ module line_tracker
 
     assign snoops_next = snoops - 5'(rsp_hit) - 5'(dat_hit);
     assign compack_next = trk_compack[e] && !ack_hit;
-    assign complete = trk_valid[e] && (snoops_next == '0) && !compack_next;
+    assign taken = done_take && (done_entry == 5'(e));
+    // an entry that owes a SNOOPS_DONE stays valid until the merge has taken it
+    assign complete = trk_valid[e] && (snoops_next == '0) && !compack_next && !waiting
+                   && !(done_pending[e] && !taken);
+
+    // snoop data waits for its memory write, which ends with the coalescer freeing the line
+    assign snoops_done = waiting && (snoops == '0) && !(data_seen && line_held);
+    assign trk_snooping[e] = trk_valid[e] && (snoops != '0);
 
     // release of a data line whose snoop was answered without data
     assign release_now[e] = trk_valid[e] && line_valid && rsp_hit && !dat_hit && !data_seen
@@ -128,8 +147,20 @@ module line_tracker
         trk_valid[e] <= 1'b0;
         entry_mark[e] <= '0;
         trk_free[BANK][LOCAL] <= 1'b0;
+        waiting <= 1'b0;
+        done_pending[e] <= 1'b0;
       end else begin
         trk_free[BANK][LOCAL] <= complete;
+        if (write0) begin
+          waiting <= res_trk0_wait[BANK];
+        end else if (write1 || snoops_done) begin
+          waiting <= 1'b0;
+        end
+        if (snoops_done) begin
+          done_pending[e] <= 1'b1;
+        end else if (taken) begin
+          done_pending[e] <= 1'b0;
+        end
         if (write0 || write1) begin
           trk_valid[e] <= 1'b1;
           entry_mark[e] <= '0;
@@ -150,6 +181,7 @@ module line_tracker
         trk_compack[e] <= res_trk0_compack[BANK];
         line_valid <= res_trk0_line_valid[BANK];
         line <= res_trk0_line[BANK];
+        line_held <= res_trk0_line_valid[BANK];
         data_seen <= 1'b0;
       end else if (write1) begin
         trk_set[e] <= res_trk1_set[BANK];
@@ -158,11 +190,13 @@ module line_tracker
         trk_compack[e] <= res_trk1_compack[BANK];
         line_valid <= res_trk1_line_valid[BANK];
         line <= res_trk1_line[BANK];
+        line_held <= res_trk1_line_valid[BANK];
         data_seen <= 1'b0;
       end else begin
         snoops <= snoops_next;
         trk_compack[e] <= compack_next;
         data_seen <= data_seen || dat_hit;
+        line_held <= line_held && !line_free[BANK][line];
       end
     end
 
@@ -194,6 +228,37 @@ module line_tracker
 
   always_ff @(posedge clk) begin
     release_line <= release_select;
+  end
+
+  // SNOOPS_DONE results, lowest entry first; the entry being taken is left out of the next choice
+  logic [TRK_ENTRIES-1:0] done_left;
+  logic                   done_any;
+  logic [4:0]             done_pick;
+
+  always_comb begin
+    done_left = done_pending;
+    if (done_take) begin
+      done_left[done_entry] = 1'b0;
+    end
+    done_any = |done_left;
+    done_pick = '0;
+    for (int e = TRK_ENTRIES - 1; e >= 0; e--) begin
+      if (done_left[e]) begin
+        done_pick = 5'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= done_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_entry <= done_pick;
   end
 
   always_comb begin

@@ -327,7 +327,7 @@ module range_guard
       retry_tagres[TR_TXNID_LO +: 12] <= dec_txnid;
       retry_tagres[TR_BANK_LO +: 2] <= dec_line[7:6];
       retry_tagres[TR_SET_LO +: 8] <= dec_line[15:8];
-      retry_tagres[TR_TAG_LO +: 13] <= dec_line[28:16];
+      retry_tagres[TR_TAG_LO +: TR_TAG_W] <= dec_line[16 +: TR_TAG_W];
     end
   end
 

@@ -18,6 +18,10 @@ module result_merge
   input  logic [TAGRES_W-1:0] wb_tagres [BANKS],
   output logic                wb_ready [BANKS],
 
+  input  logic                done_valid,
+  input  logic [4:0]          done_entry,
+  output logic                done_take,
+
   output logic                tagres_valid,
   output logic [TAGRES_W-1:0] tagres_data,
   output logic                req_retired,
@@ -26,7 +30,7 @@ module result_merge
 
   localparam int SOURCES = BANKS + 1;
   localparam int DEPTH = 8;
-  localparam int VICTIM_WAIT = 16;
+  localparam int FORCE_WAIT = 16;
 
   // merge input register, the retry result is the last source
   logic                arrival_valid [SOURCES];
@@ -114,19 +118,47 @@ module result_merge
   logic [4:0]          vic_wait;
   logic                vic_force;
 
-  assign vic_force = vic_valid && (vic_wait == 5'(VICTIM_WAIT));
+  // SNOOPS_DONE result waiting to go out
+  logic                dn_valid;
+  logic [4:0]          dn_entry;
+  logic [4:0]          dn_wait;
+  logic                dn_force;
+  logic [TAGRES_W-1:0] dn_data;
 
-  // choice of the output
-  logic       fifo_empty;
-  logic       any_arrival;
-  logic       send_head;
-  logic       bypass;
-  logic       send_victim;
+  // request results of one bank still to be sent, which a forced result must not pass
   logic [3:0] count;
   logic [2:0] head;
   logic [2:0] tail;
   logic [TAGRES_W-1:0] entry [DEPTH];
   logic [3:0]          entry_seq [DEPTH];
+  logic [DEPTH-1:0]    entry_full;
+  logic [BANKS-1:0]    bank_pending;
+
+  always_comb begin
+    bank_pending = '0;
+    for (int s = 0; s < DEPTH; s++) begin
+      if (entry_full[s]) begin
+        bank_pending[entry[s][TR_BANK_LO +: 2]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < SOURCES; i++) begin
+      if (arrival_valid[i]) begin
+        bank_pending[arrival_data[i][TR_BANK_LO +: 2]] = 1'b1;
+      end
+    end
+  end
+
+  assign vic_force = vic_valid && (vic_wait >= 5'(FORCE_WAIT)) && !bank_pending[vic_bank];
+  assign dn_force = dn_valid && (dn_wait >= 5'(FORCE_WAIT)) && !bank_pending[dn_entry[4:3]];
+
+  // choice of the output: forced SNOOPS_DONE, forced victim read, request results, SNOOPS_DONE,
+  // victim read
+  logic       fifo_empty;
+  logic       any_arrival;
+  logic       send_head;
+  logic       bypass;
+  logic       send_done;
+  logic       send_victim;
 
   assign fifo_empty = (count == 4'd0);
 
@@ -137,9 +169,10 @@ module result_merge
     end
   end
 
-  assign send_head = !fifo_empty && !vic_force;
-  assign bypass = fifo_empty && any_arrival && !vic_force;
-  assign send_victim = vic_valid && (vic_force || (fifo_empty && !any_arrival));
+  assign send_head = !fifo_empty && !dn_force && !vic_force;
+  assign bypass = fifo_empty && any_arrival && !dn_force && !vic_force;
+  assign send_done = dn_valid && (dn_force || (fifo_empty && !any_arrival && !vic_force));
+  assign send_victim = vic_valid && !send_done && (vic_force || (fifo_empty && !any_arrival));
 
   logic [TAGRES_W-1:0] bypass_data;
   logic [3:0]          bypass_seq;
@@ -159,7 +192,7 @@ module result_merge
       tagres_valid <= 1'b0;
       req_retired <= 1'b0;
     end else begin
-      tagres_valid <= send_head || bypass || send_victim;
+      tagres_valid <= send_head || bypass || send_done || send_victim;
       req_retired <= send_head || bypass;
     end
   end
@@ -177,6 +210,8 @@ module result_merge
       tagres_data <= entry[head];
     end else if (bypass) begin
       tagres_data <= bypass_data;
+    end else if (send_done) begin
+      tagres_data <= dn_data;
     end else if (send_victim) begin
       tagres_data <= vic_data;
     end
@@ -242,6 +277,16 @@ module result_merge
       seq_stored <= slot_seq;
     end
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_full[s] <= 1'b0;
+      end else if (slot_write) begin
+        entry_full[s] <= 1'b1;
+      end else if (send_head && head == 3'(s)) begin
+        entry_full[s] <= 1'b0;
+      end
+    end
+
     assign entry[s] = stored;
     assign entry_seq[s] = seq_stored;
   end
@@ -283,7 +328,7 @@ module result_merge
       vic_valid <= 1'b0;
       rr_next <= vic_bank + 2'd1;
     end else if (vic_valid) begin
-      vic_wait <= vic_wait + 5'd1;
+      vic_wait <= vic_wait + 5'(vic_wait < 5'(FORCE_WAIT));
     end else if (pick_valid) begin
       vic_valid <= 1'b1;
       vic_wait <= '0;
@@ -295,6 +340,37 @@ module result_merge
       vic_data <= wb_tagres[pick_bank];
       vic_bank <= pick_bank;
     end
+  end
+
+  // SNOOPS_DONE results from the tracker, one at a time
+  assign done_take = done_valid && !dn_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dn_valid <= 1'b0;
+      dn_wait <= '0;
+    end else if (send_done) begin
+      dn_valid <= 1'b0;
+    end else if (dn_valid) begin
+      dn_wait <= dn_wait + 5'(dn_wait < 5'(FORCE_WAIT));
+    end else if (done_valid) begin
+      dn_valid <= 1'b1;
+      dn_wait <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_take) begin
+      dn_entry <= done_entry;
+    end
+  end
+
+  always_comb begin
+    dn_data = '0;
+    dn_data[TR_KIND_LO +: 4] = TR_SNOOPS_DONE;
+    dn_data[TR_BANK_LO +: 2] = dn_entry[4:3];
+    dn_data[TR_DBID_LO +: 5] = dn_entry;
+    dn_data[TR_DBIDV_LO] = 1'b1;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_wb

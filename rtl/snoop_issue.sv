@@ -13,14 +13,13 @@ module snoop_issue
   input  logic [2:0]            snp_trk [BANKS],
   input  logic                  snp_line_valid [BANKS],
   input  logic [3:0]            snp_line [BANKS],
-  input  logic [6:0]            snp_fwd_srcid [BANKS],
-  input  logic [11:0]           snp_fwd_txnid [BANKS],
   output logic                  snp_ready [BANKS],
 
   input  logic                  trk_valid [TRK_ENTRIES],
   input  logic [SET_W-1:0]      trk_set [TRK_ENTRIES],
   input  logic [TAG_W-1:0]      trk_tag [TRK_ENTRIES],
   input  logic                  trk_compack [TRK_ENTRIES],
+  input  logic                  trk_snooping [TRK_ENTRIES],
 
   input  logic                  credit_available,
   output logic                  credit_take,
@@ -46,8 +45,6 @@ module snoop_issue
   logic [RNF-1:0]   cand_targets;
   logic [2:0]       cand_trk;
   logic [5:0]       cand_line;
-  logic [6:0]       cand_fwd_srcid;
-  logic [11:0]      cand_fwd_txnid;
 
   // The sent entry stays at the bank's head until the pop and is recognized by its tracker id, which
   // cannot return before the snoop is answered.
@@ -73,11 +70,6 @@ module snoop_issue
       end
     end
   end
-
-  logic pick_forward;
-
-  assign pick_forward = (snp_opcode[pick_bank] == OP_SNPSHAREDFWD)
-                     || (snp_opcode[pick_bank] == OP_SNPUNIQUEFWD);
 
   // lowest holder first
   logic [3:0]     target;
@@ -125,19 +117,35 @@ module snoop_issue
       cand_targets <= snp_targets[pick_bank];
       cand_trk <= snp_trk[pick_bank];
       cand_line <= snp_line_valid[pick_bank] ? {pick_bank, 4'(snp_line[pick_bank])} : 6'd0;
-      cand_fwd_srcid <= pick_forward ? snp_fwd_srcid[pick_bank] : '0;
-      cand_fwd_txnid <= pick_forward ? snp_fwd_txnid[pick_bank] : '0;
     end else if (send) begin
       cand_targets <= targets_left;
     end
   end
 
-  // another entry of the same line waiting for its CompAck holds the snoop back
+  // entries whose snoops went out, kept until the tracker has all their answers
+  // A freed entry is given out again only several cycles after its last answer, so the bit is
+  // always clear before the entry's next use.
+  logic [TRK_ENTRIES-1:0] issued;
+
+  for (genvar e = 0; e < TRK_ENTRIES; e++) begin : g_issued
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issued[e] <= 1'b0;
+      end else if (send && {cand_bank, cand_trk} == 5'(e)) begin
+        issued[e] <= 1'b1;
+      end else if (!trk_snooping[e]) begin
+        issued[e] <= 1'b0;
+      end
+    end
+  end
+
+  // another entry of the same line that waits for its CompAck or for answers to snoops already
+  // sent holds the snoop back, because two snoops of one line to one requester are not ordered
   logic [TRK_ENTRIES-1:0] conflict;
 
   always_comb begin
     for (int e = 0; e < TRK_ENTRIES; e++) begin
-      conflict[e] = trk_valid[e] && trk_compack[e]
+      conflict[e] = trk_valid[e] && (trk_compack[e] || (issued[e] && trk_snooping[e]))
                  && (5'(e) != {cand_bank, cand_trk})
                  && (2'(e / TRK_PER_BANK) == cand_bank)
                  && (trk_set[e] == cand_set)
@@ -185,8 +193,6 @@ module snoop_issue
     flit[SNP_TGTID_LO +: SNP_TGTID_W] = 7'(target);
     flit[SNP_SRCID_LO +: SNP_SRCID_W] = {1'b1, hn_id};
     flit[SNP_TXNID_LO +: SNP_TXNID_W] = {1'b0, cand_bank, cand_trk, cand_line};
-    flit[SNP_FWDNID_LO +: SNP_FWDNID_W] = cand_fwd_srcid;
-    flit[SNP_FWDTXNID_LO +: SNP_FWDTXNID_W] = cand_fwd_txnid;
     flit[SNP_OPCODE_LO +: SNP_OPCODE_W] = cand_opcode;
     flit[SNP_ADDR_LO +: SNP_ADDR_W] = {page, line_offset(page, hn_id)};
   end

@@ -51,6 +51,7 @@ module tag_bank
   output logic [TAG_W-1:0]         res_trk0_tag,
   output logic [4:0]               res_trk0_snoops,
   output logic                     res_trk0_compack,
+  output logic                     res_trk0_wait,
   output logic                     res_trk0_line_valid,
   output logic [3:0]               res_trk0_line,
   output logic                     res_trk1_valid,
@@ -95,8 +96,8 @@ module tag_bank
 
   localparam int SRAMS   = WAYS / 2;
   localparam int INPUT_W = 1 + 1 + 1 + 2 + 7 + 7 + 12 + 4 + SET_W + TAG_W;
-  localparam int WB_W    = SET_W + 3 + 2 + 4 + 13;
-  localparam int SNP_W   = 5 + SET_W + TAG_W + RNF + 3 + 1 + 4 + 7 + 12;
+  localparam int WB_W    = SET_W + 3 + 2 + 4 + TR_TAG_W;
+  localparam int SNP_W   = 5 + SET_W + TAG_W + RNF + 3 + 1 + 4;
 
   assign scan_out = '0;
 
@@ -267,7 +268,6 @@ module tag_bank
   logic [RNF-1:0]       snp_push_victim_targets;
   logic                 snp_push_use_trk1;
   logic                 snp_push_line_valid;
-  logic                 snp_push_fwd;
   logic                 read6;
 
   always_ff @(posedge clk) begin
@@ -446,6 +446,7 @@ module tag_bank
     .res_trk0_tag        (res_trk0_tag),
     .res_trk0_snoops     (res_trk0_snoops),
     .res_trk0_compack    (res_trk0_compack),
+    .res_trk0_wait       (res_trk0_wait),
     .res_trk0_line_valid (res_trk0_line_valid),
     .res_trk0_line       (res_trk0_line),
     .res_trk1_valid      (res_trk1_valid),
@@ -480,8 +481,7 @@ module tag_bank
     .snp_push_own_targets    (snp_push_own_targets),
     .snp_push_victim_targets (snp_push_victim_targets),
     .snp_push_use_trk1   (snp_push_use_trk1),
-    .snp_push_line_valid (snp_push_line_valid),
-    .snp_push_fwd        (snp_push_fwd)
+    .snp_push_line_valid (snp_push_line_valid)
   );
 
   // error injection, applied by the next rewrite of the named way's word
@@ -537,7 +537,7 @@ module tag_bank
     .rst_n     (rst_n),
     .push      (wb_push),
     .push_data ({res_trk0_set, wb_push_way, res_tagres[TR_BANK_LO +: 2], res_line_id,
-                 res_tagres[TR_TAG_LO +: 13]}),
+                 res_tagres[TR_TAG_LO +: TR_TAG_W]}),
     .pop       (wb_valid & wb_ready_q),
     .valid     (wb_entry_valid),
     .data      (wb_entry)
@@ -549,11 +549,11 @@ module tag_bank
   always_comb begin
     wb_tagres = '0;
     wb_tagres[TR_KIND_LO +: 4]    = TR_VICTIM_READ;
-    wb_tagres[TR_BANK_LO +: 2]    = wb_entry[0][18:17];
+    wb_tagres[TR_BANK_LO +: 2]    = wb_entry[0][TR_TAG_W+4 +: 2];
     wb_tagres[TR_SET_LO +: SET_W] = wb_entry[0][WB_W-1 -: SET_W];
     wb_tagres[TR_WAY_LO +: 3]     = wb_entry[0][WB_W-SET_W-1 -: 3];
-    wb_tagres[TR_LINE_LO +: 6]    = wb_entry[0][18:13];
-    wb_tagres[TR_TAG_LO +: 13]    = wb_entry[0][12:0];
+    wb_tagres[TR_LINE_LO +: 6]    = wb_entry[0][TR_TAG_W +: 6];
+    wb_tagres[TR_TAG_LO +: TR_TAG_W] = wb_entry[0][TR_TAG_W-1:0];
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_tail
@@ -574,17 +574,18 @@ module tag_bank
     .push_data ({snp_push_opcode, res_trk0_set,
                  snp_push_use_trk1 ? res_trk1_tag : res_trk0_tag,
                  snp_push_use_trk1 ? snp_push_victim_targets : snp_push_own_targets,
-                 snp_push_use_trk1 ? res_trk1_id : res_trk0_id, snp_push_line_valid, res_line_id,
-                 snp_push_fwd ? res_tagres[TR_SRCID_LO +: 7] : 7'd0,
-                 snp_push_fwd ? res_tagres[TR_TXNID_LO +: 12] : 12'd0}),
+                 snp_push_use_trk1 ? res_trk1_id : res_trk0_id, snp_push_line_valid, res_line_id}),
     .pop       (snp_valid & snp_ready_q),
     .valid     (snp_entry_valid),
     .data      (snp_entry)
   );
 
   assign snp_valid = snp_entry_valid[0];
-  assign {snp_opcode, snp_set, snp_tag, snp_targets, snp_trk, snp_line_valid, snp_line,
-          snp_fwd_srcid, snp_fwd_txnid} = snp_entry[0];
+  assign {snp_opcode, snp_set, snp_tag, snp_targets, snp_trk, snp_line_valid, snp_line} = snp_entry[0];
+
+  // no forwarding snoop is sent
+  assign snp_fwd_srcid = '0;
+  assign snp_fwd_txnid = '0;
 
   for (genvar i = 0; i < 4; i++) begin : g_snp_tail
     assign snp_tail[i] = snp_entry_valid[QUEUE_DEPTH-1-i];

@@ -221,17 +221,57 @@ module wb_coalescer
   logic       join3;
   logic [2:0] burst_size;
   logic       send_burst;
+  logic [2:0] burst_left;
+  logic [5:0] burst_first;
+
+  // writes of one address in flight
+  // The four pages from the head page on fall in four different banks, so each line is compared
+  // only with the page of its own bank. The compare is registered and taken one cycle after the
+  // head page is loaded, and a line counts from the cycle in which its data is read.
+  logic [LINES-1:0]  line_in_flight;
+  logic [BANKS-1:0]  bank_in_flight;
+  logic [BANKS-1:0]  bank_in_flight_q;
+  logic              head_checked;
+  logic              burst_blocked;
+
+  always_comb begin
+    bank_in_flight = '0;
+    for (int l = 0; l < LINES; l++) begin
+      logic [1:0]        bank;
+      logic [PAGE_W-3:0] upper;
+      bank = 2'(l / LINE_PER_BANK);
+      upper = head_page[PAGE_W-1:2] + (PAGE_W-2)'(bank < head_page[1:0]);
+      if (line_in_flight[l] && {line_tag[l], line_set[l]} == upper) begin
+        bank_in_flight[bank] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_in_flight_q <= bank_in_flight;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_checked <= 1'b0;
+    end else begin
+      head_checked <= head_page_valid && !pop;
+    end
+  end
+
+  assign burst_blocked = bank_in_flight_q[head_page[1:0]]
+                      || (join1 && bank_in_flight_q[head_page[1:0] + 2'd1])
+                      || (join2 && bank_in_flight_q[head_page[1:0] + 2'd2])
+                      || (join3 && bank_in_flight_q[head_page[1:0] + 2'd3]);
 
   assign join1 = (count >= 7'd2) && slot_cont[head + 6'd1];
   assign join2 = join1 && (count >= 7'd3) && slot_cont[head + 6'd2];
   assign join3 = join2 && (count >= 7'd4) && slot_cont[head + 6'd3];
   assign burst_size = 3'd1 + 3'(join1) + 3'(join2) + 3'(join3);
 
-  logic [2:0] burst_left;
   logic [1:0] burst_position;
-  logic [5:0] burst_first;
 
-  assign send_burst = (burst_left == '0) && head_page_valid
+  assign send_burst = (burst_left == '0) && head_page_valid && head_checked && !burst_blocked
                    && ((count >= 7'd4) || (aged != '0))
                    && req_credit_available;
 
@@ -394,6 +434,7 @@ module wb_coalescer
     assign line_set[l] = set_stored;
     assign line_tag[l] = tag_stored;
     assign line_valid[l] = (state[l] != LINE_FREE);
+    assign line_in_flight[l] = (state[l] == LINE_SENT) || sent;
   end
 
   always_comb begin
