@@ -371,6 +371,10 @@ Every signal pin of ``tag_bank`` is on its north edge. The bank numbers its trac
      - out
      - 1, 3, 8, 26, 5, 1, 1, 4
      - first tracker entry created, for the request's own line
+   * - ``res_trk0_wait``
+     - out
+     - 1
+     - the grant waits for SNOOPS_DONE of this tracker entry
    * - ``res_trk1_*``
      - out
      - as ``res_trk0_*``
@@ -410,7 +414,7 @@ Every signal pin of ``tag_bank`` is on its north edge. The bank numbers its trac
    * - ``snp_fwd_srcid``, ``snp_fwd_txnid``
      - out
      - 7, 12
-     - requester of a forwarding snoop
+     - tied to zero, since the block sends no forwarding snoop
    * - ``snp_ready``
      - in
      - 1
