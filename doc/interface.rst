@@ -350,5 +350,5 @@ event                             what is seen
 ``rst_n`` low                     all mesh outputs low; both link sides in STOP; ring accesses to this node answered with error
 ``rst_n`` released                initialization for 256 cycles, then ``txlinkactivereq`` rises and the receive side answers activation
 ``ring_rst_n`` low                ``ring_out_valid`` low, packets dropped; mesh registers unchanged
-``ring_rst_n`` released           forwarding resumes from the next packet
+``ring_rst_n`` released           the reset synchronizer releases the ring node two ring cycles later; packets in those two cycles are dropped, and forwarding resumes from the next packet
 ================================= ===============================================================
