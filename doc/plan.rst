@@ -557,6 +557,31 @@ Clocking
 
 SRAM clock pins are tapped one buffer stage before the registers that drive their inputs, about 40 ps earlier. The macros need 50 ps of hold (55 ps derated), and the 8 ps hold uncertainty comes on top. With the early tap the data needs to stay only 23 ps after the register clock, which the fast corner's clock-to-Q of SDFHx1 (38 to 48 ps) gives without delay cells. Without it, each of the 138 inputs of each macro would need about 25 ps of delay cells.
 
+Clock budgets
+~~~~~~~~~~~~~
+
+The trees of both levels are held to the budgets below at the slow corner, with propagated clocks and the extracted parasitics of the final layout. A clock arrival is taken midway between its early and late value. Macros and clock gates do not count as registers. The partition's insertion delay is measured with its clock pin driven as at the top, by a leaf buffer of the top's tree, and at the top a partition's registers see the clock at its pin plus that delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - figure
+     - level
+     - budget
+   * - insertion delay, the mean clock arrival at the partition's registers
+     - ``tag_bank``
+     - 170 to 230 ps
+   * - spread of the clock arrivals at the partition's registers
+     - ``tag_bank``
+     - at most 30 ps
+   * - lead of each SRAM clock pin over the mean arrival at the registers that drive its inputs
+     - both
+     - 25 to 55 ps
+   * - mean arrival at the top's registers less that at each partition's registers
+     - ``juliaca``
+     - at most 30 ps either way
+
 Clock gates
 ~~~~~~~~~~~
 
