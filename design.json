@@ -66,7 +66,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=smoke",
+      "+test=mesh_reset",
+      "+test=ring_reset",
+      "+test=ranges4",
+      "+test=credits",
+      "+test=ecc",
+      "+test=dr_data",
+      "+test=dr_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,7 +54,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=smoke",
+      "+test=mesh_reset",
+      "+test=ring_reset",
+      "+test=ranges4",
+      "+test=credits",
+      "+test=ecc",
+      "+test=dr_data",
+      "+test=dr_order"
     ],
     "instance": "dut.u_bank0"
   },
