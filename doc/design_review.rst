@@ -1,7 +1,7 @@
 Juliaca-CMO design review
 =========================
 
-Before any design work the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the fix column gives each finding's resolution as it now stands in the specification. Model checks name the message model or the pipeline model. Flow checks name the report of the run that shows them. A bench run whose name is not yet fixed is shown as pending. Later work that changes the architecture is reviewed in the same way.
+Before any design work the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the fix column gives each finding's resolution as it now stands in the specification. Model checks name the message model or the pipeline model. Flow checks name the report of the run that shows them. Later work that changes the architecture is reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -16,42 +16,42 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - serious
      - Requester A holds X dirty and sends WriteBackFull X while a CleanInvalid probe (or a snoop-filter back-invalidation) snoops X. A gives up its data to the snoop and drops to I. The WriteBackFull then finds A's presence bit clear, was accepted with its data kept, and allocated X as SD holding stale CopyBackWrData.
      - Only an invalidating snoop clears a presence bit. A WriteBackFull or Evict whose presence bit is clear completes without allocation or state change, and its WB_DROP tag result tells the data banks to discard the data.
-     - Message model. Bench run (name pending) of a held WriteBackFull and of a back-invalidation crossing a WriteBackFull.
+     - Message model. Bench run ``test=dr_data`` (a held WriteBackFull against a range snoop and against a snoop-filter back-invalidation).
    * - DR-2
      - serious
      - A ReadShared outside a CleanInvalid range evicts a dirty line X inside it before the sweep reaches X's set. The probe of X then misses and the range reports done while X's data is still in the coalescing buffer.
      - When the last probe of a range is decided, every tracker entry, bank queue entry and buffer line then outstanding is marked for the range, and the range is done only when all marked entries have completed.
-     - Message model. Bench run (name pending) that reads memory when the range is done.
+     - Message model. Bench run ``test=dr_data``, with the victim's Comp withheld and memory read when the range is done.
    * - DR-3
      - serious
      - A probe invalidates dirty X in way 3 and queues its victim read. A later request allocates way 3, its fill reaches the data bank first, and the late victim read writes the new line's data to X's address.
      - A way with a victim read waiting in its bank's writeback queue is not chosen for allocation. A request's own dirty victim is read in its own tag result, ahead of the fill. The data banks apply tag results for one way in the order given.
-     - Pipeline model. Bench run (name pending) of a dirty sweep with allocations to the same sets, memory checked.
+     - Pipeline model. Bench run ``test=dr_data`` (two rounds of a dirty sweep with allocations to the same sets, memory checked).
    * - DR-4
      - serious
      - The snoop-filter way of X is evicted and a back-invalidation queued. A ReadShared X from B misses and is sent to memory, which still holds the old X. In the same way a snoop can reach a new owner before its CompAck.
      - The line tracker (32 entries) and the coalescing buffer's reserved lines list every outstanding line. The guard holds a request on an outstanding line until it completes, and the bank retries a request that matches a line its own recent decisions made outstanding.
-     - Message model. Bench runs (names pending) for each kind of outstanding line.
+     - Message and pipeline models. Bench run ``test=dr_order`` for each kind of outstanding line, with a snoop held behind a CompAck.
    * - DR-5
      - serious
      - The hash gives a node one line in each 4 KB page, so bursts of adjacent lines never form.
      - A burst is up to four lines with consecutive ``A[47:12]``, one from each bank. The write request carries the first line's address and the line count.
-     - Bench run (name pending) that checks burst lengths in a dirty sweep.
+     - Bench run ``test=dr_data`` (16 dirty pages give four bursts of four lines).
    * - DR-6
      - serious
      - After power-on the tag SRAMs hold random words, so the first lookups find false hits and send random snoops and writebacks. The node number was a register cleared by reset and written later over the ring.
      - After every mesh reset each bank writes the invalid codeword into all 256 sets (256 cycles) before any credit is granted. The node number is the static port ``strap_hn_id``.
-     - Gate-level simulation from random and all-ones starting states. Four-state reset simulation. Bench run (name pending) with a request in the first cycle in which a credit is held.
+     - Four-state reset simulation (``make reset-sim``). Bench run ``test=mesh_reset`` with a request in the first cycle in which a credit is held. Gate-level simulation from random and all-ones starts is the sign-off command's gatesim check, not yet run.
    * - DR-7
      - serious
      - The two sides of a link leave reset a cycle apart and a credit is lost. A mesh reset of the block alone leaves the crosspoint holding old credits, so an ingress buffer overflows and snoop credits are never returned.
      - CHI link activation on the receive and transmit sides. Credits are granted only in the run state and all are returned at deactivation.
-     - Bench run (name pending) of a mesh reset in mid-traffic, with the credit count of every link checked.
+     - Bench run ``test=mesh_reset`` (mesh reset in mid-traffic, credits counted on every link, deactivation with every credit returned).
    * - DR-8
      - serious
      - A double error in the snoop-filter way of a uniquely held X counts as a miss, so X is granted to a second owner. A rewrite of the other way in the same word re-encodes the bad way and hides the error.
      - An uncorrectable way is written back raw and never re-encoded. It never hits and is never a victim, and every request that misses in its set gets an ERROR tag result.
-     - Bench runs (names pending) using error injection over the ring on a rewrite.
+     - Bench run ``test=ecc`` (double error in a snoop-filter way by injection, kept lost after a neighbour's rewrite).
    * - DR-9
      - serious
      - Stage 6 held syndrome decode, correction, 26-bit compares, the 12-way select, the next state and the queue writes, about 825 ps of logic plus 90 to 150 ps of wire. All 768 bits went north and back.
@@ -71,17 +71,17 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - minor
      - Nine allocating requests in a range during a 65,536-cycle sweep fill the held buffer, and every later request stalls behind them.
      - A request that the guard would hold while the held buffer is full gets a RETRY tag result at once.
-     - Bench run (name pending).
+     - Bench run ``test=dr_order`` (a full held buffer gives RETRY).
    * - DR-13
      - minor
      - A mesh reset in the middle of a ring access can leave a one-cycle request that is applied after an error was already returned.
      - After its reset the mesh side waits for the request to be low. After an error the ring node waits for the acknowledge to be low before a new handshake.
-     - Bench run (name pending) of each reset during a ring access, with an access in the first cycle after it.
+     - Bench runs ``test=mesh_reset`` (a ring write cut by a mesh reset at four offsets) and ``test=ring_reset``, each with an access in the first cycle after the reset.
    * - DR-14
      - minor
      - Outputs with a synchronous reset are random while the reset is low before the clock runs.
      - Each reset is held for at least 16 cycles of its running clock.
-     - Four-state reset simulation.
+     - Four-state reset simulation (``make reset-sim``).
    * - DR-15
      - minor
      - The 680 ps stage budget was the 1.15 GHz figure and left out the variation of the clock paths.
