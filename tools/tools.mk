@@ -16,6 +16,12 @@ reference = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(5),--lib $
 # one layout stage: $(1) script, $(2) log
 layout = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1
 
+# a level's DEF merged with the layouts of its cells and blocks (KLayout): $(1) DEF, $(2) GDS, $(3) top cell,
+# $(4) technology file, $(5) LEF files, $(6) cell layouts, $(7) block layouts, $(8) log
+STREAM_TOOL := klayout
+stream = $(STREAM_TOOL) -zz -r flow/stream.py -rd design=$(1) -rd out=$(2) -rd top=$(3) -rd tech=$(4) \
+	-rd lefs="$(5)" -rd cells="$(6)" -rd blocks="$(7)" > $(8) 2>&1
+
 # a picture of a placed DEF: $(1) script, $(2) log
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
@@ -65,3 +71,9 @@ SIM_THREADS ?= 4
 
 # one simulation: $(1) top, $(2) file list, $(3) plusargs, $(4) log
 simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1
+
+# timing checks of the routed levels (laypnr): flat timing reads each partition copy's parasitics with
+# read_spef -path, which needs link_design -hier, and the final databases are in laypnr's own format
+CHECK_TOOL    := $(LAYOUT_TOOL)
+CHECK_THREADS ?= 2
+check_run     := $(CHECK_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit
