@@ -59,7 +59,8 @@ $(BUILD)/$(1)/synth/$(1).v: $(RTL_SOURCES) constraints/$(1).sdc tools/synth.tcl 
 endef
 
 # layout stages in order; each reads the database of the one before
-STAGES := floorplan macros pins taps grid scan_swap global_place scan_stitch repair detail_place
+STAGES := floorplan macros pins taps grid scan_swap global_place scan_stitch repair detail_place \
+	clock_tree clock_repair global_route detail_route route_repair fill final
 stage_index  = $(strip $(foreach i,$(shell seq $(words $(STAGES))),$(if $(filter $(1),$(word $(i),$(STAGES))),$(i))))
 stage_odb    = $(BUILD)/$(1)/pnr/$(call stage_index,$(2))_$(2).odb
 previous_odb = $(if $(filter 1,$(call stage_index,$(2))),,$(BUILD)/$(1)/pnr/$(shell expr $(call stage_index,$(2)) - 1)_$(word $(shell expr $(call stage_index,$(2)) - 1),$(STAGES)).odb)
@@ -89,6 +90,20 @@ $(BUILD)/$(1)/pnr/$(1)_placed.def: $(call stage_odb,$(1),detail_place)
 	@test -s $$@
 endef
 
+# final files of a routed level, written by the last stage, and its layout merged with the cells' and blocks':
+# $(1) level, $(2) layouts of hardened blocks
+FINAL_FILES = $(addprefix $(BUILD)/$(1)/final/$(1),.odb .def .v .sdc .spef)
+define final_rule
+$(call FINAL_FILES,$(1)): $(call stage_odb,$(1),final)
+	@test -s $$@
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/stream.py $(2) FORCE
+	$$(call when_changed,$$@,$(BUILD)/$(1)/final/$(1).def flow/stream.py $(2),$(GDS_FILES),\
+	  ( cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/final/asap7.lyt && \
+	    $(call stream,$(BUILD)/$(1)/final/$(1).def,$$@,$(1),$(BUILD)/$(1)/final/asap7.lyt,$(TECH_LEF) $(CELL_LEFS) $(3),$(GDS_FILES),$(2),$(BUILD)/$(1)/logs/stream.log) ))
+endef
+GDS_FILES := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+
 # tag_bank: the hardened partition
 BANK_NETLIST := $(BUILD)/tag_bank/synth/tag_bank.v
 BANK_SETTINGS := SYNTH_RESETS=rst_n SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(BANK_PARAMETERS)" \
@@ -96,13 +111,14 @@ BANK_SETTINGS := SYNTH_RESETS=rst_n SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(BANK_P
 $(eval $(call synthesis_rule,tag_bank,$(RTL_DIR)/juliaca_pkg.sv $(RTL_DIR)/tag_bank.sv,$(BANK_SETTINGS)))
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,tag_bank,$(stage),$(BANK_NETLIST))))
 $(eval $(call report_rule,tag_bank))
+$(eval $(call final_rule,tag_bank,,$(LEF_DIR)/fakeram_256x128.lef))
 
-# views of the placed partition for the top: the abstract, and one session for each corner's timing
+# views of the routed partition for the top: the abstract, and one session for each corner's timing
 BANK_VIEWS := $(addprefix $(BUILD)/tag_bank/views/,tag_bank.lef tag_bank_ss.lib tag_bank_ff.lib tag_bank_tt.lib)
 define view_rule
-$(1): $(call stage_odb,tag_bank,detail_place) flow/views.tcl flow/common.tcl flow/tag_bank.cfg.tcl \
-		constraints/tag_bank.sdc constraints/tag_bank_views.sdc FORCE
-	$$(call when_changed,$$@,$(call stage_odb,tag_bank,detail_place) flow/views.tcl flow/common.tcl flow/tag_bank.cfg.tcl \
+$(1): $(BUILD)/tag_bank/final/tag_bank.odb $(BUILD)/tag_bank/final/tag_bank.spef flow/views.tcl flow/common.tcl \
+		flow/tag_bank.cfg.tcl constraints/tag_bank.sdc constraints/tag_bank_views.sdc FORCE
+	$$(call when_changed,$$@,$(BUILD)/tag_bank/final/tag_bank.odb $(BUILD)/tag_bank/final/tag_bank.spef flow/views.tcl flow/common.tcl flow/tag_bank.cfg.tcl \
 	  constraints/tag_bank.sdc constraints/tag_bank_views.sdc,$(notdir $(1)),\
 	  ( export LEVEL=tag_bank VIEW=$(notdir $(1)) && $(call layout,flow/views.tcl,$(BUILD)/tag_bank/logs/view_$(notdir $(1)).log) ))
 endef
@@ -116,6 +132,7 @@ TOP_SETTINGS := SYNTH_RESETS="rst_n ring_rst_n" SYNTH_BLACKBOXES=tag_bank SYNTH_
 $(eval $(call synthesis_rule,juliaca,$(RTL_DIR)/juliaca_pkg.sv $(RTL_DIR)/juliaca.sv,$(TOP_SETTINGS),$(BANK_VIEWS)))
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,juliaca,$(stage),$(TOP_NETLIST) $(BANK_VIEWS))))
 $(eval $(call report_rule,juliaca))
+$(eval $(call final_rule,juliaca,$(BUILD)/tag_bank/final/tag_bank.gds,$(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/tag_bank/views/tag_bank.lef))
 
 # the placed levels
 .PHONY: bank-synth bank-place bank-views top-synth top-place
@@ -126,6 +143,19 @@ bank-views: $(BANK_VIEWS)
 top-synth: $(TOP_NETLIST)
 top-place: $(call stage_odb,juliaca,detail_place) $(BUILD)/juliaca/reports/timing_869.6.rpt \
 	$(BUILD)/juliaca/reports/timing_833.3.rpt $(BUILD)/juliaca/reports/juliaca_placed.png
+
+# the routed levels and their hand-off views
+.PHONY: bank-route bank-final top-route top-final handoff
+bank-route: $(call stage_odb,tag_bank,route_repair)
+bank-final: $(call FINAL_FILES,tag_bank) $(BUILD)/tag_bank/final/tag_bank.gds
+top-route: $(call stage_odb,juliaca,route_repair)
+top-final: $(call FINAL_FILES,juliaca) $(BUILD)/juliaca/final/juliaca.gds
+handoff: bank-final bank-views top-final $(BUILD)/juliaca/views/juliaca.lef
+
+# the top's abstract, for the chip
+$(BUILD)/juliaca/views/juliaca.lef: $(BUILD)/juliaca/final/juliaca.odb flow/views.tcl flow/common.tcl flow/juliaca.cfg.tcl FORCE
+	$(call when_changed,$@,$(BUILD)/juliaca/final/juliaca.odb flow/views.tcl flow/common.tcl flow/juliaca.cfg.tcl,juliaca.lef,\
+	  ( export LEVEL=juliaca VIEW=juliaca.lef && $(call layout,flow/views.tcl,$(BUILD)/juliaca/logs/view_juliaca.lef.log) ))
 
 # CI: the partition through global placement and scan stitching; each stage stops on its own checks
 .PHONY: ci-flow
@@ -212,3 +242,30 @@ reset-sim-bad: $(RTL_SOURCES) $(SCAN_NETLISTS) $(SCAN_SIM)/cells.v
 	@test -n "$(RESET_CASES)" || { echo "reset-sim-bad: no cases in tests/cases"; exit 1; }
 	@status=0; for case in $(RESET_CASES); do \
 	  name=$$(basename $$case .expected); $(call reset_run,$$name,case,$$case) || status=1; done; exit $$status
+
+# flat timing of the routed top with the partition's netlist and parasitics in each of its four copies, one session
+# a corner, and the same check on a case that must fail; both read the final files that exist and rebuild nothing
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@mkdir -p $(BUILD)/flat_timing
+	@status=0; for corner in slow fast; do \
+	  FLAT_CORNER=$$corner $(check_run) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |^    |^flat timing' $(BUILD)/flat_timing/$$corner.log; \
+	done; exit $$status
+
+flat-timing-bad:
+	@CHECK_RUN="$(check_run)" scripts/check_cases.sh flat_timing
+
+# clock tree budgets of the plan on each level's final database at the slow corner; the top takes the partition's
+# insertion delay from the partition's run just before
+.PHONY: check-clocks check-clocks-bad
+check-clocks:
+	@mkdir -p $(BUILD)/check_clocks
+	@rm -f $(BUILD)/check_clocks/tag_bank/figures.txt
+	@status=0; for level in tag_bank juliaca; do \
+	  LEVEL=$$level $(check_run) scripts/check_clocks.tcl > $(BUILD)/check_clocks/$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |registers of clk|^clock budgets' $(BUILD)/check_clocks/$$level.log; \
+	done; exit $$status
+
+check-clocks-bad:
+	@CHECK_RUN="$(check_run)" scripts/check_cases.sh check_clocks

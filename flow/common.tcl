@@ -24,10 +24,43 @@ proc read_physical {} {
     }
 }
 
-# constraints of the functional mode, wires as the platform estimates them
-proc read_constraints {} {
+# slow and fast corners in one session, from the clock tree on
+proc read_corners {} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        set variable [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+        foreach lib [concat $::env($variable) [dict get $::macro_libs $corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc tree_built {} {
+    expr {[info exists ::clock_tree_built] && $::clock_tree_built}
+}
+
+# Constraints of the functional mode, wires as the platform estimates them. Once the tree is built, the port
+# delays refer to the register nearest the mean clock arrival, so the wires are estimated before the SDC is read.
+proc read_constraints {{parasitics ""}} {
     set_dont_use $::env(LAYOUT_DONT_USE)
     set ::MODE func
+    if {[tree_built]} {
+        source $::platform/setRC.tcl
+        if {[info exists ::layer_resistance]} {
+            dict for {layer resistance} $::layer_resistance {
+                set_layer_rc -layer $layer -resistance $resistance
+            }
+        }
+        set_wire_rc -clock -layer $::clock_wire_layer
+        switch $parasitics {
+            placement { estimate_parasitics -placement }
+            global_routing { estimate_parasitics -global_routing }
+            extraction { extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules }
+        }
+        read_sdc constraints/$::level.sdc
+        set_propagated_clock [all_clocks]
+        return
+    }
     read_sdc constraints/$::level.sdc
     source $::platform/setRC.tcl
 }
@@ -37,10 +70,14 @@ proc set_layers {} {
     set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
 }
 
-proc open_stage {} {
-    read_libraries slow
+proc open_stage {{parasitics placement}} {
+    if {[tree_built]} {
+        read_corners
+    } else {
+        read_libraries slow
+    }
     read_db $::env(PREVIOUS_ODB)
-    read_constraints
+    read_constraints $parasitics
     set_layers
 }
 
@@ -101,5 +138,50 @@ proc connect_supplies {} {
     }
     if {[llength $open]} {
         error "[llength $open] supply pins are not connected, such as [lrange $open 0 9]"
+    }
+}
+
+# latency of every register clock pin at one corner, midway between early and late, without macros and clock gates
+proc register_latencies {corner} {
+    set found {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set latency [pin_latency $pin $corner]
+        if {$latency ne ""} {
+            dict set found [get_full_name $pin] $latency
+        }
+    }
+    return $found
+}
+
+proc pin_latency {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# setup and hold at both corners, and the worst paths of each
+proc report_corners {name} {
+    set stream [open $::build/reports/timing_$name.rpt w]
+    puts $stream "$::level after $name, propagated clocks"
+    foreach corner {slow fast} {
+        foreach side {max min} check {setup hold} {
+            set line [format "%-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
+                [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
+            puts $stream $line
+            puts "$name: $line"
+        }
+    }
+    close $stream
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} \
+            -digits 1 > $::build/reports/paths_${name}_${corner}_setup.rpt
+        report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} \
+            -digits 1 > $::build/reports/paths_${name}_${corner}_hold.rpt
     }
 }

@@ -89,5 +89,40 @@ set scan_first_stage_pattern {*.meta*}
 set repair_max_utilization 90
 set repair_setup_margin 0
 
+# Clock tree: SLVT buffers estimated on M5. The tree balances each partition's clock pin by the latency in its
+# timing view, and the coalescer's SRAMs are balanced 55 ps ahead of the registers, which the tree builder meets
+# less closely here than in the partition.
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_pin clk
+set sram_clock_lead 55
+set partition_clock_pin clk
+
+# repair after the tree, at the slow and fast corners
+set tree_setup_margin 10
+set tree_hold_margin 10
+
+# global route: the layer adjustment above; repair on the routes' parasitics
+set route_congestion_iterations 100
+set route_setup_margin 5
+set route_hold_margin 8
+set route_slew_margin 10
+
+# detailed route, repair on its extracted wires, and fill
+set route_end_iteration 64
+set route_repair_setup_margin 15
+set route_repair_hold_margin 5
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# The platform's RC script gives M8 and M9, which carry only the supply mesh, no resistance, so they take the
+# extraction rules' values.
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
 # picture of the placed level, in pixels across
 set picture_width 800

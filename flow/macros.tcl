@@ -45,7 +45,7 @@ if {$level eq "tag_bank"} {
     set west_channel [snap [expr {$channels * 2.0 / 3.0}] 0.432]
     set east_channel [expr {$channels - $west_channel}]
     puts [format "macros: channels %.3f um (west) and %.3f um (east), region above the stacks %.3f um" \
-        $west_channel $east_channel [expr {$core_y1 - $core_y0 - $sram_stack_height * $height}]]
+        $west_channel $east_channel [expr {$core_y1 - $core_y0 - $sram_stack_height * $height - ($sram_stack_height - 1) * $sram_stack_gap}]]
     set columns [list \
         [list $core_x0 MY] \
         [list [expr {$core_x0 + $width + $west_channel}] R0] \
@@ -53,7 +53,7 @@ if {$level eq "tag_bank"} {
     set index 0
     foreach inst $srams {
         lassign [lindex $columns [expr {$index / $sram_stack_height}]] x orientation
-        set y [expr {$core_y0 + ($index % $sram_stack_height) * $height}]
+        set y [expr {$core_y0 + ($index % $sram_stack_height) * ($height + $sram_stack_gap)}]
         place $inst $x $y $orientation
         incr index
     }

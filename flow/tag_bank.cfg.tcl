@@ -21,6 +21,9 @@ set site asap7sc7p5t
 # macros: three stacks of two SRAMs along the south edge
 set sram_master fakeram_256x128
 set sram_stack_height 2
+# The upper SRAM's lowest pin (rd_out[0]) lies 48 nm above its edge, too near the lower SRAM's M4 obstruction
+# for the router when the two abut, so the SRAMs of a stack stand twelve M4 tracks apart.
+set sram_stack_gap 0.576
 set sram_halo 1.08
 
 # pins: all on the north edge, west to east by interface, the clock at the middle
@@ -31,7 +34,7 @@ set pin_edges {
         trk_free line_free
         inj_arm inj_way inj_bit0 inj_bit1 inj_double inj_fired init_done
         res_valid res_request res_seq res_tagres res_probe_range res_probe_last
-        res_trk0_valid res_trk0_id res_trk0_set res_trk0_tag res_trk0_snoops res_trk0_compack res_trk0_line_valid res_trk0_line
+        res_trk0_valid res_trk0_id res_trk0_set res_trk0_tag res_trk0_snoops res_trk0_compack res_trk0_wait res_trk0_line_valid res_trk0_line
         res_trk1_valid res_trk1_id res_trk1_set res_trk1_tag res_trk1_snoops res_trk1_compack res_trk1_line_valid res_trk1_line
         res_line_valid res_line_id res_line_set res_line_tag res_line_victim
         wb_valid wb_tagres wb_ready
@@ -69,6 +72,35 @@ set scan_first_stage_pattern {*.meta*}
 # repair
 set repair_max_utilization 75
 set repair_setup_margin 0
+
+# Clock tree: SLVT buffers, whose tree comes nearest the planned 200 ps of insertion, estimated on M5 as the
+# clock will be routed. The SRAM clock pins are balanced 45 ps ahead of the registers, which comes to about 40.
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_pin clk
+set sram_clock_lead 45
+
+# repair after the tree, at the slow and fast corners
+set tree_setup_margin 10
+set tree_hold_margin 10
+
+# global route: the layer adjustment above; repair on the routes' parasitics
+set route_congestion_iterations 100
+set route_setup_margin 5
+set route_hold_margin 12
+set route_slew_margin 10
+
+# detailed route, repair on its extracted wires, and fill
+set route_end_iteration 64
+set route_repair_setup_margin 15
+set route_repair_hold_margin 5
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # picture of the placed level, in pixels across
 set picture_width 360
