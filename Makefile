@@ -269,3 +269,8 @@ check-clocks:
 
 check-clocks-bad:
 	@CHECK_RUN="$(check_run)" scripts/check_cases.sh check_clocks
+
+# every level rebuilt to GDS, the sign-off command on each level and the project's own checks; outside CI
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
