@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
+Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
 
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 run   level    source        stage        WNS 869.6 ps   WNS 833.3 ps   hold   overflow DRC   cells            utilization
@@ -11,6 +11,9 @@ R01   tag_bank working tree  placement    +4.8 (0)       -17.5 (-691)   \-     \
 R01   juliaca  working tree  placement    +18.1 (0)      -18.2 (-192)   \-     \-       \-    49,971           79%
 R02   tag_bank abf012c       placement    +37.8 (0)      +18.3 (0)      \-     \-       \-    25,219           52.6%
 R02   juliaca  abf012c       placement    +19.0 (0)      -17.3 (-192)   \-     \-       \-    50,762           79%
+R03   tag_bank 421f70c       GDS          +16.6 (0)      \-             +10.5  0        0     25,321           52.6%
+R03   juliaca  421f70c       GDS          +16.8 (0)      \-             +10.4  0        0     62,806           80%
+R04   tag_bank 421f70c       sign-off     +16.6 (0)      \-             +10.5  0        0     25,321           52.6%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -20,3 +23,5 @@ Records
 
    r01_trial_placement
    r02_partition_resize
+   r03_routed_levels
+   r04_signoff_tag_bank

@@ -8,35 +8,36 @@ The picture is the placed top (run R02), with the four partitions as their abstr
 
 ## Targets and results
 
-Figures are from run R02 on commit abf012c (placement, slow corner, ideal clocks), see [runs/index.rst](runs/index.rst). Nothing is signed off yet.
+Timing figures are from the routed levels of run R03 (RTL of commit 2a788b0, flow of commit 421f70c) and the sign-off command's run on `tag_bank` (run R04); placement and size figures from run R02. See [runs/index.rst](runs/index.rst). Neither level is signed off yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| mesh clock, frozen | 869.6 ps, slow corner, 5% OCV, 25 ps setup uncertainty | tag_bank WNS +37.8 ps, juliaca +19.0 ps, at placement | R02 |
-| mesh clock, after ECO | 833.3 ps | tag_bank +18.3 ps, juliaca -17.3 ps, at placement | R02 |
-| hold | 8 ps uncertainty, also at FF | not measured before the clock tree | |
-| port budgets | west 40%, east 45%, ring 2 ns | in the SDC; the sign-off command's early run passes its sdc check on both levels | CI |
-| fixed latency | at most 8 cycles | pending the bench | |
-| sweep rate | at least 3,900 probes per 1,000 cycles | pending the bench | |
-| SLVT share | at most 35% of cells | tag_bank 8.4%, juliaca 15.6% | R02 |
+| mesh clock, frozen | 869.6 ps, slow corner, 5% OCV, 25 ps setup uncertainty | tag_bank setup WNS +16.6 ps (sign-off); juliaca +16.8 ps (flow); flat +16.8 ps | R03, R04 |
+| hold | 8 ps uncertainty, also at FF | tag_bank +10.5 ps (sign-off, all corners); juliaca +10.4 ps at FF (flow) | R03, R04 |
+| mesh clock, after ECO | 833.3 ps | not run on the routed levels; at placement tag_bank +18.3 ps, juliaca -17.3 ps | R02 |
+| port budgets | west 40%, east 45%, ring 2 ns | in the SDC; the sign-off command's sdc check passes on tag_bank and its early run on both levels | R04, CI |
+| fixed latency | at most 8 cycles | 8 cycles (`FIGURE req_latency_cycles 8`) | bench |
+| sweep rate | at least 3,900 probes per 1,000 cycles | 3,995 | bench |
+| SLVT share | at most 35% of cells | tag_bank 8.4%, juliaca 15.6% at placement | R02 |
 | outline | about 1.4 wide to tall | 448.2 x 318.4 um, 1.41 | R02 |
-| partition utilization | 53% | 52.6% | R02 |
+| partition utilization | 53% | 52.6% | R02, R03 |
 | channels between partitions | at most 12 um | 6 um | R02 |
-| routing layers | partition M6, top M7 | set in the flow; not routed yet | |
-| static IR drop | 2.5% per rail | not measured yet | |
-| size | about 113,000 placed cells, 26 SRAMs | 151,638 placed cells (4 x 25,219 + 50,762), 26 SRAMs | R02 |
+| routing layers | partition M6, top M7 | routed on M2 to M6 and M2 to M7 | R03 |
+| static IR drop | 2.5% per rail (0.5% partition, 2.0% top) | not yet measured | |
+| ECO | at most 3% of cells per level | not started | |
+| size | about 113,000 placed cells, 26 SRAMs | 164,090 routed cells (4 x 25,321 + 62,806), 26 SRAMs | R03 |
 
-The top is about three times its estimate of 17,000 cells, mainly in the coalescing buffer's line addresses, the range guard's compares and one inverter for each flop (run R01 gives the breakdown).
+The top is far above its estimate of 17,000 cells, mainly in the coalescing buffer's line addresses, the range guard's compares, about 4,700 hold buffers and one inverter for each flop (run R01 gives the breakdown).
 
 ## Status
 
-Closed: the specification (doc/), the full RTL of both levels, constraints of both modes, the flow through detailed placement at both levels on the designed floorplan, the scan chains and their shift simulation, the four-state reset simulation, the floorplan and scan target check, and the equivalence of the stitched partition with its RTL.
+Closed: the specification (doc/), the protocol models (`make model`), the full RTL of both levels, the testbench (nine runs, all passing, 34 s), coverage (the sign-off command's coverage check passes), constraints of both modes, the flow from RTL to GDS at both levels on the designed floorplan, the scan chains and their shift simulation, the four-state reset simulation, flat timing across the hierarchy, the clock budget check, the floorplan and scan target check, and the equivalence of the stitched partition with its RTL.
 
-Open: clock trees, routing, GDS and hand-off views, the whole sign-off run at either level, coverage, the 1.2 GHz ECO. The items that fail are listed in `signoff/pending` and `tb/pending`.
+Open, each with its figure in `signoff/pending`: the mutation check (70% of 30 caught before the last round of bench work; survivors are getting better tests), gate-level simulation, power and static IR drop of the partition, the whole sign-off run of the top, the record of sign-off figures, RTL freeze and the 1.2 GHz ECO. The partition keeps three output groups tied low (`snp_fwd_srcid`, `snp_fwd_txnid`, `res_trk1_compack`), which are listed with their reason in its sign-off configuration and go with the next change of its ports.
 
 ## Building and testing
 
-The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design and bench checks, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`.
+The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench and mutants checks, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`.
 
 | target | what |
 |---|---|
@@ -45,7 +46,10 @@ The test command is `make ci` (which `.ci/run` calls). It runs the sign-off comm
 | `make equivalence` | the stitched partition against its RTL |
 | `make scan-sim`, `make reset-sim` | scan shift through all 24 chains; four-state reset simulation |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
-| `make model` | the protocol models, outside CI |
+| `make model` | the protocol models, outside CI (Debian package `rumur`) |
+| `make bank-final`, `make top-final`, `make handoff` | clock tree, routing, GDS and views of each level |
+| `make flat-timing`, `make check-clocks` | flat timing across the hierarchy; clock tree against the plan's budgets |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each level and the project's own checks, outside CI |
 
 The sign-off command `signoff` must be installed; it is the project's sign-off and is configured in `signoff/`. The synthesis, layout, simulation and equivalence tools, their versions and which step each runs are in [tools/README.rst](tools/README.rst). The build folder `build/` may be a link to a cache folder.
 
