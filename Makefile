@@ -274,3 +274,10 @@ check-clocks-bad:
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# unit testbenches of the partition, the east units and the top
+.PHONY: unit
+unit:
+	tests/bank/run.sh
+	tests/east/run.sh
+	tests/top/run.sh
