@@ -8,7 +8,7 @@ The picture is the placed top (run R02), with the four partitions as their abstr
 
 ## Targets and results
 
-Timing figures are from the routed levels of run R03 (RTL of commit 2a788b0, flow of commit 421f70c) and the sign-off command's run on `tag_bank` (run R04); placement and size figures from run R02. See [runs/index.rst](runs/index.rst). Neither level is signed off yet.
+Timing figures are from the routed levels of run R03 (RTL of commit 2a788b0, flow of commit 421f70c) and the sign-off command's run on `tag_bank` (run R04); placement figures from run R02; bench figures from the CI run on commit cccbdd7. See [runs/index.rst](runs/index.rst). Neither level is signed off yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -31,9 +31,11 @@ The top is far above its estimate of 17,000 cells, mainly in the coalescing buff
 
 ## Status
 
-Closed: the specification (doc/), the protocol models (`make model`), the full RTL of both levels, the testbench (nine runs, all passing, 34 s), coverage (the sign-off command's coverage check passes), constraints of both modes, the flow from RTL to GDS at both levels on the designed floorplan, the scan chains and their shift simulation, the four-state reset simulation, flat timing across the hierarchy, the clock budget check, the floorplan and scan target check, and the equivalence of the stitched partition with its RTL.
+Closed: the specification (doc/), the protocol models (`make model`), the full RTL of both levels, the testbench (nine runs, all passing in about 37 s), the sign-off command's coverage and mutants checks (26 of 30 and 16 of 20 control mutants caught, run in CI), constraints of both modes, the flow from RTL to GDS at both levels on the designed floorplan, the scan chains and their shift simulation, the four-state reset simulation, flat timing across the hierarchy, the clock budget check, the floorplan and scan target check, and the equivalence of the stitched partition with its RTL. CI passed on commit cccbdd7 (9 passed, 0 failed, 19 minutes).
 
-Open, each with its figure in `signoff/pending`: the mutation check (70% of 30 caught before the last round of bench work; survivors are getting better tests), gate-level simulation, power and static IR drop of the partition, the whole sign-off run of the top, the record of sign-off figures, RTL freeze and the 1.2 GHz ECO. The partition keeps three output groups tied low (`snp_fwd_srcid`, `snp_fwd_txnid`, `res_trk1_compack`), which are listed with their reason in its sign-off configuration and go with the next change of its ports.
+Open, with figures in `signoff/pending` where a run showed them: gate-level simulation, power and static IR drop of the partition, the whole sign-off run of the top, the record of sign-off figures (`runs/signoff.csv`), RTL freeze and the 1.2 GHz ECO. The partition keeps three output groups tied low (`snp_fwd_srcid`, `snp_fwd_txnid`, `res_trk1_compack`), which are listed with their reason in its sign-off configuration and go with the next change of its ports.
+
+Known weaknesses: a request that re-enters right after its line's tracker entry completes can still get a RETRY from its bank, whose record of outstanding lines lags the tracker by a few cycles (safe, but not in the specification, and not analysed further). Four drawn mutants survive that a test could catch (the partition's line-busy flag, range 2's last-probe mark, the coalescer's line-22 first flag, the marking of a range with a CompAck held back), and three are argued unobservable at the ports without a proof (two lost resets of pipeline valid flags, one clock-gate enable held on).
 
 ## Building and testing
 
