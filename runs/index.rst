@@ -14,6 +14,7 @@ R02   juliaca  abf012c       placement    +19.0 (0)      -17.3 (-192)   \-     \
 R03   tag_bank 421f70c       GDS          +16.6 (0)      \-             +10.5  0        0     25,321           52.6%
 R03   juliaca  421f70c       GDS          +16.8 (0)      \-             +10.4  0        0     62,806           80%
 R04   tag_bank 421f70c       sign-off     +16.6 (0)      \-             +10.5  0        0     25,321           52.6%
+R05   juliaca  421f70c       sign-off     +24.1 (0)      \-             +10.1  0        0     62,806           80%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -25,3 +26,4 @@ Records
    r02_partition_resize
    r03_routed_levels
    r04_signoff_tag_bank
+   r05_signoff_juliaca_partial

@@ -8,12 +8,12 @@ The picture is the placed top (run R02), with the four partitions as their abstr
 
 ## Targets and results
 
-Timing figures are from the routed levels of run R03 (RTL of commit 2a788b0, flow of commit 421f70c) and the sign-off command's run on `tag_bank` (run R04); placement figures from run R02; bench figures from the CI run on commit cccbdd7. See [runs/index.rst](runs/index.rst). Neither level is signed off yet.
+Timing figures are from the routed levels of run R03 (RTL of commit 2a788b0, flow of commit 421f70c) and the sign-off command's runs on `tag_bank` (run R04) and on the top's layout, timing and clocks (run R05); placement figures from run R02; bench figures from the CI run on commit cccbdd7. See [runs/index.rst](runs/index.rst). Neither level is signed off yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| mesh clock, frozen | 869.6 ps, slow corner, 5% OCV, 25 ps setup uncertainty | tag_bank setup WNS +16.6 ps (sign-off); juliaca +16.8 ps (flow); flat +16.8 ps | R03, R04 |
-| hold | 8 ps uncertainty, also at FF | tag_bank +10.5 ps (sign-off, all corners); juliaca +10.4 ps at FF (flow) | R03, R04 |
+| mesh clock, frozen | 869.6 ps, slow corner, 5% OCV, 25 ps setup uncertainty | setup WNS tag_bank +16.6 ps, juliaca +24.1 ps (sign-off); flat +16.8 ps | R03, R04, R05 |
+| hold | 8 ps uncertainty, also at FF | tag_bank +10.5 ps, juliaca +10.1 ps (sign-off, all corners); flat +10.4 ps | R03, R04, R05 |
 | mesh clock, after ECO | 833.3 ps | not run on the routed levels; at placement tag_bank +18.3 ps, juliaca -17.3 ps | R02 |
 | port budgets | west 40%, east 45%, ring 2 ns | in the SDC; the sign-off command's sdc check passes on tag_bank and its early run on both levels | R04, CI |
 | fixed latency | at most 8 cycles | 8 cycles (`FIGURE req_latency_cycles 8`) | bench |
