@@ -20,7 +20,7 @@ port            dir  meaning
 ``scan_out``    out  24 scan chain outputs, low until chains are stitched
 =============== ==== ===========================================================
 
-Each reset must be held low for at least 16 cycles of its own running clock. The mesh domain then runs its initialization (below). While ``rst_n`` is low, every ``*_lcrdv``, ``*_flitv``, ``rxlinkactiveack``, ``txlinkactivereq`` and ``tagres_valid`` output is low, and the ring node answers accesses to this node with an error. A mesh reset clears the directory, every queue, the tracker, the coalescing buffer and every register of the mesh domain, including the range registers. While ``ring_rst_n`` is low the ring node forwards nothing and drives ``ring_out_valid`` low. The mesh-domain registers keep their values through a ring reset.
+Each reset must be held low for at least 16 cycles of its own running clock. The mesh domain then runs its initialization (below). Each reset reaches the registers of its domain through a synchronizer of four flops, which times its assertion as well as its release, so that every register of the domain enters and leaves reset on the same clock edge. A domain therefore enters reset by the fourth rising edge of its clock after its reset port falls, and leaves it four edges after the port rises. From that edge until ``rst_n`` is released, every ``*_lcrdv``, ``*_flitv``, ``rxlinkactiveack``, ``txlinkactivereq`` and ``tagres_valid`` output is low, and the ring node answers accesses to this node with an error. A mesh reset clears the directory, every queue, the tracker, the coalescing buffer and every register of the mesh domain, including the range registers. While the ring domain is in reset the ring node forwards nothing and drives ``ring_out_valid`` low. The mesh-domain registers keep their values through a ring reset, and the ring node's handshake address and data registers have no reset, so that an access that the mesh domain has already seen completes with the values it was started with.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -174,7 +174,7 @@ held, not unique                     DATA_MEM    presence ``{r}``, unique 1     
 miss                                 DATA_MEM    new SF way: presence ``{r}``, unique 1            SF victim, below
 ==================================== =========== ================================================= =====================================
 
-CleanUnique: as ReadUnique, with COMP in place of every data result, with two differences. A data way in state SD also has its own victim read, so that the LLC's dirty data is written to memory. A line held unique by another requester ``h`` gets SnpCleanInvalid to ``h`` with a data line reserved, in place of SnpUnique, and wait. A miss allocates an SF way as ReadUnique does. CleanUnique is not an allocating request for the range guard.
+CleanUnique: as ReadUnique, with COMP in place of every data result, with two differences. A data way in state SD also has its own victim read, so that the LLC's dirty data is written to memory. A line held unique by another requester ``h`` gets SnpCleanInvalid to ``h`` with a data line reserved, in place of SnpUnique, and wait. A miss allocates an SF way as ReadUnique does. CleanUnique is an allocating request for the range guard, because its miss allocates an SF way.
 
 Evict: if the way has ``r``, ``r`` is removed from presence and unique is cleared. A held way whose presence becomes zero is freed (LLC: presence 0, state I; SF: state I). The tag result is COMP in every case. If the way lacks ``r``, or on a miss, nothing changes.
 
@@ -213,11 +213,11 @@ A line is outstanding from the decision that snoops it, reserves a buffer line f
 Grants that wait for snoops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A grant whose decision also snoops other holders of its own line has ``wait`` set in its tag result. The response side must not answer the requester until the block gives a SNOOPS_DONE tag result with the same DBID. The block gives it when every snoop of that tracker entry has been answered and, if a snoop returned data, when that data's memory write has completed. A grant with ``wait`` clear may be answered at once. This keeps a unique grant behind the invalidation of every other copy, and a read behind the memory write of a dirty holder's data. The block sends no forwarding snoop, so that a holder that has dropped its copy never leaves a requester without data.
+A grant whose decision also snoops other holders of its own line has ``wait`` set in its tag result. So has the COMP of a CleanShared, CleanInvalid or MakeInvalid request whose decision snoops any holder of its line or reads its own dirty victim. The response side must not answer the requester until the block gives a SNOOPS_DONE tag result with the same DBID. The block gives it when every snoop of that tracker entry has been answered and, if a snoop returned data or the decision read its own dirty victim, when that data's memory write has completed. A result with ``wait`` clear may be answered at once. This keeps a unique grant behind the invalidation of every other copy, a read behind the memory write of a dirty holder's data, and the completion of a clean or invalidate request behind its snoops and its memory write. Such a COMP names its tracker entry in DBID with DBIDvalid 0, since no CompAck follows it. The block sends no forwarding snoop, so that a holder that has dropped its copy never leaves a requester without data.
 
 The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed, or some held request has re-entered or left the buffer, since it was held. It is then compared again, with the ranges, the outstanding lines and the older held requests on its line only, so that two held requests on one line never hold each other. One held request re-enters at a time, the oldest of those that are ready, so a younger one may re-enter while an older one still waits. It keeps its place and age in the buffer while it is compared again, until it passes. A new request is compared with the line of every held request. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
 
-A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. A match gives a RETRY tag result and changes nothing. An unknown opcode gets ERROR ahead of this compare. Probes are not compared, so that a sweep never stalls on them.
+A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. The lines of an earlier decision include its victim's, from its back-invalidation entry and its victim read's buffer line, and the set interlock keeps a later operation on the same set from issuing until they are visible to the compare. A match gives a RETRY tag result and changes nothing. An unknown opcode gets ERROR ahead of this compare. Probes are not compared, so that a sweep never stalls on them.
 
 The snoop issue unit sends a snoop only when no other tracker entry for the same line waits for a CompAck or has a snoop sent and not yet answered, because CHI does not order two snoops of one line to one requester. Snoops of one entry go out one flit per cycle, in presence order, lowest index first.
 
@@ -239,7 +239,7 @@ unique    36    the grant is unique (ReadUnique, CleanUnique)
 passdirty 37    the requester takes the dirty data from the LLC (ReadUnique of an SD way)
 victim    38    the LLC way holds a dirty victim to be read first (FILL_MEM, WB_WRITE, COMP)
 line      44:39 coalescing-buffer line for the victim's data, 0 unless victim or VICTIM_READ
-DBID      49:45 tracker entry awaiting the CompAck, 0 unless DBIDvalid
+DBID      49:45 tracker entry awaiting the CompAck or the SNOOPS_DONE, 0 unless DBIDvalid or wait
 DBIDvalid 50    a CompAck is expected, with TxnID equal to DBID
 tag       62:51 bits 11:0 of the line's tag
 wait      63    the response side waits for SNOOPS_DONE with this DBID
@@ -258,7 +258,7 @@ WB_DROP    6     take and discard the WriteBackFull data
 RETRY      7     send a retry to the requester; nothing changed
 ERROR      8     answer with an error; nothing changed
 VICTIM_READ 9    read the LLC way and send it on ``rxdat`` as CopyBackWrData with TxnID ``line``
-SNOOPS_DONE 10   the snoops of the grant with this DBID are answered and their data is in memory
+SNOOPS_DONE 10   the snoops of the result with this DBID are answered and their data is in memory
 ========== ===== ===================================================================
 
 For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. For SNOOPS_DONE every field but kind, bank, DBID and DBIDvalid is zero, and DBIDvalid is 1 without a second CompAck being expected. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
@@ -284,7 +284,7 @@ A range operation is started by writing a range's ``CMD`` register with one of C
 
 The range becomes active in the guard in the cycle after the write. Its first probe is sent only after every request that passed the guard before that cycle has been decided. The splitter then walks the pages from ``base[47:12]`` to ``limit[47:12]`` in groups of four pages aligned to four (one page to each bank), and sends one group each cycle in which all four bank ports can take a probe. A page outside the range, or whose line lies outside it, gives an empty probe, which reads nothing and only counts. The last group's probes are marked last. With several ranges active, the splitter takes groups from them in turn.
 
-A probe has the range's operation and acts on its line as the single-line request of that operation from no requester (no holder is spared), except that a victim read goes into the bank's writeback queue and leaves later as a VICTIM_READ tag result. A probe has no tag result of its own. A bank holds a way that has a victim read waiting in its queue out of allocation.
+A probe has the range's operation and acts on its line as the single-line request of that operation from no requester (no holder is spared), except that a victim read goes into the bank's writeback queue and leaves later as a VICTIM_READ tag result. A probe has no tag result of its own. A bank holds a way that has a victim read waiting in its queue out of allocation. A probe is not held on an outstanding line. It updates the directory when it is decided, and its snoop of a requester whose grant waits for a CompAck is sent only after that CompAck, by the snoop issue rule above, so the requester is snooped only once it holds the line.
 
 When the last probes of all four banks are decided, every tracker entry and buffer line then outstanding is marked for the range. The range is done when all its marked entries have completed. ``PROGRESS`` counts the probes decided, empty ones included.
 
@@ -347,8 +347,8 @@ Reset behaviour at the ports
 ================================= ===============================================================
 event                             what is seen
 ================================= ===============================================================
-``rst_n`` low                     all mesh outputs low; both link sides in STOP; ring accesses to this node answered with error
-``rst_n`` released                initialization for 256 cycles, then ``txlinkactivereq`` rises and the receive side answers activation
-``ring_rst_n`` low                ``ring_out_valid`` low, packets dropped; mesh registers unchanged
-``ring_rst_n`` released           the reset synchronizer releases the ring node two ring cycles later; packets in those two cycles are dropped, and forwarding resumes from the next packet
+``rst_n`` low                     from the fourth clock edge: all mesh outputs low; both link sides in STOP; ring accesses to this node answered with error
+``rst_n`` released                four clock edges later, initialization for 256 cycles, then ``txlinkactivereq`` rises and the receive side answers activation
+``ring_rst_n`` low                from the fourth ring clock edge: ``ring_out_valid`` low, packets dropped; mesh registers unchanged
+``ring_rst_n`` released           the reset synchronizer releases the ring node four ring cycles later; packets in those four cycles are dropped, and forwarding resumes from the next packet
 ================================= ===============================================================
