@@ -88,7 +88,7 @@ set_output_delay {*}$outside -min 0 $writeback_out
 # clk: snoop queue
 set_input_delay {*}$outside -max $port_budget [get_ports snp_ready]
 set_input_delay {*}$outside -min 0 [get_ports snp_ready]
-set snoop_out [get_ports {snp_valid snp_opcode snp_set snp_tag snp_targets snp_trk snp_line_valid snp_line snp_fwd_srcid snp_fwd_txnid}]
+set snoop_out [get_ports {snp_valid snp_opcode snp_set snp_tag snp_targets snp_trk snp_line_valid snp_line}]
 set_output_delay {*}$outside -max $port_budget $snoop_out
 set_output_delay {*}$outside -min 0 $snoop_out
 

@@ -34,11 +34,11 @@ set pin_edges {
         trk_free line_free
         inj_arm inj_way inj_bit0 inj_bit1 inj_double inj_fired init_done
         res_valid res_request res_seq res_tagres res_probe_range res_probe_last
-        res_trk0_valid res_trk0_id res_trk0_set res_trk0_tag res_trk0_snoops res_trk0_compack res_trk0_wait res_trk0_line_valid res_trk0_line
-        res_trk1_valid res_trk1_id res_trk1_set res_trk1_tag res_trk1_snoops res_trk1_compack res_trk1_line_valid res_trk1_line
-        res_line_valid res_line_id res_line_set res_line_tag res_line_victim
+        res_trk0_valid res_trk0_id res_trk0_set res_trk0_tag res_trk0_snoops res_trk0_compack res_trk0_wait res_trk0_line_valid res_trk0_line res_trk0_victim
+        res_trk1_valid res_trk1_id res_trk1_set res_trk1_tag res_trk1_snoops res_trk1_line_valid res_trk1_line
+        res_line_valid res_line_id res_line_set res_line_tag
         wb_valid wb_tagres wb_ready
-        snp_valid snp_opcode snp_set snp_tag snp_targets snp_trk snp_line_valid snp_line snp_fwd_srcid snp_fwd_txnid snp_ready
+        snp_valid snp_opcode snp_set snp_tag snp_targets snp_trk snp_line_valid snp_line snp_ready
         err_valid err_uncorrectable err_corrected err_set err_way
         scan_out
     }

@@ -46,19 +46,18 @@ module bank_decide
   output logic                     res_trk0_wait,
   output logic                     res_trk0_line_valid,
   output logic [3:0]               res_trk0_line,
+  output logic                     res_trk0_victim,
   output logic                     res_trk1_valid,
   output logic [2:0]               res_trk1_id,
   output logic [SET_W-1:0]         res_trk1_set,
   output logic [TAG_W-1:0]         res_trk1_tag,
   output logic [4:0]               res_trk1_snoops,
-  output logic                     res_trk1_compack,
   output logic                     res_trk1_line_valid,
   output logic [3:0]               res_trk1_line,
   output logic                     res_line_valid,
   output logic [3:0]               res_line_id,
   output logic [SET_W-1:0]         res_line_set,
   output logic [TAG_W-1:0]         res_line_tag,
-  output logic                     res_line_victim,
   output logic                     err_valid,
   output logic                     err_uncorrectable,
   output logic [3:0]               err_corrected,
@@ -468,6 +467,7 @@ module bank_decide
 
   // effects of the decision
   logic           act;
+  logic           cmo_wait;
   logic           allocate;
   logic           own_changed;
   logic           own_snoop_valid;
@@ -480,6 +480,10 @@ module bank_decide
   logic [2:0]     result_way;
 
   assign act                = op_valid & ~op_empty & ~retry & ~error;
+  // A clean or invalidate request completes only after its snoops and its own victim's memory write, so it
+  // takes a tracker entry that gives SNOOPS_DONE.
+  assign cmo_wait           = act & ~op_probe & (is_clean_shared | is_clean_invalid | is_make_invalid)
+                            & (own_snoop_valid | own_victim_read);
   assign allocate           = act & (need_llc | need_sf);
   // a read that finds its requester already listed in a shared way changes nothing
   assign own_changed        = ~(is_read & ~hit_unique & has_requester);
@@ -490,7 +494,7 @@ module bank_decide
   assign victim_snoop_line  = ~victim_data & victim_unique;
   assign line_used          = (act & own_victim_read) | (own_snoop_valid & own_snoop_line)
                             | victim_read | (victim_snoop_valid & victim_snoop_line);
-  assign trk0_used          = (act & compack) | own_snoop_valid;
+  assign trk0_used          = (act & compack) | own_snoop_valid | cmo_wait;
   assign trk1_used          = victim_snoop_valid;
 
   always_comb begin
@@ -521,9 +525,6 @@ module bank_decide
 
   assign grant_wait = act & compack & own_snoop_valid;
 
-  // back-invalidations never wait for a CompAck
-  assign res_trk1_compack = 1'b0;
-
   // decision registers
   logic [TAGRES_W-1:0] tagres_next;
   logic                read_done;
@@ -542,10 +543,10 @@ module bank_decide
     tagres_next[TR_PASSDIRTY_LO]      = pass_dirty & act;
     tagres_next[TR_VICTIM_LO]         = (act & own_victim_read) | victim_read;
     tagres_next[TR_LINE_LO +: 6]      = ((act & own_victim_read) | victim_read) ? {bank, op_line} : 6'd0;
-    tagres_next[TR_DBID_LO +: 5]      = (act & compack) ? {bank, op_trk0} : 5'd0;
+    tagres_next[TR_DBID_LO +: 5]      = ((act & compack) | cmo_wait) ? {bank, op_trk0} : 5'd0;
     tagres_next[TR_DBIDV_LO]          = act & compack;
     tagres_next[TR_TAG_LO +: TR_TAG_W] = op_tag[TR_TAG_W-1:0];
-    tagres_next[TR_WAIT_LO]           = grant_wait;
+    tagres_next[TR_WAIT_LO]           = grant_wait | cmo_wait;
   end
 
   always_ff @(posedge clk) begin
@@ -567,8 +568,8 @@ module bank_decide
       res_trk0_compack    <= 1'b0;
       res_trk0_wait       <= 1'b0;
       res_trk0_line_valid <= 1'b0;
+      res_trk0_victim     <= 1'b0;
       res_trk1_line_valid <= 1'b0;
-      res_line_victim     <= 1'b0;
       err_uncorrectable   <= 1'b0;
     end else begin
       res_valid           <= op_valid;
@@ -590,10 +591,10 @@ module bank_decide
       res_request         <= ~op_probe;
       res_probe_last      <= op_last;
       res_trk0_compack    <= act & compack;
-      res_trk0_wait       <= grant_wait;
-      res_trk0_line_valid <= own_snoop_valid & own_snoop_line;
+      res_trk0_wait       <= grant_wait | cmo_wait;
+      res_trk0_line_valid <= (own_snoop_valid & own_snoop_line) | (cmo_wait & own_victim_read);
+      res_trk0_victim     <= cmo_wait & own_victim_read;
       res_trk1_line_valid <= victim_snoop_valid & victim_snoop_line;
-      res_line_victim     <= (act & own_victim_read) | victim_read;
       err_uncorrectable   <= uncorrectable_any;
     end
   end

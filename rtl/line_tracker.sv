@@ -13,12 +13,12 @@ module line_tracker
   input  logic                  res_trk0_wait [BANKS],
   input  logic                  res_trk0_line_valid [BANKS],
   input  logic [3:0]            res_trk0_line [BANKS],
+  input  logic                  res_trk0_victim [BANKS],
   input  logic                  res_trk1_valid [BANKS],
   input  logic [2:0]            res_trk1_id [BANKS],
   input  logic [SET_W-1:0]      res_trk1_set [BANKS],
   input  logic [TAG_W-1:0]      res_trk1_tag [BANKS],
   input  logic [4:0]            res_trk1_snoops [BANKS],
-  input  logic                  res_trk1_compack [BANKS],
   input  logic                  res_trk1_line_valid [BANKS],
   input  logic [3:0]            res_trk1_line [BANKS],
 
@@ -182,12 +182,12 @@ module line_tracker
         line_valid <= res_trk0_line_valid[BANK];
         line <= res_trk0_line[BANK];
         line_held <= res_trk0_line_valid[BANK];
-        data_seen <= 1'b0;
+        data_seen <= res_trk0_victim[BANK];
       end else if (write1) begin
         trk_set[e] <= res_trk1_set[BANK];
         trk_tag[e] <= res_trk1_tag[BANK];
         snoops <= res_trk1_snoops[BANK];
-        trk_compack[e] <= res_trk1_compack[BANK];
+        trk_compack[e] <= 1'b0;
         line_valid <= res_trk1_line_valid[BANK];
         line <= res_trk1_line[BANK];
         line_held <= res_trk1_line_valid[BANK];

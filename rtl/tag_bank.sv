@@ -54,19 +54,18 @@ module tag_bank
   output logic                     res_trk0_wait,
   output logic                     res_trk0_line_valid,
   output logic [3:0]               res_trk0_line,
+  output logic                     res_trk0_victim,
   output logic                     res_trk1_valid,
   output logic [2:0]               res_trk1_id,
   output logic [SET_W-1:0]         res_trk1_set,
   output logic [TAG_W-1:0]         res_trk1_tag,
   output logic [4:0]               res_trk1_snoops,
-  output logic                     res_trk1_compack,
   output logic                     res_trk1_line_valid,
   output logic [3:0]               res_trk1_line,
   output logic                     res_line_valid,
   output logic [3:0]               res_line_id,
   output logic [SET_W-1:0]         res_line_set,
   output logic [TAG_W-1:0]         res_line_tag,
-  output logic                     res_line_victim,
 
   // writeback queue
   output logic                     wb_valid,
@@ -82,8 +81,6 @@ module tag_bank
   output logic [2:0]               snp_trk,
   output logic                     snp_line_valid,
   output logic [3:0]               snp_line,
-  output logic [6:0]               snp_fwd_srcid,
-  output logic [11:0]              snp_fwd_txnid,
   input  logic                     snp_ready,
 
   // ecc events
@@ -449,19 +446,18 @@ module tag_bank
     .res_trk0_wait       (res_trk0_wait),
     .res_trk0_line_valid (res_trk0_line_valid),
     .res_trk0_line       (res_trk0_line),
+    .res_trk0_victim     (res_trk0_victim),
     .res_trk1_valid      (res_trk1_valid),
     .res_trk1_id         (res_trk1_id),
     .res_trk1_set        (res_trk1_set),
     .res_trk1_tag        (res_trk1_tag),
     .res_trk1_snoops     (res_trk1_snoops),
-    .res_trk1_compack    (res_trk1_compack),
     .res_trk1_line_valid (res_trk1_line_valid),
     .res_trk1_line       (res_trk1_line),
     .res_line_valid      (res_line_valid),
     .res_line_id         (res_line_id),
     .res_line_set        (res_line_set),
     .res_line_tag        (res_line_tag),
-    .res_line_victim     (res_line_victim),
     .err_valid           (err_valid),
     .err_uncorrectable   (err_uncorrectable),
     .err_corrected       (err_corrected),
@@ -582,10 +578,6 @@ module tag_bank
 
   assign snp_valid = snp_entry_valid[0];
   assign {snp_opcode, snp_set, snp_tag, snp_targets, snp_trk, snp_line_valid, snp_line} = snp_entry[0];
-
-  // no forwarding snoop is sent
-  assign snp_fwd_srcid = '0;
-  assign snp_fwd_txnid = '0;
 
   for (genvar i = 0; i < 4; i++) begin : g_snp_tail
     assign snp_tail[i] = snp_entry_valid[QUEUE_DEPTH-1-i];

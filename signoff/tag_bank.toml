@@ -30,11 +30,6 @@ what = "constant_output"
 names = ["wb_tagres[0]", "wb_tagres[1]", "wb_tagres[2]", "wb_tagres[3]", "wb_tagres[4]", "wb_tagres[5]", "wb_tagres[6]", "wb_tagres[7]", "wb_tagres[8]", "wb_tagres[9]", "wb_tagres[10]", "wb_tagres[11]", "wb_tagres[12]", "wb_tagres[13]", "wb_tagres[14]", "wb_tagres[15]", "wb_tagres[16]", "wb_tagres[17]", "wb_tagres[18]", "wb_tagres[19]", "wb_tagres[20]", "wb_tagres[21]", "wb_tagres[22]", "wb_tagres[36]", "wb_tagres[37]", "wb_tagres[38]", "wb_tagres[45]", "wb_tagres[46]", "wb_tagres[47]", "wb_tagres[48]", "wb_tagres[49]", "wb_tagres[50]", "wb_tagres[63]"]
 reason = "a VICTIM_READ tag result always has kind 9, no requester, no grant, no victim flag and no DBID, so these bits are tied"
 
-[[allow]]
-what = "constant_output"
-names = ["snp_fwd_srcid", "snp_fwd_txnid", "res_trk1_compack"]
-reason = "the block sends no forwarding snoop and a back-invalidation never waits for a CompAck; these pins are tied low until the partition's ports next change"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

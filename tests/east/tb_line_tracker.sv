@@ -14,12 +14,12 @@ module tb_line_tracker;
   logic                  res_trk0_wait [BANKS];
   logic                  res_trk0_line_valid [BANKS];
   logic [3:0]            res_trk0_line [BANKS];
+  logic                  res_trk0_victim [BANKS];
   logic                  res_trk1_valid [BANKS];
   logic [2:0]            res_trk1_id [BANKS];
   logic [SET_W-1:0]      res_trk1_set [BANKS];
   logic [TAG_W-1:0]      res_trk1_tag [BANKS];
   logic [4:0]            res_trk1_snoops [BANKS];
-  logic                  res_trk1_compack [BANKS];
   logic                  res_trk1_line_valid [BANKS];
   logic [3:0]            res_trk1_line [BANKS];
   logic                  rsp_valid;
@@ -52,6 +52,7 @@ module tb_line_tracker;
   bit         m_line_valid [TRK_ENTRIES];
   int         m_line [TRK_ENTRIES];
   bit         m_data [TRK_ENTRIES];
+  bit         m_victim [TRK_ENTRIES];
   int         m_set [TRK_ENTRIES];
   int         m_tag [TRK_ENTRIES];
   bit         m_mark [TRK_ENTRIES][RANGES];
@@ -94,6 +95,7 @@ module tb_line_tracker;
   task automatic idle_inputs();
     for (int b = 0; b < BANKS; b++) begin
       res_trk0_valid[b] = 1'b0;
+      res_trk0_victim[b] = 1'b0;
       res_trk1_valid[b] = 1'b0;
       res_trk0_wait[b] = 1'b0;
       line_free[b] = '0;
@@ -179,6 +181,25 @@ module tb_line_tracker;
               s_compack[e] = 1;
               waits_created++;
             end
+            // a back-invalidation never waits for a CompAck
+            if (k == 1) begin
+              m_snoops[e] = 1 + $urandom % 3;
+              s_snoops[e] = m_snoops[e];
+              m_compack[e] = 0;
+              s_compack[e] = 0;
+              m_waiting[e] = 0;
+            end
+            // a clean or invalidate request with its own victim read: data certain, no CompAck
+            m_victim[e] = k == 0 && ($urandom % 4) == 0;
+            if (m_victim[e]) begin
+              m_line_valid[e] = 1;
+              m_line_held[e] = 1;
+              m_data[e] = 1;
+              m_waiting[e] = 1;
+              m_compack[e] = 0;
+              s_compack[e] = 0;
+              waits_created++;
+            end
             m_set[e] = $urandom % 256;
             m_tag[e] = $urandom % (1 << 26);
             for (int r = 0; r < RANGES; r++) m_mark[e][r] = 0;
@@ -192,13 +213,13 @@ module tb_line_tracker;
               res_trk0_wait[b] = m_waiting[e];
               res_trk0_line_valid[b] = m_line_valid[e];
               res_trk0_line[b] = 4'(m_line[e]);
+              res_trk0_victim[b] = m_victim[e];
             end else begin
               res_trk1_valid[b] = 1'b1;
               res_trk1_id[b] = 3'(local_id);
               res_trk1_set[b] = 8'(m_set[e]);
               res_trk1_tag[b] = 26'(m_tag[e]);
               res_trk1_snoops[b] = 5'(m_snoops[e]);
-              res_trk1_compack[b] = m_compack[e];
               res_trk1_line_valid[b] = m_line_valid[e];
               res_trk1_line[b] = 4'(m_line[e]);
             end
