@@ -76,6 +76,7 @@ module req_decode
       OP_READSHARED,
       OP_READCLEAN,
       OP_READUNIQUE,
+      OP_CLEANUNIQUE,
       OP_WRITEBACKFULL: cand_alloc = 1'b1;
       default:          cand_alloc = 1'b0;
     endcase
