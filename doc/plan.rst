@@ -374,15 +374,19 @@ Every signal pin of ``tag_bank`` is on its north edge. The bank numbers its trac
    * - ``res_trk0_wait``
      - out
      - 1
-     - the grant waits for SNOOPS_DONE of this tracker entry
-   * - ``res_trk1_*``
+     - the result waits for SNOOPS_DONE of this tracker entry
+   * - ``res_trk0_victim``
      - out
-     - as ``res_trk0_*``
-     - second tracker entry, for the back-invalidation of a victim
-   * - ``res_line_valid``, ``_id``, ``_set``, ``_tag``, ``_victim``
+     - 1
+     - the entry's line takes the request's own victim read, whose memory write SNOOPS_DONE waits for
+   * - ``res_trk1_valid``, ``_id``, ``_set``, ``_tag``, ``_snoops``, ``_line_valid``, ``_line``
      - out
-     - 1, 4, 8, 26, 1
-     - buffer line taken and its line address. ``victim`` is 1 when data will come (a victim read) and 0 when a snoop may return data.
+     - 1, 3, 8, 26, 5, 1, 4
+     - second tracker entry, for the back-invalidation of a victim, which never waits for a CompAck
+   * - ``res_line_valid``, ``_id``, ``_set``, ``_tag``
+     - out
+     - 1, 4, 8, 26
+     - buffer line taken and its line address
    * - ``wb_valid``, ``wb_tagres``
      - out
      - 1, 64
@@ -411,10 +415,6 @@ Every signal pin of ``tag_bank`` is on its north edge. The bank numbers its trac
      - out
      - 1, 4
      - reserved data line
-   * - ``snp_fwd_srcid``, ``snp_fwd_txnid``
-     - out
-     - 7, 12
-     - tied to zero, since the block sends no forwarding snoop
    * - ``snp_ready``
      - in
      - 1
@@ -595,7 +595,7 @@ Ring clock domain
 Resets
 ~~~~~~
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a ``reset_sync`` in their own domain. Every other register takes a synchronous reset, because the kit's scan flops have no asynchronous reset. The synchronized mesh reset is registered at the top and enters each bank at its ``rst_n`` pin as an ordinary timed input. Each reset must be held for at least 16 cycles of its running clock, which covers the synchronizer and the reset's registers to the banks, and leaves every synchronously reset register several clock edges in reset. In ``test_mode`` each ``reset_sync`` is bypassed by its port, so that the tester controls the resets during shift. What a reset of one domain does at the ports is given in the interface specification (Clocks and resets).
+``rst_n`` and ``ring_rst_n`` may fall at any time and reach their domain through a ``reset_sync``. Its first two flops are cleared asynchronously by the port and released by the clock, and two plain flops follow them, so that assertion is timed by the clock as well as release. Every other register takes a synchronous reset, because the kit's scan flops have no asynchronous reset. A reset that reached them asynchronously would meet some flops' reset logic just before a clock edge and others' just after, so that one edge could leave the domain half reset (a request flop set while its address flops were cleared). With the two extra stages the reset tree is an ordinary timed path from one register. The synchronized mesh reset is registered at the top and enters each bank at its ``rst_n`` pin as an ordinary timed input. Each reset must be held for at least 16 cycles of its running clock, which covers the synchronizer and the reset's registers to the banks, and leaves every synchronously reset register several clock edges in reset. In ``test_mode`` each ``reset_sync`` is bypassed by its port, so that the tester controls the resets during shift. What a reset of one domain does at the ports is given in the interface specification (Clocks and resets).
 
 Power
 -----

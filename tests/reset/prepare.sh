@@ -34,6 +34,7 @@ rtl)
     echo "$rtl/juliaca_pkg.sv"
     ls "$rtl"/*.sv | grep -v '/juliaca_pkg\.sv$'
     ls models/*.sv
+    ls models/cells/*.sv
     echo tests/reset/reset_tb.sv
   } > "$out/files.f"
   ;;
