@@ -106,8 +106,10 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] [get_ports {scan_out[23]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[23]}]
 
-# Resets are asserted asynchronously and released through reset_sync, which test_mode bypasses. The bound
-# keeps each reset's spread within one period of its clock; hold does not apply to an asynchronous input.
+# Each reset port enters reset_sync, where two flops cleared by the port are followed by two plain flops, so the
+# domain's reset is asserted and released on edges of its clock after the four stages. The bound keeps the port's
+# path into the first two stages within one period of the clock, and hold does not apply to that asynchronous
+# input. In shift, test_mode bypasses the synchronizer and the same bound covers the whole reset tree.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period

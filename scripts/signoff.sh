@@ -43,6 +43,8 @@ step flat-timing make flat-timing
 step flat-timing-bad make flat-timing-bad
 step check-clocks make check-clocks
 step check-clocks-bad make check-clocks-bad
+step check-resets make check-resets
+step check-resets-bad make check-resets-bad
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
 
