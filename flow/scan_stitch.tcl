@@ -120,18 +120,26 @@ dict for {clock indices} $scan_domains {
         $buffer setPlacementStatus PLACED
         $output disconnect
         $output connect $buffered
-        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-            foreach iterm [$tied getITerms] {
-                if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                    set tie [$iterm getInst]
-                    if {[llength [$tied getITerms]] == 1} {
-                        odb::dbInst_destroy $tie
+
+        # The port's old driver, a tie cell or a buffer of one, goes with its net once it drives nothing, so
+        # that no net keeps the port's name beside the new one.
+        set stale $tied
+        while {$stale ne "NULL" && [llength [$stale getBTerms]] == 0 && [llength [$stale getITerms]] <= 1} {
+            set upstream NULL
+            foreach iterm [$stale getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    error "scan_stitch: net [$stale getName] keeps a load"
+                }
+                set driver [$iterm getInst]
+                foreach pin [$driver getITerms] {
+                    if {[$pin isInputSignal]} {
+                        set upstream [$pin getNet]
                     }
                 }
+                odb::dbInst_destroy $driver
             }
-            if {[llength [$tied getITerms]] == 0} {
-                odb::dbNet_destroy $tied
-            }
+            odb::dbNet_destroy $stale
+            set stale $upstream
         }
         puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $index $clock [llength $insts] \
             [[lindex $insts 0] getName] [[lindex $insts end] getName]]
