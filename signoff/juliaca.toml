@@ -97,3 +97,19 @@ scheme = "static"
 from = ["u_bank*.wb_tagres"]
 to = ["u_result_merge.vic_data"]
 reason = "bits of the partition's VICTIM_READ result that are tied inside it (kind, requester and grant fields), so they carry no clock"
+
+# flit fields that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["rxreq_flit[0]", "rxreq_flit[1]", "rxreq_flit[2]", "rxreq_flit[3]", "rxreq_flit[4]", "rxreq_flit[5]", "rxreq_flit[6]", "rxreq_flit[7]", "rxreq_flit[8]", "rxreq_flit[9]", "rxreq_flit[10]", "rxreq_flit[37]", "rxreq_flit[38]", "rxreq_flit[39]", "rxreq_flit[40]", "rxreq_flit[41]", "rxreq_flit[42]", "rxreq_flit[43]", "rxreq_flit[44]", "rxreq_flit[45]", "rxreq_flit[88]", "rxreq_flit[89]", "rxreq_flit[90]", "rxreq_flit[91]", "rxreq_flit[92]", "rxreq_flit[93]", "rxreq_flit[94]", "rxreq_flit[95]", "rxreq_flit[96]", "rxreq_flit[97]", "rxreq_flit[98]", "rxreq_flit[99]", "rxreq_flit[100]", "rxreq_flit[101]", "rxreq_flit[102]", "rxreq_flit[103]", "rxreq_flit[104]", "rxreq_flit[105]", "rxreq_flit[106]", "rxreq_flit[107]", "rxreq_flit[108]", "rxreq_flit[109]", "rxreq_flit[110]", "rxreq_flit[111]", "rxreq_flit[112]", "rxreq_flit[113]", "rxreq_flit[114]", "rxreq_flit[115]", "rxreq_flit[116]", "rxreq_flit[117]", "rxreq_flit[118]", "rxreq_flit[119]", "rxreq_flit[120]", "rxreq_flit[121]", "rxreq_flit[122]", "rxreq_flit[123]", "rxreq_flit[124]", "rxreq_flit[125]", "rxreq_flit[126]", "rxreq_flit[127]"]
+reason = "REQ fields that the block ignores: QoS, TgtID, Size, address bits 5:0, NS, AllowRetry, Order, MemAttr, Count and the reserved bits"
+
+[[allow]]
+what = "unread_input"
+names = ["rxrsp_flit[0]", "rxrsp_flit[1]", "rxrsp_flit[2]", "rxrsp_flit[3]", "rxrsp_flit[4]", "rxrsp_flit[5]", "rxrsp_flit[6]", "rxrsp_flit[7]", "rxrsp_flit[8]", "rxrsp_flit[9]", "rxrsp_flit[10]", "rxrsp_flit[11]", "rxrsp_flit[12]", "rxrsp_flit[13]", "rxrsp_flit[14]", "rxrsp_flit[15]", "rxrsp_flit[16]", "rxrsp_flit[17]", "rxrsp_flit[29]", "rxrsp_flit[35]", "rxrsp_flit[36]", "rxrsp_flit[37]", "rxrsp_flit[38]", "rxrsp_flit[39]", "rxrsp_flit[40]", "rxrsp_flit[41]", "rxrsp_flit[42]", "rxrsp_flit[43]", "rxrsp_flit[44]", "rxrsp_flit[45]", "rxrsp_flit[46]", "rxrsp_flit[47]", "rxrsp_flit[48]", "rxrsp_flit[49]", "rxrsp_flit[50]", "rxrsp_flit[51]", "rxrsp_flit[52]", "rxrsp_flit[53]", "rxrsp_flit[54]", "rxrsp_flit[55]", "rxrsp_flit[56]", "rxrsp_flit[57]", "rxrsp_flit[58]", "rxrsp_flit[59]", "rxrsp_flit[60]", "rxrsp_flit[61]", "rxrsp_flit[62]", "rxrsp_flit[63]"]
+reason = "RSP fields that the block ignores: QoS, TgtID, SrcID, TxnID bit 11 (zero in every TxnID the block sends), RespErr, Resp, FwdState, DBID and the rest"
+
+[[allow]]
+what = "unread_input"
+names = ["rxdat_flit[0]", "rxdat_flit[1]", "rxdat_flit[2]", "rxdat_flit[3]", "rxdat_flit[4]", "rxdat_flit[5]", "rxdat_flit[6]", "rxdat_flit[7]", "rxdat_flit[8]", "rxdat_flit[9]", "rxdat_flit[10]", "rxdat_flit[11]", "rxdat_flit[12]", "rxdat_flit[13]", "rxdat_flit[14]", "rxdat_flit[15]", "rxdat_flit[16]", "rxdat_flit[17]", "rxdat_flit[29]", "rxdat_flit[30]", "rxdat_flit[31]", "rxdat_flit[32]", "rxdat_flit[33]", "rxdat_flit[34]", "rxdat_flit[35]", "rxdat_flit[36]", "rxdat_flit[41]", "rxdat_flit[42]", "rxdat_flit[43]", "rxdat_flit[44]", "rxdat_flit[45]", "rxdat_flit[46]", "rxdat_flit[47]", "rxdat_flit[48]", "rxdat_flit[49]", "rxdat_flit[50]", "rxdat_flit[51]", "rxdat_flit[52]", "rxdat_flit[53]", "rxdat_flit[54]", "rxdat_flit[55]", "rxdat_flit[56]", "rxdat_flit[57]", "rxdat_flit[58]", "rxdat_flit[59]", "rxdat_flit[60]", "rxdat_flit[61]", "rxdat_flit[62]", "rxdat_flit[63]", "rxdat_flit[64]", "rxdat_flit[65]", "rxdat_flit[66]", "rxdat_flit[67]", "rxdat_flit[68]", "rxdat_flit[69]", "rxdat_flit[70]", "rxdat_flit[71]", "rxdat_flit[72]", "rxdat_flit[73]", "rxdat_flit[74]", "rxdat_flit[75]", "rxdat_flit[76]", "rxdat_flit[77]", "rxdat_flit[78]", "rxdat_flit[79]", "rxdat_flit[80]", "rxdat_flit[81]", "rxdat_flit[82]", "rxdat_flit[83]", "rxdat_flit[84]", "rxdat_flit[85]", "rxdat_flit[86]", "rxdat_flit[87]", "rxdat_flit[88]", "rxdat_flit[89]", "rxdat_flit[90]", "rxdat_flit[91]", "rxdat_flit[92]", "rxdat_flit[93]", "rxdat_flit[94]", "rxdat_flit[95]", "rxdat_flit[96]", "rxdat_flit[97]", "rxdat_flit[98]", "rxdat_flit[99]", "rxdat_flit[100]", "rxdat_flit[101]", "rxdat_flit[102]", "rxdat_flit[103]", "rxdat_flit[104]", "rxdat_flit[105]", "rxdat_flit[106]", "rxdat_flit[107]", "rxdat_flit[108]", "rxdat_flit[109]", "rxdat_flit[110]", "rxdat_flit[111]", "rxdat_flit[112]", "rxdat_flit[113]", "rxdat_flit[114]", "rxdat_flit[115]", "rxdat_flit[116]", "rxdat_flit[117]", "rxdat_flit[118]", "rxdat_flit[119]", "rxdat_flit[120]", "rxdat_flit[121]", "rxdat_flit[122]", "rxdat_flit[123]", "rxdat_flit[124]", "rxdat_flit[125]", "rxdat_flit[126]", "rxdat_flit[127]"]
+reason = "DAT header fields that the block ignores: QoS, TgtID, SrcID, TxnID bit 11, HomeNID, RespErr, Resp, DBID, DataID and the rest of the header below the data"
