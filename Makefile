@@ -295,3 +295,7 @@ unit:
 	tests/bank/run.sh
 	tests/east/run.sh
 	tests/top/run.sh
+
+# the top's IR-drop feed points, from its M9 strap settings; the result is committed
+signoff/juliaca.bumps.toml: flow/juliaca.cfg.tcl scripts/bump_sources.py
+	python3 scripts/bump_sources.py flow/juliaca.cfg.tcl $@

@@ -1,4 +1,4 @@
-include = "signoff/juliaca.limits.toml"
+include = ["signoff/juliaca.limits.toml", "signoff/juliaca.bumps.toml"]
 design = "design.json"
 
 [files]
