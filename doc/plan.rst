@@ -623,7 +623,7 @@ Each 256x128 macro is taken at 4 mW and each 64x256 macro at 5 mW, 96 mW and 10 
 Design for test
 ---------------
 
-The block has full scan with the kit's SDFH flops. The flops are swapped after the floorplan and the chains are stitched by location after a first global placement. Each bank has 4 chains on its own ``scan_in`` and ``scan_out`` pins, and the top has 8, one of which carries the ``ring_clk`` registers alone. With about 4,500 flops in a bank and 9,000 at the top, a bank chain is about 1,130 flops long and a ``clk`` chain of the top about 1,270 (estimates). No chain mixes clocks or ends on the first stage of a synchronizer. The reset synchronizer flops and the SRAMs are not scanned. The scan ports are declared in the RTL, with outputs tied low until stitching.
+The block has full scan with the kit's SDFH flops. The flops are swapped after the floorplan and the chains are stitched by location after a first global placement. Each bank has 4 chains on its own ``scan_in`` and ``scan_out`` pins, and the top has 8, one of which carries the ``ring_clk`` registers alone. With about 4,500 flops in a bank and 9,000 at the top, a bank chain is about 1,130 flops long and a ``clk`` chain of the top about 1,270 (estimates). No chain mixes clocks or ends on the first stage of a synchronizer. The reset synchronizers' two asynchronously cleared flops and the SRAMs are not scanned, while their two plain flops are. The scan ports are declared in the RTL, with outputs tied low until stitching.
 
 ``scan_en`` reaches every flop and every clock gate's test enable, about 27,000 loads, through a buffer tree built after stitching at each level. In ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high, and the reset synchronizers are bypassed. The scan ports are timed at 40% in and 45% out of the shift period. Capture uses the functional paths, which ``func`` times.
 
