@@ -525,6 +525,11 @@ module bank_decide
 
   assign grant_wait = act & compack & own_snoop_valid;
 
+  // a result that waits also waits for the memory write of its own victim read
+  logic wait_victim;
+
+  assign wait_victim = act & own_victim_read & (grant_wait | cmo_wait);
+
   // decision registers
   logic [TAGRES_W-1:0] tagres_next;
   logic                read_done;
@@ -592,8 +597,8 @@ module bank_decide
       res_probe_last      <= op_last;
       res_trk0_compack    <= act & compack;
       res_trk0_wait       <= grant_wait | cmo_wait;
-      res_trk0_line_valid <= (own_snoop_valid & own_snoop_line) | (cmo_wait & own_victim_read);
-      res_trk0_victim     <= cmo_wait & own_victim_read;
+      res_trk0_line_valid <= (own_snoop_valid & own_snoop_line) | wait_victim;
+      res_trk0_victim     <= wait_victim;
       res_trk1_line_valid <= victim_snoop_valid & victim_snoop_line;
       err_uncorrectable   <= uncorrectable_any;
     end
