@@ -74,7 +74,8 @@
       "+test=credits",
       "+test=ecc",
       "+test=dr_data",
-      "+test=dr_order"
+      "+test=dr_order",
+      "+test=hazards"
     ]
   },
   "spec": "doc/interface.rst",

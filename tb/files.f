@@ -32,5 +32,7 @@ rtl/wb_coalescer.sv
 models/ICGx1_ASAP7_75t_R.sv
 models/fakeram7_64x256.sv
 models/fakeram_256x128.sv
+models/cells/AO22x1_ASAP7_75t_R.sv
+models/cells/INVx1_ASAP7_75t_R.sv
 tb/juliaca_ref.sv
 tb/juliaca_tb.sv

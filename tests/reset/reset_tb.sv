@@ -9,9 +9,9 @@ module reset_tb;
   localparam int MESH_CYCLES = 900;
   localparam logic [5:0] NODE = 6'd5;
 
-  // Outputs are first checked after this many rising edges of their clock under reset, because every
-  // register but the reset synchronizers takes its reset on a clock edge.
-  localparam int SETTLE_EDGES = 1;
+  // Outputs are first checked after this many rising edges of their clock under reset, because a reset reaches
+  // its domain through a synchronizer of four flops, which times its assertion too.
+  localparam int SETTLE_EDGES = 4;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
