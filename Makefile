@@ -296,6 +296,17 @@ unit:
 	tests/east/run.sh
 	tests/top/run.sh
 
+# The bench's run of a retried request resent with AllowRetry 0 stays outside the sign-off bench's runs,
+# because the design still fails it; it passes only on BENCH PASS with no BENCH FAIL.
+.PHONY: retry-credit
+retry-credit:
+	@mkdir -p $(BUILD)/retry_credit
+	verilator --binary --timing -j 4 -f tb/files.f --top-module juliaca_tb -Mdir $(BUILD)/retry_credit/obj \
+	  -Wno-fatal -Wno-lint -Wno-style > $(BUILD)/retry_credit/build.log 2>&1
+	@$(BUILD)/retry_credit/obj/Vjuliaca_tb +test=retry_credit +period_ns=0.8696 > $(BUILD)/retry_credit/run.log 2>&1; \
+	  grep -E 'BENCH (PASS|FAIL|ERROR)' $(BUILD)/retry_credit/run.log | tail -n 5; \
+	  grep -q '^BENCH PASS' $(BUILD)/retry_credit/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/retry_credit/run.log
+
 # the top's IR-drop feed points, from its M9 strap settings; the result is committed
 signoff/juliaca.bumps.toml: flow/juliaca.cfg.tcl scripts/bump_sources.py
 	python3 scripts/bump_sources.py flow/juliaca.cfg.tcl $@

@@ -97,3 +97,48 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - The top's storage, about 9,300 flops, does not fit its estimate of 17,000 cells.
      - DAT flits are written straight into their reserved buffer lines, the top's FIFOs are clock-gated, and the estimate is checked at the first synthesis.
      - Cell count of the first synthesis, run R01. The top came to 42,320 cells with 11,481 flops, so the estimate is still not met. The fix did not cover the compares of the guard and the coalescer, nor the inverter that comes with each flop.
+
+Second review
+-------------
+
+The plan was reviewed a second time, with the specification and the RTL as they then stood. Each case was turned into a directed bench test or an own check and run on the design. The status column says whether the design already handled the case, was fixed at its cause, or still fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 30 30 24
+
+   * - id
+     - status
+     - failing case
+     - resolution
+     - covered by
+   * - DR-18
+     - already handled
+     - Request P misses in set S and will evict the dirty line V. A ReadShared of V that arrives one to five cycles later passes the guard, because V becomes outstanding only when P is decided, and might be sent to memory while V's data is still in the coalescing buffer.
+     - The bank compares each request, after the set interlock, with the lines that its own decisions made outstanding, among them the victim's back-invalidation entry and victim-read line, and gives a match RETRY. The specification now says that the victim's lines are part of that compare.
+     - Bench run ``test=hazards``: reads and ReadUniques of a dirty LLC victim and of a held-unique snoop-filter victim one to five cycles after the evicting request, and behind a backed-up bank port.
+   * - DR-19
+     - fixed
+     - The response side sees only tag results. A grant that snoops other holders already waited for SNOOPS_DONE, but a CleanShared, CleanInvalid or MakeInvalid request got its COMP at once, while its snoops and the memory write of dirty data were still under way. A CleanUnique that waited for snoops did not wait for the memory write of its own victim read.
+     - The COMP of a clean or invalidate request whose decision snoops a holder or reads its own dirty victim sets wait and names its tracker entry in DBID (DBIDvalid 0). Every waiting result's entry takes its own victim read's line, so that SNOOPS_DONE follows the snoops and the memory Comp.
+     - Bench run ``test=hazards`` (SNOOPS_DONE never ahead of a snoop answer or of the memory Comp of the data, one for every waiting result); the partition's and the tracker's unit benches.
+   * - DR-20
+     - already handled
+     - A CleanInvalid range probe hits a line just granted to R0 and snoops R0 before R0 has its data, so R0 answers Invalid, then takes the line while the directory shows no holder.
+     - The probe updates the directory when it is decided, and the snoop issue unit sends no snoop of a line while another tracker entry of that line waits for a CompAck, so R0 is snooped only after its CompAck, when it holds the line. The specification now states this for probes.
+     - Bench run ``test=hazards``: R0's CompAck held back while a range sweeps its line; no snoop reaches R0 before the CompAck, and the range completes with no holder left.
+   * - DR-21
+     - fixed
+     - A CleanUnique from a sharer whose line a CleanInvalid probe has just taken away passes the guard after the snoop, misses, and allocates a snoop-filter way with the requester as unique holder behind the sweep of an active range.
+     - CleanUnique is an allocating request for the range guard, so an active range that covers its line holds it.
+     - Bench run ``test=hazards`` (a CleanUnique inside an active range is held until the range is done; a later ReadUnique from another requester snoops the owner).
+   * - DR-22
+     - still open
+     - A request that got RETRY because the held buffer was full is sent again with AllowRetry 0 after the response side's PCrdGrant. With the range still active and the buffer still full it gets a second RETRY, which CHI forbids. The block ignores AllowRetry and tells the response side nothing about free entries.
+     - Not fixed in this round. A fix needs a tag result that tells the response side when a held entry has been reserved for a retried request, the use of AllowRetry in the guard, and a rule for the bank's own RETRYs of such requests.
+     - Bench run ``test=retry_credit``, outside the sign-off bench's runs, fails on this design (the resent request gets a second RETRY five cycles later). Listed in ``signoff/pending``.
+   * - DR-23
+     - fixed
+     - A reset port falling just before a clock edge reached the domain's synchronous resets through the synchronizer's cleared flop without a clock, so one edge could reset some registers and not others (a ring handshake request set while its address was cleared, or a flit sent half reset).
+     - Two plain flops follow the cleared pair in each ``reset_sync``, so the domain enters reset on one clock edge, and the test_mode bypass is built from kit cells so that the port cannot reach the reset tree in the functional mode.
+     - ``make check-resets`` (fails on the layouts of run R03, passes on the new ones); the sign-off crossings check (on the old top it listed 5,649 registers reached from ``rst_n``); bench runs ``test=mesh_reset`` and ``test=ring_reset`` with resets at sub-cycle offsets during a ring write. Zero-delay simulation cannot show the race itself.

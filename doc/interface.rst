@@ -148,7 +148,7 @@ Requests
 
 Requester ``r`` is the request's SrcID bits 3:0. The lookup finds the way of the set whose tag equals the request's, that is data or held, and that is not uncorrectable. A way that holds ``r`` in its presence is said to have ``r``.
 
-Each request gets one tag result. It may also write one snoop queue entry, reserve one coalescing-buffer line, and create one or two tracker entries. The tag result's ``DBID`` is the tracker entry that waits for the requester's CompAck, where there is one.
+Each request gets one tag result. It may also write one snoop queue entry, reserve one coalescing-buffer line, and create one or two tracker entries. The tag result's ``DBID`` is the tracker entry that waits for the requester's CompAck, where there is one, or else the entry whose SNOOPS_DONE a result with ``wait`` set waits for.
 
 ReadShared and ReadClean (allocating):
 
@@ -347,8 +347,8 @@ Reset behaviour at the ports
 ================================= ===============================================================
 event                             what is seen
 ================================= ===============================================================
-``rst_n`` low                     from the fourth clock edge: all mesh outputs low; both link sides in STOP; ring accesses to this node answered with error
+``rst_n`` low                     by the fourth clock edge: all mesh outputs low; both link sides in STOP; ring accesses to this node answered with error
 ``rst_n`` released                four clock edges later, initialization for 256 cycles, then ``txlinkactivereq`` rises and the receive side answers activation
-``ring_rst_n`` low                from the fourth ring clock edge: ``ring_out_valid`` low, packets dropped; mesh registers unchanged
+``ring_rst_n`` low                by the fourth ring clock edge: ``ring_out_valid`` low, packets dropped; mesh registers unchanged
 ``ring_rst_n`` released           the reset synchronizer releases the ring node four ring cycles later; packets in those four cycles are dropped, and forwarding resumes from the next packet
 ================================= ===============================================================

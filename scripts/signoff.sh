@@ -45,6 +45,7 @@ step check-clocks make check-clocks
 step check-clocks-bad make check-clocks-bad
 step check-resets make check-resets
 step check-resets-bad make check-resets-bad
+step retry-credit make retry-credit
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
 
