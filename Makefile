@@ -152,6 +152,18 @@ top-route: $(call stage_odb,juliaca,route_repair)
 top-final: $(call FINAL_FILES,juliaca) $(BUILD)/juliaca/final/juliaca.gds
 handoff: bank-final bank-views top-final $(BUILD)/juliaca/views/juliaca.lef
 
+# pictures of the routed levels from their GDS, routing layers M2 to M7 only
+define final_picture_rule
+$(BUILD)/$(1)/reports/$(1)_final.png: $(BUILD)/$(1)/final/$(1).gds flow/layout_picture.py FORCE
+	$$(call when_changed,$$@,$(BUILD)/$(1)/final/$(1).gds flow/layout_picture.py,$(2),\
+	  $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/$(1)/final/$(1).gds $(PLATFORM_DIR)/KLayout/asap7.lyp $$@ $(2) 20:30:40:50:60:70)
+endef
+$(eval $(call final_picture_rule,tag_bank,500))
+$(eval $(call final_picture_rule,juliaca,900))
+
+.PHONY: pictures
+pictures: $(BUILD)/tag_bank/reports/tag_bank_final.png $(BUILD)/juliaca/reports/juliaca_final.png
+
 # the top's abstract, for the chip
 $(BUILD)/juliaca/views/juliaca.lef: $(BUILD)/juliaca/final/juliaca.odb flow/views.tcl flow/common.tcl flow/juliaca.cfg.tcl FORCE
 	$(call when_changed,$@,$(BUILD)/juliaca/final/juliaca.odb flow/views.tcl flow/common.tcl flow/juliaca.cfg.tcl,juliaca.lef,\
