@@ -613,7 +613,7 @@ The block has one supply pair, VDD and VSS, and no switched domain.
      - M1 and M2 rails, M3 and M5 straps, M6 straps that are also the partition's supply pins
      - 0.5% of the supply
    * - top
-     - M7 straps joined to the partitions' M6 pins, M8 and M9 mesh fed from bumps. The band's rows take the partition's rails and M3 and M5 straps, joined to M7 by via stacks without M6 straps.
+     - M7 straps joined to the partitions' M6 pins, M8 and M9 mesh fed from bumps: M9 straps of each rail every 40 um under its bumps, M8 straps of each rail every 20 um. The band's rows take the partition's rails and M3 and M5 straps, joined to M7 by via stacks without M6 straps.
      - 2.0% of the supply
 
 The limit of 2.5% per rail is shared between the levels because their drops add. A cell in a partition sees the drop of the partition's grid from its M6 pins plus the drop of the top's grid at those pins. The partition takes 0.5%, since its current enters through M6 straps over its whole area and reaches every row within a short path. The top takes 2.0%, since it carries the whole die's current from the bumps.

@@ -64,13 +64,14 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid: rails and M5 and M6 straps in the band, M7 straps over everything and joined to the partitions'
-# M6 pins, and an M8 and M9 mesh with each rail every 40 um and the two rails 20 um apart, under their bumps.
+# M6 pins, M9 straps of each rail every 40 um under their bumps, and M8 straps of each rail every 20 um. With M8
+# at 40 um the band's top 32 um had no VSS strap, and the static drop there came to 2.06% against 2.0%.
 set grid_pins {M9}
 set grid_straps {
     M5 {width 0.120 spacing 0.072 pitch 5.4 offset 0.3}
     M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
     M7 {width 0.544 spacing 0.160 pitch 10.8 offset 1.0}
-    M8 {width 1.600 spacing 18.400 pitch 40.0 offset 2.0}
+    M8 {width 1.600 spacing 8.400 pitch 20.0 offset 2.0}
     M9 {width 1.600 spacing 18.400 pitch 40.0 offset 2.0}
 }
 set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
