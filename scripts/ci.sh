@@ -25,7 +25,7 @@ step() {
 }
 
 step install scripts/install_packages.sh
-step function signoff run signoff/juliaca.toml --only lock,design,bench,mutants -j 6 --out build/ci/juliaca-function
+step function signoff run signoff/juliaca.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/juliaca-function
 step bank-flow make ci-flow
 step equivalence make equivalence
 step bank-early make ci-early-bank
