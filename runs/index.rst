@@ -15,6 +15,9 @@ R03   tag_bank 421f70c       GDS          +16.6 (0)      \-             +10.5  0
 R03   juliaca  421f70c       GDS          +16.8 (0)      \-             +10.4  0        0     62,806           80%
 R04   tag_bank 421f70c       sign-off     +16.6 (0)      \-             +10.5  0        0     25,321           52.6%
 R05   juliaca  421f70c       sign-off     +24.1 (0)      \-             +10.1  0        0     62,806           80%
+R06   tag_bank 3baf851       GDS          +28.0 (0)      \-             +9.9   0        0     25,423           52.6%
+R06   juliaca  595336e       GDS          +13.3 (0)      \-             +9.7   0        0     \-               \-
+R07   tag_bank 3baf851       sign-off     +28.4 (0)      \-             +8.4   0        0     25,423           52.6%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -27,3 +30,5 @@ Records
    r03_routed_levels
    r04_signoff_tag_bank
    r05_signoff_juliaca_partial
+   r06_review_fixes
+   r07_signoff_tag_bank
