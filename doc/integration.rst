@@ -1,35 +1,40 @@
 Juliaca-CMO integration notes
 =============================
 
-Juliaca-CMO is delivered as one hard block, ``juliaca``, for each of the 64 home nodes of the mesh. It is 434 x 310 um in ASAP7 and contains four instances of the hardened partition ``tag_bank`` and 26 SRAMs. Two revisions are delivered. The base is signed off at 1.15 GHz, and the 1.2 GHz revision is a timing ECO of the base database with the same outline, pins, macros, power grid and scan chains. A chip floorplan made for one revision therefore takes the other unchanged, and only the timing views, the netlist, the parasitics and the GDS differ.
+Juliaca-CMO is delivered as one hard block, ``juliaca``, for each of the 64 home nodes of the mesh. It is 448.2 x 318.4 um in ASAP7 and contains four instances of the hardened partition ``tag_bank`` and 26 SRAMs. Two revisions are delivered. The base is signed off at 1.15 GHz, and the 1.2 GHz revision is a timing ECO of the base database with the same outline, pins, macros, power grid and scan chains. A chip floorplan made for one revision therefore takes the other unchanged, and only the timing views, the netlist, the parasitics and the GDS differ.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from the routed databases, under ``build/handoff/``, in one folder for each revision.
+``make handoff`` builds the views of the base revision from the routed databases. The 1.2 GHz revision has not been built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 42 40
 
    * - view
      - content
+     - file
    * - GDS
-     - the routed block, merged with the macros' layouts
+     - the routed block, merged with the partitions' and the standard cells' layouts (the SRAMs are black boxes)
+     - ``build/juliaca/final/juliaca.gds``
    * - LEF
-     - abstract of the block with its pins, obstructions and power pins, the same for both revisions
-   * - Liberty
-     - timing models at the slow (0.63 V, 100 C), typical (0.7 V, 25 C) and fast (0.77 V, 0 C) corners
+     - abstract of the block with its pins, obstructions and power pins
+     - ``build/juliaca/views/juliaca.lef``
    * - netlist
      - routed Verilog netlist with the scan chains stitched
+     - ``build/juliaca/final/juliaca.v``
    * - SPEF
-     - extracted parasitics of the routed block
+     - extracted parasitics of the block's own nets
+     - ``build/juliaca/final/juliaca.spef``
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - constraints of the ``func`` and ``shift`` modes, chosen by the Tcl variable ``MODE``
+     - ``constraints/juliaca.sdc``
    * - partition views
-     - abstract and timing models of ``tag_bank``, as used at the top
-   * - ECO record
-     - instances added, resized or moved in the 1.2 GHz revision, and the threshold-voltage mix of each level
+     - GDS, abstract, netlist and SPEF of ``tag_bank``, and its timing models at the slow (0.63 V, 100 C), typical (0.7 V, 25 C) and fast (0.77 V, 0 C) corners
+     - ``build/tag_bank/final/``, ``build/tag_bank/views/``
+
+The block's own timing models are not built yet, so the chip times the block flat, from its netlist, the partitions' netlists and the SPEF of each level (each partition's read with ``-path``), as ``make flat-timing`` does.
 
 The SRAMs have typical timing views only, derated by 10% at sign-off. Timing through them in every corner's Liberty is an estimate of the same kind.
 
@@ -50,12 +55,12 @@ Clocks
      - the register ring's clock, asynchronous to ``clk``
      - 250 MHz, 100 MHz in ``shift``
 
-Both clock pins are on the north edge, ``clk`` at its middle. The block's clock latency from ``clk`` to its registers is in the Liberty views. The chip must balance the crosspoint's and the data banks' registers to it, since the port budgets below count from the mean clock arrival at the block's registers.
+Both clock pins are on the north edge, ``clk`` at its middle. The block's clock latency from ``clk`` to its registers is about 301 ps at the slow corner (run R06). The chip must balance the crosspoint's and the data banks' registers to it, since the port budgets below count from the mean clock arrival at the block's registers.
 
 Resets and start-up
 -------------------
 
-``rst_n`` (mesh) and ``ring_rst_n`` (ring) are active low, asserted asynchronously and released inside the block. Each must be held low for at least 16 cycles of its own clock while that clock runs. The chip sequences a mesh reset as follows:
+``rst_n`` (mesh) and ``ring_rst_n`` (ring) are active low and may be asserted at any time. The block synchronizes both assertion and release, so a domain is in reset by the fourth edge of its clock after its reset falls and leaves it four edges after the reset rises. Each must be held low for at least 16 cycles of its own clock while that clock runs. The chip sequences a mesh reset as follows:
 
 #. Assert ``rst_n`` of the block together with the reset of every caching requester that the node serves. A mesh reset clears the directory, so a requester that kept its cache contents across it would hold lines that the directory no longer lists.
 #. Keep the clock running for at least 16 cycles, then release ``rst_n``.
@@ -91,7 +96,7 @@ The block has full scan on 24 chains, 4 in each partition and 8 at the top, one 
      - 24
      - chain outputs
 
-In ``func`` both ``scan_en`` and ``test_mode`` are low. In ``shift`` both are high and both clocks run at 100 MHz. The reset synchronizer flops and the SRAMs are not scanned.
+In ``func`` both ``scan_en`` and ``test_mode`` are low. In ``shift`` both are high and both clocks run at 100 MHz. The reset synchronizers' asynchronously cleared flops and the SRAMs are not scanned.
 
 Port budgets
 ------------
@@ -145,7 +150,7 @@ The data banks of the home node must:
 * answer every VICTIM_READ on ``rxdat`` with CopyBackWrData whose TxnID is the tag result's line,
 * discard the data of a WB_DROP, and accept every tag result in the cycle it is given, since ``tagres`` has no back-pressure.
 
-The response side answers RETRY with a CHI retry and ERROR with an error response.
+The response side answers RETRY with a CHI retry and ERROR with an error response. It holds the answer to any result with ``wait`` set, grants and clean or invalidate completions alike, until the SNOOPS_DONE with the same DBID. The block does not yet say when a retried request will be accepted: a request sent again with AllowRetry 0 can get a second RETRY (design review DR-22), which CHI does not allow, so the response side must not rely on the first PCrdGrant being final.
 
 The memory controller must answer each burst with exactly one Comp on ``rxrsp`` carrying the burst's TxnID. It rebuilds ``A[11:6]`` of each line of a burst from the home-node hash, and accepts DAT flits in the cycle of the burst's REQ flit or later.
 
