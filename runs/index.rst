@@ -16,8 +16,11 @@ R03   juliaca  421f70c       GDS          +16.8 (0)      \-             +10.4  0
 R04   tag_bank 421f70c       sign-off     +16.6 (0)      \-             +10.5  0        0     25,321           52.6%
 R05   juliaca  421f70c       sign-off     +24.1 (0)      \-             +10.1  0        0     62,806           80%
 R06   tag_bank 3baf851       GDS          +28.0 (0)      \-             +9.9   0        0     25,423           52.6%
-R06   juliaca  595336e       GDS          +13.3 (0)      \-             +9.7   0        0     \-               \-
+R06   juliaca  595336e       GDS          +13.3 (0)      \-             +9.7   0        0     62,530           80%
 R07   tag_bank 3baf851       sign-off     +28.4 (0)      \-             +8.4   0        0     25,423           52.6%
+R08   juliaca  595336e       sign-off     +11.4 (0)      \-             +9.3   0        0     62,530           80%
+R09   tag_bank 2481fdb       sign-off     +28.4 (0)      \-             +8.4   0        0     25,423           52.6%
+R10   juliaca  d7a18d6       grid, IR     \-             \-             \-     \-       \-    62,530           80%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -32,3 +35,6 @@ Records
    r05_signoff_juliaca_partial
    r06_review_fixes
    r07_signoff_tag_bank
+   r08_signoff_juliaca
+   r09_signoff_tag_bank_mutants
+   r10_top_grid_experiment

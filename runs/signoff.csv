@@ -1,4 +1,19 @@
 name,figure,value
+juliaca,bench_req_latency_cycles,8
+juliaca,bench_sweep_probes_per_kcycle,3997
+juliaca,cell_area_um2,9436
+juliaca,core_area_um2,34032.6
+juliaca,die_area_um2,142699
+juliaca,excepted_endpoints,5180
+juliaca,exceptions,10
+juliaca,hold_slack_ns,0.009342
+juliaca,max_delays_ns,14.8696
+juliaca,period_ns,0.8696
+juliaca,power_mw,234.185
+juliaca,setup_slack_ns,0.01139
+juliaca,synth_cells,48485
+juliaca,timed_endpoints,51236
+juliaca,wire_length_um,1.09308e+06
 tag_bank,bench_req_latency_cycles,8
 tag_bank,bench_sweep_probes_per_kcycle,3997
 tag_bank,cell_area_um2,3720.67
@@ -8,7 +23,7 @@ tag_bank,excepted_endpoints,0
 tag_bank,exceptions,1
 tag_bank,hold_slack_ns,0.008401
 tag_bank,period_ns,0.8696
-tag_bank,power_mw,50.9787
+tag_bank,power_mw,50.9693
 tag_bank,setup_slack_ns,0.028376
 tag_bank,synth_cells,22729
 tag_bank,timed_endpoints,19406
