@@ -61,12 +61,12 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - serious
      - In a 62 um band the 933 east outputs pass the coalescer SRAMs (46.8 um tall, blocking M1 to M4) on about 1,090 usable tracks.
      - The band is 80 um tall and keeps at least 30 um beside the SRAMs, about 1,650 usable tracks.
-     - Global route of the top without overflow (not yet run).
+     - Global route of the top without overflow beside the coalescer's SRAMs (runs R03 and R06), and the sign-off routing check of the top (run R08).
    * - DR-11
      - serious
      - At 1.3 to 1.5 W/mm2, bumps shared between the rails on a 40 um grid give 2.7 to 3.3% of static drop, above a 1.5% share at the top.
      - The drop is shared as 0.5% in a partition and 2.0% at the top. Each rail has its own bump every 40 um, fed along the M9 straps under it.
-     - Sign-off static IR drop at both levels.
+     - Sign-off static IR drop at both levels, fed at the plan's bumps at the top: partition 0.26% (run R09); top VDD 2.24% and VSS 1.87% (run R08), over its share and listed as open, and 1.71% and 1.57% with the wider M8 and M9 of run R10.
    * - DR-12
      - minor
      - Nine allocating requests in a range during a 65,536-cycle sweep fill the held buffer, and every later request stalls behind them.
