@@ -55,6 +55,8 @@ Known weaknesses:
 - One drawn partition mutant survives (a snoop-filter way choice that only an uncorrectable way 8 changes): its effect reaches only partition outputs that the top reads while their valid is low, so it is argued unobservable at the ports, without a proof.
 - The own reset check proves and disables false arcs cell by cell; with the kit-cell bypass it disables none on these layouts.
 
+CI passed on a clean clone of commit 62e1ac3 (9 passed, 0 failed, 24 minutes), with coverage among its checks.
+
 ## Building and testing
 
 The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`.
