@@ -115,6 +115,7 @@ $(eval $(call final_rule,tag_bank,,$(LEF_DIR)/fakeram_256x128.lef))
 
 # views of the routed partition for the top: the abstract, and one session for each corner's timing
 BANK_VIEWS := $(addprefix $(BUILD)/tag_bank/views/,tag_bank.lef tag_bank_ss.lib tag_bank_ff.lib tag_bank_tt.lib)
+TOP_VIEWS := $(addprefix $(BUILD)/juliaca/views/,juliaca.lef juliaca_ss.lib juliaca_ff.lib juliaca_tt.lib)
 define view_rule
 $(1): $(BUILD)/tag_bank/final/tag_bank.odb $(BUILD)/tag_bank/final/tag_bank.spef flow/views.tcl flow/common.tcl \
 		flow/tag_bank.cfg.tcl constraints/tag_bank.sdc constraints/tag_bank_views.sdc FORCE
@@ -150,7 +151,7 @@ bank-route: $(call stage_odb,tag_bank,route_repair)
 bank-final: $(call FINAL_FILES,tag_bank) $(BUILD)/tag_bank/final/tag_bank.gds
 top-route: $(call stage_odb,juliaca,route_repair)
 top-final: $(call FINAL_FILES,juliaca) $(BUILD)/juliaca/final/juliaca.gds
-handoff: bank-final bank-views top-final $(BUILD)/juliaca/views/juliaca.lef
+handoff: bank-final bank-views top-final $(TOP_VIEWS)
 
 # pictures of the routed levels from their GDS, routing layers M2 to M7 only
 define final_picture_rule
@@ -164,10 +165,15 @@ $(eval $(call final_picture_rule,juliaca,900))
 .PHONY: pictures
 pictures: $(BUILD)/tag_bank/reports/tag_bank_final.png $(BUILD)/juliaca/reports/juliaca_final.png
 
-# the top's abstract, for the chip
-$(BUILD)/juliaca/views/juliaca.lef: $(BUILD)/juliaca/final/juliaca.odb flow/views.tcl flow/common.tcl flow/juliaca.cfg.tcl FORCE
-	$(call when_changed,$@,$(BUILD)/juliaca/final/juliaca.odb flow/views.tcl flow/common.tcl flow/juliaca.cfg.tcl,juliaca.lef,\
-	  ( export LEVEL=juliaca VIEW=juliaca.lef && $(call layout,flow/views.tcl,$(BUILD)/juliaca/logs/view_juliaca.lef.log) ))
+# the top's abstract and timing views, for the chip, one session for each corner
+define top_view_rule
+$(1): $(BUILD)/juliaca/final/juliaca.odb $(BUILD)/juliaca/final/juliaca.spef $(BANK_VIEWS) flow/views.tcl flow/common.tcl \
+		flow/juliaca.cfg.tcl constraints/juliaca.sdc constraints/juliaca_views.sdc FORCE
+	$$(call when_changed,$$@,$(BUILD)/juliaca/final/juliaca.odb $(BUILD)/juliaca/final/juliaca.spef $(BANK_VIEWS) flow/views.tcl flow/common.tcl \
+	  flow/juliaca.cfg.tcl constraints/juliaca.sdc constraints/juliaca_views.sdc,$(notdir $(1)),\
+	  ( export LEVEL=juliaca VIEW=$(notdir $(1)) && $(call layout,flow/views.tcl,$(BUILD)/juliaca/logs/view_$(notdir $(1)).log) ))
+endef
+$(foreach view,$(TOP_VIEWS),$(eval $(call top_view_rule,$(view))))
 
 # CI: the partition through global placement and scan stitching; each stage stops on its own checks
 .PHONY: ci-flow

@@ -46,7 +46,10 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the timing views are written without the driving cell, which would be counted into every arc
+if {![info exists ::NO_DRIVING_CELL] || !$::NO_DRIVING_CELL} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation; the coalescer's SRAM has a typical view only
