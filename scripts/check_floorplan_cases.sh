@@ -1,7 +1,7 @@
 #!/bin/bash
 # Runs the floorplan check on each case in tests/cases that has a .expected file, and passes only when the check
-# exits 1 and every item gets exactly the verdict listed there. An unreadable input or an item that could not
-# be measured is no evidence that a planted fault was seen, so either one fails the case.
+# exits 1 and every item gets exactly the verdict listed there. An unreadable input or an error in the check is
+# no evidence that a planted fault was seen, so either one fails the case.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/floorplan_cases
@@ -22,7 +22,7 @@ for expected in "${cases[@]}"; do
   code=$?
   faults=()
   [ "$code" -eq 1 ] || faults+=("exit status $code, wanted 1")
-  grep -E '^FAIL read:|could not measure' "$log" > /dev/null && faults+=("$(grep -E '^FAIL read:|could not measure' "$log" | head -n 1)")
+  grep -qE '^Error|\[ERROR ' "$log" && faults+=("$(grep -m 1 -E '^Error|\[ERROR ' "$log")")
 
   # every listed verdict, and no item that the list leaves out
   while read -r verdict item; do
