@@ -282,15 +282,15 @@ check-clocks:
 check-clocks-bad:
 	@CHECK_RUN="$(check_run)" scripts/check_cases.sh check_clocks
 
-# reset entry and tree of each level in the functional mode at the slow corner, on the final netlist and its
-# extraction, or on the placed netlist with placement estimates where that is newer; and the same check on a
-# planted case
+# reset entry and tree timing of each level in the functional mode at the slow corner, on the final database and
+# its extraction, or on the placed database with placement estimates where that is newer; and the same check on
+# planted cases
 .PHONY: check-resets check-resets-bad
 check-resets:
 	@mkdir -p $(BUILD)/check_resets
 	@status=0; for level in tag_bank juliaca; do \
 	  LEVEL=$$level $(check_run) scripts/check_resets.tcl > $(BUILD)/check_resets/$$level.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) |cell arcs from|^reset timing' $(BUILD)/check_resets/$$level.log; \
+	  grep -E '^(PASS|FAIL) |^reset timing' $(BUILD)/check_resets/$$level.log; \
 	done; exit $$status
 
 check-resets-bad:

@@ -53,7 +53,6 @@ Known weaknesses:
 - The bench's reference model counts corrected ECC errors for request results only, not for probes, so a run that injected an error into a set that a sweep later probes would fail the end-of-run ECC check on correct RTL. No run does that now.
 - Drawn mutants that survive at the top and that a test could catch: the line-busy flag of bank 3, the merge's round-robin pick, range probe bookkeeping in the range tracker, and the marking of a tracker entry for a range; three more are argued unobservable (two lost resets of valid flags, one clock-gate enable held on).
 - One drawn partition mutant survives (a snoop-filter way choice that only an uncorrectable way 8 changes): its effect reaches only partition outputs that the top reads while their valid is low, so it is argued unobservable at the ports, without a proof.
-- The own reset check proves and disables false arcs cell by cell; with the kit-cell bypass it disables none on these layouts.
 
 CI passed on a clean clone of commit 62e1ac3 (9 passed, 0 failed, 24 minutes), with coverage among its checks.
 
