@@ -173,6 +173,10 @@ $(BUILD)/juliaca/views/juliaca.lef: $(BUILD)/juliaca/final/juliaca.odb flow/view
 .PHONY: ci-flow
 ci-flow: $(call stage_odb,tag_bank,scan_stitch)
 
+# CI: the partition's detailed placement for the floorplan check, without the reports and picture of bank-place
+.PHONY: ci-place
+ci-place: $(BUILD)/tag_bank/pnr/tag_bank_placed.def
+
 # equivalence of the stitched netlist of the CI flow with the RTL, the rule in tools.mk; the check runs in a
 # folder reached without links
 .PHONY: equivalence

@@ -2,37 +2,57 @@
 # runs every CI step, keeps going after a failure, and prints the tally
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -rf build/ci/results
+mkdir -p build/ci/results
 
+# Each step leaves its verdict and time in build/ci/results, so that steps run in the background are counted
+# as well.
 step() {
   local name="$1"
   shift
-  local log="build/ci/${name}.log"
   local start=$SECONDS
+  local verdict=pass
   echo "== ${name}: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/   | /'
-  fi
+  "$@" > "build/ci/${name}.log" 2>&1 || verdict=FAIL
+  echo "${verdict} $((SECONDS - start))" > "build/ci/results/${name}"
+  echo "   ${name}: ${verdict} ($((SECONDS - start)) s)"
 }
 
 step install scripts/install_packages.sh
-step function signoff run signoff/juliaca.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/juliaca-function
+
+# The function checks share nothing with the layout and take longest, so they run beside it from the start.
+step function signoff run signoff/juliaca.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/ci/juliaca-function &
+
+# the partition through global placement and scan stitching, and what reads its stitched netlist
 step bank-flow make ci-flow
-step equivalence make equivalence
-step bank-early make ci-early-bank
-step bank-place make bank-place
-step floorplan-check make check-floorplan LEVEL=tag_bank
-step floorplan-check-fails make check-floorplan-bad
+step equivalence make equivalence &
+step bank-early make ci-early-bank &
+
+# the floorplan check needs the legal placement that detailed placement gives
+step bank-place make ci-place
+step floorplan-check make check-floorplan LEVEL=tag_bank &
+step floorplan-check-fails make check-floorplan-bad &
+
+# the top's netlist needs the partition's views, so the partition is routed first
 step top-early make ci-early-top
+wait
+
+passed=0
+failed=0
+failures=()
+for name in install function bank-flow equivalence bank-early bank-place floorplan-check floorplan-check-fails \
+    top-early; do
+  read -r verdict _ 2>/dev/null < "build/ci/results/${name}" || verdict=missing
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "${name}: ${verdict}, last lines of build/ci/${name}.log:"
+    tail -n 25 "build/ci/${name}.log" | sed 's/^/   | /'
+  fi
+done
 
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
 echo "${passed} passed, ${failed} failed"

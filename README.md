@@ -58,7 +58,7 @@ CI passed on a clean clone of commit 62e1ac3 (9 passed, 0 failed, 24 minutes), w
 
 ## Building and testing
 
-The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`.
+The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`. The function checks run beside the layout steps, which share nothing with them, and the early run of the top needs the partition routed for its views. Each step's log is in `build/ci/`.
 
 | target | what |
 |---|---|
