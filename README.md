@@ -53,13 +53,12 @@ Known weaknesses:
 - The bench's reference model counts corrected ECC errors for request results only, not for probes, so a run that injected an error into a set that a sweep later probes would fail the end-of-run ECC check on correct RTL. No run does that now.
 - Drawn mutants that survive at the top and that a test could catch: the line-busy flag of bank 3, the merge's round-robin pick, range probe bookkeeping in the range tracker, and the marking of a tracker entry for a range; three more are argued unobservable (two lost resets of valid flags, one clock-gate enable held on).
 - One drawn partition mutant survives (a snoop-filter way choice that only an uncorrectable way 8 changes): its effect reaches only partition outputs that the top reads while their valid is low, so it is argued unobservable at the ports, without a proof.
-- The own reset check proves and disables false arcs cell by cell; with the kit-cell bypass it disables none on these layouts.
 
 CI passed on a clean clone of commit 62e1ac3 (9 passed, 0 failed, 24 minutes), with coverage among its checks.
 
 ## Building and testing
 
-The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`.
+The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`. The function checks run beside the layout steps, which share nothing with them, and the early run of the top needs the partition routed for its views. Each step's log is in `build/ci/`.
 
 | target | what |
 |---|---|
