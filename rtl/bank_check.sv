@@ -31,6 +31,7 @@ module bank_check
   input  logic [5:0]           inject_bit0,
   input  logic [5:0]           inject_bit1,
   input  logic                 inject_double,
+  input  logic                 clear,
   output logic                 write_enable,
   output logic [127:0]         write_data,
   output logic                 inject_hit
@@ -63,7 +64,8 @@ module bank_check
   logic [1:0]       one_next;
   // tag bits sit below hamming position 32
   logic [5:0]       position_next [2];
-  logic [4:0]       count_next    [2];
+  logic [3:0]       low_next      [2];
+  logic [3:0]       high_next     [2];
 
   logic [WAY_W-1:0] raw_q      [2];
   logic [5:0]       syndrome_q [2];
@@ -71,7 +73,8 @@ module bank_check
   logic [1:0]       same_q;
   logic [1:0]       one_q;
   logic [4:0]       position_q [2];
-  logic [4:0]       count_q    [2];
+  logic [3:0]       low_q      [2];
+  logic [3:0]       high_q     [2];
 
   for (genvar w = 0; w < 2; w++) begin : g_way_read
     logic [TAG_W-1:0] difference;
@@ -83,11 +86,14 @@ module bank_check
     assign syndrome_next[w] = ecc_check(raw_word[w][ECC_DATA_W-1:0]) ^ raw_word[w][WAY_W-2:ECC_DATA_W];
     assign parity_next[w]   = ^raw_word[w];
 
-    // presence count of the raw word, put right after the correction
+    // presence count of the raw word in two halves, which the next stage adds, to keep the read stage short
     always_comb begin
-      count_next[w] = '0;
-      for (int i = 0; i < RNF; i++)
-        count_next[w] = count_next[w] + 5'(raw_word[w][WAY_PRESENCE_LO + i]);
+      low_next[w] = '0;
+      high_next[w] = '0;
+      for (int i = 0; i < RNF / 2; i++) begin
+        low_next[w] = low_next[w] + 4'(raw_word[w][WAY_PRESENCE_LO + i]);
+        high_next[w] = high_next[w] + 4'(raw_word[w][WAY_PRESENCE_LO + RNF / 2 + i]);
+      end
     end
     assign difference       = raw_word[w][TAG_W-1:0] ^ request_tag;
 
@@ -120,7 +126,8 @@ module bank_check
       raw_q[w]      <= raw_word[w];
       syndrome_q[w] <= syndrome_next[w];
       position_q[w] <= position_next[w][4:0];
-      count_q[w]    <= count_next[w];
+      low_q[w]      <= low_next[w];
+      high_q[w]     <= high_next[w];
     end
     parity_q <= parity_next;
     same_q   <= same_next;
@@ -153,12 +160,14 @@ module bank_check
     assign fields[w]         = corrected_word[w][47:0];
 
     // a corrected presence bit moves the count by one
-    logic raised;
-    logic lowered;
+    logic       raised;
+    logic       lowered;
+    logic [4:0] count_step;
 
-    assign raised   = |(flip[WAY_PRESENCE_LO +: RNF] & ~raw_q[w][WAY_PRESENCE_LO +: RNF]);
-    assign lowered  = |(flip[WAY_PRESENCE_LO +: RNF] & raw_q[w][WAY_PRESENCE_LO +: RNF]);
-    assign count[w] = raised ? count_q[w] + 5'd1 : (lowered ? count_q[w] - 5'd1 : count_q[w]);
+    assign raised     = |(flip[WAY_PRESENCE_LO +: RNF] & ~raw_q[w][WAY_PRESENCE_LO +: RNF]);
+    assign lowered    = |(flip[WAY_PRESENCE_LO +: RNF] & raw_q[w][WAY_PRESENCE_LO +: RNF]);
+    assign count_step = raised ? 5'd1 : (lowered ? 5'h1f : 5'd0);
+    assign count[w]   = 5'(low_q[w]) + 5'(high_q[w]) + count_step;
   end
 
   // corrected words stay beside the macro for the rewrite
@@ -189,8 +198,10 @@ module bank_check
     logic             is_way0;
     logic             is_way1;
     logic             age_step;
-    logic [WAY_W-1:0] next_word;
+    logic [WAY_W-1:0] kept_word;
     logic [WAY_W-1:0] inject_mask;
+    logic             take_code;
+    logic [WAY_W-1:0] other_bits;
 
     assign state     = word_q[w][WAY_STATE_LO +: 2];
     assign presence  = word_q[w][WAY_PRESENCE_LO +: RNF];
@@ -212,14 +223,12 @@ module bank_check
     always_comb begin
       logic increment;
       increment = age_step & ~free & ~uncorrectable_q[w] & (age != 3'd7) & ~is_way0 & ~is_way1;
-      if (is_way0)
-        next_word = rewrite_code0;
-      else if (is_way1)
-        next_word = '0;
+      if (is_way0 | is_way1 | clear)
+        kept_word = '0;
       else if (increment)
-        next_word = word_q[w] ^ ecc_encode(ECC_DATA_W'({age_delta, 45'd0}));
+        kept_word = word_q[w] ^ ecc_encode(ECC_DATA_W'({age_delta, 45'd0}));
       else
-        next_word = word_q[w];
+        kept_word = word_q[w];
       changed[w] = is_way0 | is_way1 | increment | corrected_q[w];
     end
 
@@ -231,7 +240,12 @@ module bank_check
     end
 
     assign inject_match[w] = inject_armed & (inject_way == WAY);
-    assign write_data[64*w +: 64] = inject_match[w] ? (next_word ^ inject_mask) : next_word;
+
+    // The new code word comes through the encoder and arrives last, so it enters at the final XOR. The
+    // clear, the kept word and the injected bits settle before it.
+    assign take_code = is_way0 & ~clear;
+    assign other_bits = kept_word ^ ((inject_match[w] & ~clear) ? inject_mask : '0);
+    assign write_data[64*w +: 64] = ({WAY_W{take_code}} & rewrite_code0) ^ other_bits;
   end
 
   assign write_enable = rewrite_valid & (|changed);

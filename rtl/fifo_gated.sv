@@ -17,23 +17,30 @@ module fifo_gated #(
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
+  logic [DEPTH-1:0] read_select;
   logic [WIDTH-1:0] entry [DEPTH];
 
   assign empty = (count == '0);
-  assign head = entry[read_ptr];
+
+  // the read pointer is one-hot, so the head is an AND-OR of the entries with no select decode
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | ({WIDTH{read_select[i]}} & entry[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_ptr <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_select <= (read_select << 1) | (read_select >> (DEPTH - 1));
       end
       count <= count + COUNT_W'(push) - COUNT_W'(pop);
     end

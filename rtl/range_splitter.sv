@@ -129,25 +129,21 @@ module range_splitter
   assign group_move = group_valid && (!probe_valid || probe_drain);
   assign take = any_walking && (!group_valid || group_move);
 
-  // last group of each range, compared beside its pointer
+  // where each range's pointer stands: its first group, its last group, a group past the limit
+  logic [RANGES-1:0] first;
   logic [RANGES-1:0] last;
-
-  for (genvar r = 0; r < RANGES; r++) begin : g_last
-    assign last[r] = (group[r] >= range_limit[r][41:8]);
-  end
-
-  logic chosen_last;
-
-  assign chosen_last = last[chosen];
+  logic [RANGES-1:0] beyond;
 
   // chosen group register
   logic        chosen_clk;
   logic [33:0] group_q;
   logic [1:0]  range_q;
   logic [1:0]  op_q;
+  logic        first_q;
   logic        last_q;
-  logic [41:0] base_q;
-  logic [41:0] limit_q;
+  logic        beyond_q;
+  logic [7:0]  base_q;
+  logic [7:0]  limit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,17 +163,27 @@ module range_splitter
   );
 
   always_ff @(posedge chosen_clk) begin
-    group_q <= group[chosen];
-    range_q <= chosen;
-    op_q    <= range_op[chosen];
-    last_q  <= chosen_last;
-    base_q  <= range_base[chosen];
-    limit_q <= range_limit[chosen];
+    group_q  <= group[chosen];
+    range_q  <= chosen;
+    op_q     <= range_op[chosen];
+    first_q  <= first[chosen];
+    last_q   <= last[chosen];
+    beyond_q <= beyond[chosen];
+    base_q   <= range_base[chosen][7:0];
+    limit_q  <= range_limit[chosen][7:0];
   end
 
-  // probes of the group; the page compares do not wait for the line offset
+  // probes of the group
+  // The walk goes from the base's group to the limit's, so pages outside the range lie only in the first
+  // and the last group, or in the single group of a base past the limit. Within them the bank bits and the
+  // line offset decide.
   logic [3:0] group_empty;
   logic [6:0] group_opcode;
+  logic [3:0] banks_below_base;
+  logic [3:0] banks_above_limit;
+
+  assign banks_below_base = (4'd1 << base_q[7:6]) - 4'd1;
+  assign banks_above_limit = ~((4'd2 << limit_q[7:6]) - 4'd1);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_probe
     logic [35:0] page;
@@ -187,8 +193,9 @@ module range_splitter
 
     assign page   = {group_q, 2'(b)};
     assign offset = line_offset(page, hn_id);
-    assign below  = (page < base_q[41:6]) || ((page == base_q[41:6]) && (offset < base_q[5:0]));
-    assign above  = (page > limit_q[41:6]) || ((page == limit_q[41:6]) && (offset > limit_q[5:0]));
+    assign below  = first_q && (banks_below_base[b] || ((base_q[7:6] == 2'(b)) && (offset < base_q[5:0])));
+    assign above  = beyond_q
+                 || (last_q && (banks_above_limit[b] || ((limit_q[7:6] == 2'(b)) && (offset > limit_q[5:0]))));
     assign group_empty[b] = below || above || (op_q == 2'd0);
   end
 
@@ -278,17 +285,68 @@ module range_splitter
       .gated_clk   (group_clk)
     );
 
+    // Base against limit in two halves, registered every cycle. The start pulse follows the command
+    // write, and the base and the limit are written by earlier writes, so the registers hold their
+    // compare when the start comes.
+    logic upper_above;
+    logic upper_equal;
+    logic lower_above;
+    logic lower_equal;
+    logic base_beyond;
+    logic base_at_limit;
+
+    always_ff @(posedge clk) begin
+      upper_above <= (range_base[r][41:25] > range_limit[r][41:25]);
+      upper_equal <= (range_base[r][41:25] == range_limit[r][41:25]);
+      lower_above <= (range_base[r][24:8] > range_limit[r][24:8]);
+      lower_equal <= (range_base[r][24:8] == range_limit[r][24:8]);
+    end
+
+    assign base_beyond = upper_above || (upper_equal && lower_above);
+    assign base_at_limit = base_beyond || (upper_equal && lower_equal);
+
+    // The flags follow the pointer without a magnitude compare. The limit holds while the range is
+    // active, and the walk stops at the first group that reaches it, so a step reaches the limit
+    // exactly when the next pointer equals it and never passes it.
     logic [33:0] pointer;
+    logic [33:0] pointer_next;
+    logic        at_base;
+    logic        at_limit;
+    logic        past_limit;
+    logic [34:0] differ;
+    logic [33:0] step_bit;
+    logic        step_to_limit;
+
+    assign pointer_next = pointer + 1'b1;
+
+    // pointer + 1 == limit without the increment's carry chain: the bits that differ form one run from
+    // bit 0, and the pointer has ones below the run's top bit and a zero at it
+    assign differ = {1'b0, pointer ^ range_limit[r][41:8]};
+
+    for (genvar i = 0; i < 34; i++) begin : g_step
+      assign step_bit[i] = differ[i] ? (pointer[i] == differ[i+1]) : !differ[i+1];
+    end
+
+    assign step_to_limit = differ[0] && (&step_bit);
 
     always_ff @(posedge group_clk) begin
       if (range_start[r]) begin
         pointer <= range_base[r][41:8];
+        at_base <= 1'b1;
+        at_limit <= base_at_limit;
+        past_limit <= base_beyond;
       end else begin
-        pointer <= pointer + 1'b1;
+        pointer <= pointer_next;
+        at_base <= 1'b0;
+        at_limit <= at_limit || step_to_limit;
+        past_limit <= 1'b0;
       end
     end
 
     assign group[r] = pointer;
+    assign first[r] = at_base;
+    assign last[r] = at_limit;
+    assign beyond[r] = past_limit;
   end
 
   always_ff @(posedge clk) begin

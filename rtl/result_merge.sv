@@ -220,17 +220,22 @@ module result_merge
   // ordered result buffer
   logic       arrival_write [SOURCES];
   logic [2:0] write_slot [SOURCES];
-  logic [2:0] write_count;
+  logic [2:0] arrival_count;
+  logic [2:0] later_count;
 
   always_comb begin
-    write_count = '0;
+    arrival_count = '0;
+    later_count = '0;
     for (int i = 0; i < SOURCES; i++) begin
       arrival_write[i] = arrival_valid[i] && !(bypass && arrival_first[i]);
       write_slot[i] = tail + rank[i] - 3'(bypass);
-      write_count = write_count + 3'(arrival_write[i]);
+      arrival_count = arrival_count + 3'(arrival_valid[i]);
+      later_count = later_count + 3'(arrival_valid[i] && !arrival_first[i]);
     end
   end
 
+  // The forced results decide late, so the sums for each choice are formed ahead and bypass and
+  // send_head, which never hold together, only select among them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
@@ -238,8 +243,16 @@ module result_merge
       count <= '0;
     end else begin
       head <= head + 3'(send_head);
-      tail <= tail + write_count;
-      count <= count + 4'(write_count) - 4'(send_head);
+      if (bypass) begin
+        tail <= tail + later_count;
+        count <= count + 4'(later_count);
+      end else if (send_head) begin
+        tail <= tail + arrival_count;
+        count <= count + 4'(arrival_count) - 4'd1;
+      end else begin
+        tail <= tail + arrival_count;
+        count <= count + 4'(arrival_count);
+      end
     end
   end
 

@@ -362,7 +362,7 @@ module tag_bank
       .enable     (sram_enable | write_enable),
       .write      (sram_clear | write_enable),
       .address    (sram_address),
-      .write_data (sram_clear ? 128'd0 : write_data),
+      .write_data (write_data),
       .read_data  (read_data)
     );
 
@@ -391,6 +391,7 @@ module tag_bank
       .inject_bit0        (inj_bit0_q),
       .inject_bit1        (inj_bit1_q),
       .inject_double      (inj_double_q),
+      .clear              (sram_clear),
       .write_enable       (write_enable),
       .write_data         (write_data),
       .inject_hit         (inject_hit[k])

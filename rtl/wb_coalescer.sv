@@ -94,13 +94,13 @@ module wb_coalescer
   logic [6:0] count;
   logic       pop;
   logic [5:0] head_line;
-
-  assign head_line = slot_line[head];
+  logic [5:0] second_line;
 
   // push one cycle after the data, with the page compared to the previous arrival
   logic              push_valid;
   logic [5:0]        push_line;
   logic [PAGE_W-1:0] lookup_page;
+  logic [PAGE_W-1:0] lookup_step;
   logic [PAGE_W-1:0] next_page;
   logic              push_cont;
 
@@ -124,9 +124,12 @@ module wb_coalescer
   assign lookup_page = {line_tag[lookup_line], line_set[lookup_line], lookup_line[5:4]};
   assign push_cont = (lookup_page == next_page);
 
+  // one increment: the page after a pushed line, or in cycles without a push the head's page group plus one
+  assign lookup_step = (push_valid ? lookup_page : {lookup_page[PAGE_W-1:2], 2'b11}) + PAGE_W'(1);
+
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      next_page <= lookup_page + PAGE_W'(1);
+      next_page <= lookup_step;
     end
   end
 
@@ -160,6 +163,18 @@ module wb_coalescer
       head <= head + 6'(pop);
       tail <= tail + 6'(push_valid);
       count <= count + 7'(push_valid) - 7'(pop);
+    end
+  end
+
+  // the head slot's line in a register of its own, written as the slot is, so that the lookup and
+  // the burst start from a register
+  assign second_line = slot_line[head + 6'd1];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_line <= (push_valid && tail == head + 6'd1) ? push_line : second_line;
+    end else if (push_valid && tail == head) begin
+      head_line <= push_line;
     end
   end
 
@@ -197,13 +212,15 @@ module wb_coalescer
     end
   end
 
-  // page of the head line
+  // page of the head line, and the group of four pages after it
   logic [PAGE_W-1:0] head_page;
+  logic [PAGE_W-3:0] head_group_next;
   logic              head_page_valid;
 
   always_ff @(posedge clk) begin
     if (!push_valid) begin
       head_page <= lookup_page;
+      head_group_next <= lookup_step[PAGE_W-1:2];
     end
   end
 
@@ -240,7 +257,7 @@ module wb_coalescer
       logic [1:0]        bank;
       logic [PAGE_W-3:0] upper;
       bank = 2'(l / LINE_PER_BANK);
-      upper = head_page[PAGE_W-1:2] + (PAGE_W-2)'(bank < head_page[1:0]);
+      upper = (bank < head_page[1:0]) ? head_group_next : head_page[PAGE_W-1:2];
       if (line_in_flight[l] && {line_tag[l], line_set[l]} == upper) begin
         bank_in_flight[bank] = 1'b1;
       end
