@@ -20,6 +20,7 @@ module bank_decide
   input  logic [2:0]               op_trk0,
   input  logic [2:0]               op_trk1,
   input  logic [3:0]               op_line,
+  input  logic                     op_noretry,
   input  logic                     op_outstanding,
   input  logic [LLC_WAYS-1:0]      victim_pending,
 
@@ -278,9 +279,11 @@ module bank_decide
   // decision tables
   logic [RNF-1:0] others;
   logic           uncorrectable_any;
+  logic           llc_will_free;
 
   assign others            = hit_presence & ~requester;
   assign uncorrectable_any = |way_uncorrectable;
+  assign llc_will_free     = |(victim_pending & ~way_uncorrectable[LLC_WAYS-1:0]);
 
   logic [3:0]     kind;
   logic           retry;
@@ -305,6 +308,7 @@ module bank_decide
   logic           own_snoop_all;
   logic           own_snoop_line;
   logic           own_victim_read;
+  logic           lost;
 
   always_comb begin
     kind              = TR_COMP;
@@ -330,6 +334,7 @@ module bank_decide
     own_snoop_all     = 1'b0;
     own_snoop_line    = 1'b0;
     own_victim_read   = 1'b0;
+    lost              = 1'b0;
 
     if (!known) begin
       kind  = TR_ERROR;
@@ -459,10 +464,22 @@ module bank_decide
     end
 
     // no way to allocate
+    // Only a WriteBackFull from an SF way gets here in a set with an uncorrectable way. When no LLC way
+    // can ever be chosen again, its data is lost and its SF way is freed, so that later requests get ERROR.
     if ((need_llc || need_sf) && !allocation_possible) begin
-      kind  = TR_RETRY;
-      retry = 1'b1;
+      if (need_llc && !llc_will_free) begin
+        kind  = TR_ERROR;
+        error = 1'b1;
+        lost  = 1'b1;
+      end else begin
+        kind  = TR_RETRY;
+        retry = 1'b1;
+      end
     end
+
+    // the re-entry of a kept request goes back to the guard in place of a retry
+    if (retry && op_noretry)
+      kind = TR_BOUNCE;
   end
 
   // effects of the decision
@@ -475,6 +492,7 @@ module bank_decide
   logic           victim_snoop_valid;
   logic           victim_snoop_line;
   logic           line_used;
+  logic           lost_free;
   logic           trk0_used;
   logic           trk1_used;
   logic [2:0]     result_way;
@@ -485,6 +503,7 @@ module bank_decide
   assign cmo_wait           = act & ~op_probe & (is_clean_shared | is_clean_invalid | is_make_invalid)
                             & (own_snoop_valid | own_victim_read);
   assign allocate           = act & (need_llc | need_sf);
+  assign lost_free          = op_valid & ~op_empty & lost;
   // a read that finds its requester already listed in a shared way changes nothing
   assign own_changed        = ~(is_read & ~hit_unique & has_requester);
   // own targets are the hit's presence or its holders other than the requester
@@ -582,14 +601,14 @@ module bank_decide
       res_trk1_valid      <= trk1_used;
       res_line_valid      <= line_used;
       err_valid           <= read_done & (|way_corrected | uncorrectable_any);
-      if ((act & own_write & own_changed) | (act & own_free) | allocate)
+      if ((act & own_write & own_changed) | (act & own_free) | allocate | lost_free)
         rewrite_select0 <= allocate ? victim_select : hit_select;
       else
         rewrite_select0 <= '0;
       rewrite_select1     <= (allocate & free_hit) ? hit_select : '0;
       rewrite_age_llc     <= allocate & need_llc;
       rewrite_age_sf      <= allocate & need_sf;
-      rewrite_valid       <= (act & own_write & own_changed) | (act & own_free) | allocate
+      rewrite_valid       <= (act & own_write & own_changed) | (act & own_free) | allocate | lost_free
                            | (read_done & (|way_corrected));
       wb_push             <= op_probe & act & own_victim_read;
       snp_push            <= own_snoop_valid | victim_snoop_valid;
@@ -637,7 +656,7 @@ module bank_decide
     rewrite_set         <= op_set;
     if (allocate)
       rewrite_payload0 <= {3'd0, fill_unique, fill_presence, fill_state, op_tag};
-    else if (own_free)
+    else if (own_free | lost)
       rewrite_payload0 <= '0;
     else
       rewrite_payload0 <= {hit_fields[WAY_AGE_LO +: 3], new_unique, new_presence, new_state, op_tag};

@@ -10,6 +10,7 @@ module bank_port #(
   // request in the decode register, passed and for this bank
   input  logic        dec_valid,
   input  logic [6:0]  dec_opcode,
+  input  logic        dec_noretry,
   input  logic [6:0]  dec_srcid,
   input  logic [11:0] dec_txnid,
   input  logic [3:0]  dec_seq,
@@ -34,6 +35,7 @@ module bank_port #(
   output logic        req_last,
   output logic [1:0]  req_range,
   output logic [6:0]  req_opcode,
+  output logic        req_noretry,
   output logic [6:0]  req_srcid,
   output logic [11:0] req_txnid,
   output logic [3:0]  req_seq,
@@ -42,7 +44,7 @@ module bank_port #(
   input  logic        req_credit
 );
 
-  localparam int REQ_W   = 7 + 7 + 12 + 4 + 8 + 26;
+  localparam int REQ_W   = 7 + 1 + 7 + 12 + 4 + 8 + 26;
   localparam int PROBE_W = 1 + 1 + 2 + 7 + 8 + 26;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
   localparam int REQ_COUNT_W = $clog2(REQ_DEPTH + 1);
@@ -61,7 +63,7 @@ module bank_port #(
   logic [REQ_W-1:0] dec_request;
   logic [REQ_COUNT_W-1:0] req_count;
 
-  assign dec_request = {dec_opcode, dec_srcid, dec_txnid, dec_seq, dec_set, dec_tag};
+  assign dec_request = {dec_opcode, dec_noretry, dec_srcid, dec_txnid, dec_seq, dec_set, dec_tag};
 
   // room for the request now in decode and one more behind it
   assign req_space = ({1'b0, req_count} + (REQ_COUNT_W + 1)'(dec_valid)) < (REQ_COUNT_W + 1)'(REQ_DEPTH);
@@ -135,12 +137,13 @@ module bank_port #(
 
   always_comb begin
     if (send_request) begin
-      {req_opcode, req_srcid, req_txnid, req_seq, req_set, req_tag} = request;
+      {req_opcode, req_noretry, req_srcid, req_txnid, req_seq, req_set, req_tag} = request;
       req_empty = 1'b0;
       req_last = 1'b0;
       req_range = '0;
     end else begin
       {req_empty, req_last, req_range, req_opcode, req_set, req_tag} = probe_head;
+      req_noretry = 1'b0;
       req_srcid = '0;
       req_txnid = '0;
       req_seq = '0;

@@ -38,6 +38,9 @@ module cfg_regs
   input  logic                 rx_run,
   input  logic                 tx_run,
   input  logic [3:0]           held_count,
+  input  logic [3:0]           reserved_count,
+  input  logic [7:0]           owed_total,
+  input  logic [1:0]           requester_errors,
   input  logic                 rsp_dropped,
   input  logic                 dat_dropped
 );
@@ -47,6 +50,7 @@ module cfg_regs
   localparam logic [6:0] ADDR_ECC_STATUS    = 7'h02;
   localparam logic [6:0] ADDR_ECC_CORRECTED = 7'h03;
   localparam logic [6:0] ADDR_ERR_INJECT    = 7'h04;
+  localparam logic [6:0] ADDR_CREDITS       = 7'h05;
   localparam logic [2:0] RANGE_BASE_LO      = 3'd0;
   localparam logic [2:0] RANGE_BASE_HI      = 3'd1;
   localparam logic [2:0] RANGE_LIMIT_LO     = 3'd2;
@@ -107,7 +111,7 @@ module cfg_regs
   assign range_select = (hs_addr[6:3] >= 4'd2) && (hs_addr[6:3] <= 4'd5);
   assign range_index = 2'(hs_addr[6:3] - 4'd2);
   assign range_field = hs_addr[2:0];
-  assign in_map = (hs_addr <= ADDR_ERR_INJECT) || (range_select && range_field <= RANGE_PROGRESS);
+  assign in_map = (hs_addr <= ADDR_CREDITS) || (range_select && range_field <= RANGE_PROGRESS);
 
   logic write_access;
 
@@ -126,6 +130,21 @@ module cfg_regs
       dropped <= '1;
     end else begin
       dropped <= dropped_sum[7:0];
+    end
+  end
+
+  logic [7:0] protocol_errors;
+  logic [8:0] protocol_sum;
+
+  assign protocol_sum = {1'b0, protocol_errors} + 9'(requester_errors);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      protocol_errors <= '0;
+    end else if (protocol_sum[8]) begin
+      protocol_errors <= '1;
+    end else begin
+      protocol_errors <= protocol_sum[7:0];
     end
   end
 
@@ -311,10 +330,11 @@ module cfg_regs
     end else begin
       case (hs_addr)
         ADDR_ID:            read_value = {16'h4A43, 10'd0, hn_id};
-        ADDR_STATUS:        read_value = {8'd0, dropped, 4'd0, held_count, 5'd0, tx_run, rx_run, init_done};
+        ADDR_STATUS:        read_value = {protocol_errors, dropped, 4'd0, held_count, 5'd0, tx_run, rx_run, init_done};
         ADDR_ECC_STATUS:    read_value = {17'd0, ecc_way_reg, ecc_set_reg, ecc_bank_reg, ecc_valid};
         ADDR_ECC_CORRECTED: read_value = corrected_count;
         ADDR_ERR_INJECT:    read_value = {12'd0, inj_double, inj_bit1, inj_bit0, inj_way, inject_bank, inject_arm};
+        ADDR_CREDITS:       read_value = {16'd0, owed_total, 4'd0, reserved_count};
         default:            read_value = '0;
       endcase
     end

@@ -45,7 +45,7 @@ module juliaca
   output logic [23:0]           scan_out
 );
 
-  localparam int WEST_REQ_W = 42 + 7 + 12 + 7;
+  localparam int WEST_REQ_W = 1 + 42 + 7 + 12 + 7;
 
   // resets
   logic mesh_rst_n;
@@ -72,6 +72,7 @@ module juliaca
   logic                     bank_req_last [BANKS];
   logic [1:0]               bank_req_range [BANKS];
   logic [6:0]               bank_req_opcode [BANKS];
+  logic                     bank_req_noretry [BANKS];
   logic [6:0]               bank_req_srcid [BANKS];
   logic [11:0]              bank_req_txnid [BANKS];
   logic [3:0]               bank_req_seq [BANKS];
@@ -175,7 +176,8 @@ module juliaca
     .rst_n        (mesh_rst_n),
     .scan_en      (scan_en),
     .flitv        (rxreq_flitv),
-    .flit         ({rxreq_flit[REQ_ADDR_LO + 6 +: 42],
+    .flit         ({rxreq_flit[REQ_ALLOWRETRY_LO],
+                    rxreq_flit[REQ_ADDR_LO + 6 +: 42],
                     rxreq_flit[REQ_OPCODE_LO +: REQ_OPCODE_W],
                     rxreq_flit[REQ_TXNID_LO +: REQ_TXNID_W],
                     rxreq_flit[REQ_SRCID_LO +: REQ_SRCID_W]}),
@@ -237,6 +239,7 @@ module juliaca
   logic        cand_reentry;
   logic [41:0] cand_line;
   logic        cand_alloc;
+  logic        cand_noretry;
   logic        guard_hold;
   logic        guard_retry;
   logic [3:0]  guard_range_mask;
@@ -244,9 +247,12 @@ module juliaca
   logic        guard_held_hold;
   logic        guard_woken;
   logic        guard_held_woken;
+  logic        guard_reserved;
   logic [3:0]  bank_space;
   logic        req_retired;
   logic [3:0]  retired_seq;
+  logic        retired_bounce;
+  logic        reentry_keep;
   logic        dec_valid;
   logic        dec_pass;
   logic        dec_hold;
@@ -263,6 +269,10 @@ module juliaca
   logic        dec_held_hold;
   logic        dec_woken;
   logic        dec_held_woken;
+  logic        dec_noretry;
+  logic        dec_reserved;
+  logic        dec_keep;
+  logic        dec_credit_return;
 
   req_decode u_req_decode (
     .clk              (clk),
@@ -272,16 +282,19 @@ module juliaca
     .link_txnid       (link_request[18:7]),
     .link_opcode      (link_request[25:19]),
     .link_line        (link_request[67:26]),
+    .link_allow_retry (link_request[68]),
     .link_ready       (link_ready),
     .reentry_valid    (reentry_valid),
     .reentry_srcid    (reentry_srcid),
     .reentry_txnid    (reentry_txnid),
     .reentry_opcode   (reentry_opcode),
     .reentry_line     (reentry_line),
+    .reentry_keep     (reentry_keep),
     .reentry_taken    (reentry_taken),
     .cand_reentry     (cand_reentry),
     .cand_line        (cand_line),
     .cand_alloc       (cand_alloc),
+    .cand_noretry     (cand_noretry),
     .guard_hold       (guard_hold),
     .guard_retry      (guard_retry),
     .guard_range_mask (guard_range_mask),
@@ -289,6 +302,7 @@ module juliaca
     .guard_held_hold  (guard_held_hold),
     .guard_woken      (guard_woken),
     .guard_held_woken (guard_held_woken),
+    .guard_reserved   (guard_reserved),
     .bank_space       (bank_space),
     .req_retired      (req_retired),
     .retired_seq      (retired_seq),
@@ -307,7 +321,11 @@ module juliaca
     .dec_line_hold    (dec_line_hold),
     .dec_held_hold    (dec_held_hold),
     .dec_woken        (dec_woken),
-    .dec_held_woken   (dec_held_woken)
+    .dec_held_woken   (dec_held_woken),
+    .dec_noretry      (dec_noretry),
+    .dec_reserved     (dec_reserved),
+    .dec_keep         (dec_keep),
+    .dec_credit_return (dec_credit_return)
   );
 
   logic                trk_valid [TRK_ENTRIES];
@@ -331,7 +349,13 @@ module juliaca
   logic                retry_valid;
   logic [3:0]          retry_seq;
   logic [TAGRES_W-1:0] retry_tagres;
+  logic                credit_valid;
+  logic [6:0]          credit_srcid;
+  logic                credit_busy;
   logic [3:0]          held_count;
+  logic [3:0]          reserved_count;
+  logic [7:0]          owed_total;
+  logic [1:0]          requester_errors;
 
   range_guard u_range_guard (
     .clk              (clk),
@@ -340,6 +364,7 @@ module juliaca
     .cand_reentry     (cand_reentry),
     .cand_line        (cand_line),
     .cand_alloc       (cand_alloc),
+    .cand_noretry     (cand_noretry),
     .guard_hold       (guard_hold),
     .guard_retry      (guard_retry),
     .guard_range_mask (guard_range_mask),
@@ -347,6 +372,7 @@ module juliaca
     .guard_held_hold  (guard_held_hold),
     .guard_woken      (guard_woken),
     .guard_held_woken (guard_held_woken),
+    .guard_reserved   (guard_reserved),
     .dec_valid        (dec_valid),
     .dec_hold         (dec_hold),
     .dec_retry        (dec_retry),
@@ -361,11 +387,16 @@ module juliaca
     .dec_held_hold    (dec_held_hold),
     .dec_woken        (dec_woken),
     .dec_held_woken   (dec_held_woken),
+    .dec_noretry      (dec_noretry),
+    .dec_reserved     (dec_reserved),
+    .dec_keep         (dec_keep),
+    .dec_credit_return (dec_credit_return),
     .reentry_valid    (reentry_valid),
     .reentry_srcid    (reentry_srcid),
     .reentry_txnid    (reentry_txnid),
     .reentry_opcode   (reentry_opcode),
     .reentry_line     (reentry_line),
+    .reentry_keep     (reentry_keep),
     .reentry_taken    (reentry_taken),
     .trk_valid        (trk_valid),
     .trk_set          (trk_set),
@@ -382,7 +413,19 @@ module juliaca
     .retry_valid      (retry_valid),
     .retry_seq        (retry_seq),
     .retry_tagres     (retry_tagres),
-    .held_count       (held_count)
+    .tagres_valid     (tagres_valid),
+    .tagres_kind      (tagres_data[TR_KIND_LO +: 4]),
+    .tagres_srcid     (tagres_data[TR_SRCID_LO +: 7]),
+    .req_retired      (req_retired),
+    .retired_seq      (retired_seq),
+    .retired_bounce   (retired_bounce),
+    .credit_valid     (credit_valid),
+    .credit_srcid     (credit_srcid),
+    .credit_busy      (credit_busy),
+    .held_count       (held_count),
+    .reserved_count   (reserved_count),
+    .owed_total       (owed_total),
+    .requester_errors (requester_errors)
   );
 
   // range splitter and bank ports
@@ -427,6 +470,7 @@ module juliaca
       .scan_en      (scan_en),
       .dec_valid    (dec_bank_pass[b]),
       .dec_opcode   (dec_opcode),
+      .dec_noretry  (dec_keep),
       .dec_srcid    (dec_srcid),
       .dec_txnid    (dec_txnid),
       .dec_seq      (dec_seq),
@@ -447,6 +491,7 @@ module juliaca
       .req_last     (bank_req_last[b]),
       .req_range    (bank_req_range[b]),
       .req_opcode   (bank_req_opcode[b]),
+      .req_noretry  (bank_req_noretry[b]),
       .req_srcid    (bank_req_srcid[b]),
       .req_txnid    (bank_req_txnid[b]),
       .req_seq      (bank_req_seq[b]),
@@ -471,6 +516,7 @@ module juliaca
     .req_last            (bank_req_last[0]),
     .req_range           (bank_req_range[0]),
     .req_opcode          (bank_req_opcode[0]),
+    .req_noretry         (bank_req_noretry[0]),
     .req_srcid           (bank_req_srcid[0]),
     .req_txnid           (bank_req_txnid[0]),
     .req_seq             (bank_req_seq[0]),
@@ -545,6 +591,7 @@ module juliaca
     .req_last            (bank_req_last[1]),
     .req_range           (bank_req_range[1]),
     .req_opcode          (bank_req_opcode[1]),
+    .req_noretry         (bank_req_noretry[1]),
     .req_srcid           (bank_req_srcid[1]),
     .req_txnid           (bank_req_txnid[1]),
     .req_seq             (bank_req_seq[1]),
@@ -619,6 +666,7 @@ module juliaca
     .req_last            (bank_req_last[2]),
     .req_range           (bank_req_range[2]),
     .req_opcode          (bank_req_opcode[2]),
+    .req_noretry         (bank_req_noretry[2]),
     .req_srcid           (bank_req_srcid[2]),
     .req_txnid           (bank_req_txnid[2]),
     .req_seq             (bank_req_seq[2]),
@@ -693,6 +741,7 @@ module juliaca
     .req_last            (bank_req_last[3]),
     .req_range           (bank_req_range[3]),
     .req_opcode          (bank_req_opcode[3]),
+    .req_noretry         (bank_req_noretry[3]),
     .req_srcid           (bank_req_srcid[3]),
     .req_txnid           (bank_req_txnid[3]),
     .req_seq             (bank_req_seq[3]),
@@ -772,10 +821,14 @@ module juliaca
     .done_valid   (done_valid),
     .done_entry   (done_entry),
     .done_take    (done_take),
+    .credit_valid (credit_valid),
+    .credit_srcid (credit_srcid),
+    .credit_busy  (credit_busy),
     .tagres_valid (tagres_valid),
     .tagres_data  (tagres_data),
     .req_retired  (req_retired),
-    .retired_seq  (retired_seq)
+    .retired_seq  (retired_seq),
+    .retired_bounce (retired_bounce)
   );
 
   logic [RANGES-1:0] mark;
@@ -1034,6 +1087,9 @@ module juliaca
     .rx_run            (rx_run),
     .tx_run            (tx_run),
     .held_count        (held_count),
+    .reserved_count    (reserved_count),
+    .owed_total        (owed_total),
+    .requester_errors  (requester_errors),
     .rsp_dropped       (rsp_dropped),
     .dat_dropped       (dat_dropped)
   );

@@ -84,6 +84,7 @@ package juliaca_pkg;
   localparam logic [6:0] OP_REQ_LCRDRETURN   = 7'h00;
   localparam logic [6:0] OP_READSHARED       = 7'h01;
   localparam logic [6:0] OP_READCLEAN        = 7'h02;
+  localparam logic [6:0] OP_PCRDRETURN       = 7'h05;
   localparam logic [6:0] OP_READUNIQUE       = 7'h07;
   localparam logic [6:0] OP_CLEANSHARED      = 7'h08;
   localparam logic [6:0] OP_CLEANINVALID     = 7'h09;
@@ -133,8 +134,8 @@ package juliaca_pkg;
   localparam logic [3:0] TR_DATA_LLC    = 4'd0;
   localparam logic [3:0] TR_DATA_MEM    = 4'd1;
   localparam logic [3:0] TR_FILL_MEM    = 4'd2;
-  // value 3 was the forwarding result and is never produced
-  localparam logic [3:0] TR_DATA_FWD    = 4'd3;
+  // a bounce never leaves the block: the merge retires it and the guard holds the request again
+  localparam logic [3:0] TR_BOUNCE      = 4'd3;
   localparam logic [3:0] TR_COMP        = 4'd4;
   localparam logic [3:0] TR_WB_WRITE    = 4'd5;
   localparam logic [3:0] TR_WB_DROP     = 4'd6;
@@ -142,6 +143,7 @@ package juliaca_pkg;
   localparam logic [3:0] TR_ERROR       = 4'd8;
   localparam logic [3:0] TR_VICTIM_READ = 4'd9;
   localparam logic [3:0] TR_SNOOPS_DONE = 4'd10;
+  localparam logic [3:0] TR_CREDIT      = 4'd11;
 
   // tag result fields
   localparam int TR_KIND_LO     = 0;   // 4

@@ -9,6 +9,7 @@ module range_guard
   input  logic        cand_reentry,
   input  logic [41:0] cand_line,
   input  logic        cand_alloc,
+  input  logic        cand_noretry,
   output logic        guard_hold,
   output logic        guard_retry,
   output logic [3:0]  guard_range_mask,
@@ -16,6 +17,7 @@ module range_guard
   output logic        guard_held_hold,
   output logic        guard_woken,
   output logic        guard_held_woken,
+  output logic        guard_reserved,
 
   // decode register
   input  logic        dec_valid,
@@ -32,6 +34,10 @@ module range_guard
   input  logic        dec_held_hold,
   input  logic        dec_woken,
   input  logic        dec_held_woken,
+  input  logic        dec_noretry,
+  input  logic        dec_reserved,
+  input  logic        dec_keep,
+  input  logic        dec_credit_return,
 
   // re-entry register
   output logic        reentry_valid,
@@ -39,6 +45,7 @@ module range_guard
   output logic [11:0] reentry_txnid,
   output logic [6:0]  reentry_opcode,
   output logic [41:0] reentry_line,
+  output logic        reentry_keep,
   input  logic        reentry_taken,
 
   // outstanding lines
@@ -61,7 +68,23 @@ module range_guard
   output logic [3:0]  retry_seq,
   output logic [63:0] retry_tagres,
 
-  output logic [3:0]  held_count
+  // merge output and retire report
+  input  logic        tagres_valid,
+  input  logic [3:0]  tagres_kind,
+  input  logic [6:0]  tagres_srcid,
+  input  logic        req_retired,
+  input  logic [3:0]  retired_seq,
+  input  logic        retired_bounce,
+
+  // credit to the merge
+  output logic        credit_valid,
+  output logic [6:0]  credit_srcid,
+  input  logic        credit_busy,
+
+  output logic [3:0]  held_count,
+  output logic [3:0]  reserved_count,
+  output logic [7:0]  owed_total,
+  output logic [1:0]  requester_errors
 );
 
   localparam int SLOTS = HELD_ENTRIES;
@@ -107,11 +130,17 @@ module range_guard
   assign guard_line_hold = (|trk_match) || (|line_match);
 
   // held buffer state
+  // A kept slot holds a request with AllowRetry 0. It stays busy after its re-entry passes, as pending,
+  // until the merge retires its stamp.
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] slot_out;
+  logic [SLOTS-1:0] slot_pending;
+  logic [SLOTS-1:0] slot_keep;
+  logic [SLOTS-1:0] slot_seen;
   logic [SLOTS-1:0] slot_line_wait;
   logic [SLOTS-1:0] slot_held_wait;
   logic [3:0]       slot_range_mask [SLOTS];
+  logic [3:0]       slot_seq [SLOTS];
   logic [SLOTS-1:0] older_than [SLOTS];
   logic [6:0]       slot_srcid [SLOTS];
   logic [11:0]      slot_txnid [SLOTS];
@@ -136,16 +165,36 @@ module range_guard
   assign held_match_reentry = |(slot_busy & ~slot_out & reentry_older & slot_page_match);
   assign guard_held_hold = cand_reentry ? held_match_reentry : held_match_new;
 
+  // room: entries neither busy nor reserved, less a new hold in the decode register
+  logic [3:0]  room;
+  logic [7:0]  owed_under;
+  logic [15:0] room_over_owed;
+  logic        dec_claim;
+  logic [3:0]  room_left;
+  logic        room_ok;
+
+  assign dec_claim = dec_valid && dec_hold && !dec_reentry && !dec_reserved;
+  assign room_left = room - 4'(dec_claim);
+  assign room_over_owed = {7'd0, owed_under, 1'b0};
+  assign room_ok = room_over_owed[room_left];
+
+  // a reservation left after the one that the decode register takes
+  logic dec_uses_reservation;
+  logic reservation_left;
+
+  assign dec_uses_reservation = (dec_valid && dec_reserved) || dec_credit_return;
+  assign reservation_left = (reserved_count > 4'(dec_uses_reservation));
+  assign guard_reserved = cand_noretry && reservation_left;
+
   // verdict
   logic hold_any;
-  logic held_full;
-  logic new_hold_pending;
+  logic noretry_held;
 
-  assign new_hold_pending = dec_valid && dec_hold && !dec_reentry;
-  assign held_full = (held_count == 4'(SLOTS)) || ((held_count == 4'(SLOTS - 1)) && new_hold_pending);
   assign hold_any = (|guard_range_mask) || guard_line_hold || guard_held_hold;
-  assign guard_hold = hold_any && (cand_reentry || !held_full);
-  assign guard_retry = hold_any && !cand_reentry && held_full;
+  assign noretry_held = cand_noretry && (reservation_left || room_ok);
+  assign guard_hold = (hold_any && (cand_reentry || room_ok)) || noretry_held;
+  assign guard_retry = !room_ok
+                       && ((hold_any && !cand_reentry && !cand_noretry) || (cand_noretry && !reservation_left));
 
   // wake-up events; a held entry that leaves or re-enters wakes the entries that matched it
   logic completion;
@@ -161,6 +210,36 @@ module range_guard
   assign guard_woken = completion;
   assign guard_held_woken = held_event;
 
+  // retire reports, registered at the guard
+  logic       retire_valid;
+  logic [3:0] retire_seq;
+  logic       retire_bounce;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= req_retired;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_seq <= retired_seq;
+    retire_bounce <= retired_bounce;
+  end
+
+  // a pending slot is freed by a final result and waits again after a bounce
+  logic [SLOTS-1:0] settle;
+  logic [SLOTS-1:0] finish;
+  logic [SLOTS-1:0] bounce;
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_settle
+    assign settle[j] = retire_valid && slot_pending[j] && (slot_seq[j] == retire_seq);
+  end
+
+  assign finish = settle & {SLOTS{!retire_bounce}};
+  assign bounce = settle & {SLOTS{retire_bounce}};
+
   // re-entry choice, oldest eligible, one at a time
   logic [SLOTS-1:0] eligible;
   logic [SLOTS-1:0] select;
@@ -171,6 +250,7 @@ module range_guard
   for (genvar j = 0; j < SLOTS; j++) begin : g_eligible
     assign eligible[j] = slot_busy[j]
                          && !slot_out[j]
+                         && !slot_pending[j]
                          && !slot_line_wait[j]
                          && !slot_held_wait[j]
                          && ((slot_range_mask[j] & guard_active) == '0);
@@ -208,25 +288,27 @@ module range_guard
   logic       write_new;
   logic       write_again;
   logic       release_slot;
+  logic       park_slot;
   logic [2:0] write_index;
   logic       write_line_wait;
   logic       write_held_wait;
 
   assign write_new = dec_valid && dec_hold && !dec_reentry;
   assign write_again = dec_valid && dec_hold && dec_reentry;
-  assign release_slot = dec_valid && !dec_hold && dec_reentry;
+  assign release_slot = dec_valid && !dec_hold && dec_reentry && !dec_keep;
+  assign park_slot = dec_valid && !dec_hold && dec_reentry && dec_keep;
   assign write_index = dec_reentry ? reentry_slot : free_index;
   assign write_line_wait = dec_line_hold && !dec_woken && !completion;
   assign write_held_wait = dec_held_hold && !dec_held_woken && !held_event;
-  assign held_event = departure || release_slot;
+  assign held_event = departure || release_slot || (|finish);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy <= '0;
       slot_out <= '0;
+      slot_pending <= '0;
       slot_line_wait <= '0;
       slot_held_wait <= '0;
-      held_count <= '0;
       reentry_valid <= 1'b0;
     end else begin
       if (completion) begin
@@ -253,14 +335,45 @@ module range_guard
         slot_busy[reentry_slot] <= 1'b0;
         slot_out[reentry_slot] <= 1'b0;
       end
+      if (park_slot) begin
+        slot_out[reentry_slot] <= 1'b0;
+        slot_pending[reentry_slot] <= 1'b1;
+      end
 
-      held_count <= held_count + 4'(write_new) - 4'(release_slot);
+      // a bounced request waits for a completion unless one came after its pass
+      for (int j = 0; j < SLOTS; j++) begin
+        if (finish[j]) begin
+          slot_busy[j] <= 1'b0;
+          slot_pending[j] <= 1'b0;
+        end
+        if (bounce[j]) begin
+          slot_pending[j] <= 1'b0;
+          slot_line_wait[j] <= !slot_seen[j] && !completion;
+          slot_held_wait[j] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_new || write_again) begin
       slot_range_mask[write_index] <= dec_range_mask;
+    end
+    if (write_new) begin
+      slot_keep[write_index] <= dec_noretry;
+    end
+    if (park_slot) begin
+      slot_seq[reentry_slot] <= dec_seq;
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      if (park_slot && reentry_slot == 3'(j)) begin
+        slot_seen[j] <= completion;
+      end else if (slot_pending[j]) begin
+        slot_seen[j] <= slot_seen[j] || completion;
+      end
+      if (bounce[j]) begin
+        slot_range_mask[j] <= '0;
+      end
     end
     // row k lists the slots older than slot k
     if (write_new) begin
@@ -308,8 +421,151 @@ module range_guard
   assign reentry_txnid = slot_txnid[reentry_slot];
   assign reentry_opcode = slot_opcode[reentry_slot];
   assign reentry_line = slot_line[reentry_slot];
+  assign reentry_keep = slot_keep[reentry_slot];
 
-  // retry tag result
+  // retried requests owed a credit, counted by SrcID[3:0] from the cycle after their RETRY is on tagres
+  logic       retry_seen;
+  logic [6:0] retry_seen_srcid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_seen <= 1'b0;
+    end else begin
+      retry_seen <= tagres_valid && (tagres_kind == TR_RETRY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retry_seen_srcid <= tagres_srcid;
+  end
+
+  logic [3:0]     owed [RNF];
+  logic [2:0]     owed_high [RNF];
+  logic [RNF-1:0] owed_any;
+
+  for (genvar i = 0; i < RNF; i++) begin : g_owed_any
+    assign owed_any[i] = (owed[i] != '0);
+  end
+
+  // credits round robin over the requesters owed one
+  logic [3:0]     credit_next;
+  logic [RNF-1:0] owed_upper;
+  logic [RNF-1:0] first_upper;
+  logic [RNF-1:0] first_any;
+  logic [RNF-1:0] pick;
+  logic [3:0]     pick_index;
+  logic           offer;
+
+  assign owed_upper = owed_any & ~((RNF'(1) << credit_next) - RNF'(1));
+  assign first_upper = owed_upper & (~owed_upper + RNF'(1));
+  assign first_any = owed_any & (~owed_any + RNF'(1));
+  assign pick = (|owed_upper) ? first_upper : first_any;
+
+  always_comb begin
+    pick_index = '0;
+    for (int i = 0; i < RNF; i++) begin
+      if (pick[i]) begin
+        pick_index = 4'(i);
+      end
+    end
+  end
+
+  // A credit is offered only with an entry left after the new hold in the decode register. A candidate
+  // held in the same cycle needs more room than is owed, so both fit.
+  assign offer = !credit_valid && !owed_under[0] && (room_left != 4'd0);
+
+  logic [RNF-1:0] owed_inc;
+  logic [RNF-1:0] owed_dec;
+  logic           owed_full;
+
+  assign owed_full = (owed[retry_seen_srcid[3:0]] == 4'hF) && !(offer && pick[retry_seen_srcid[3:0]]);
+
+  always_comb begin
+    owed_inc = '0;
+    if (retry_seen && !owed_full) begin
+      owed_inc[retry_seen_srcid[3:0]] = 1'b1;
+    end
+    owed_dec = offer ? pick : '0;
+  end
+
+  logic [7:0] owed_total_next;
+
+  assign owed_total_next = owed_total + 8'(|owed_inc) - 8'(offer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RNF; i++) begin
+        owed[i] <= '0;
+      end
+      owed_total <= '0;
+      owed_under <= '1;
+      credit_next <= '0;
+      credit_valid <= 1'b0;
+    end else begin
+      for (int i = 0; i < RNF; i++) begin
+        owed[i] <= owed[i] + 4'(owed_inc[i]) - 4'(owed_dec[i]);
+      end
+      owed_total <= owed_total_next;
+      for (int k = 0; k < 8; k++) begin
+        owed_under[k] <= (owed_total_next < 8'(k + 1));
+      end
+      if (offer) begin
+        credit_next <= pick_index + 4'd1;
+        credit_valid <= 1'b1;
+      end else if (credit_valid && !credit_busy) begin
+        credit_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RNF; i++) begin
+      if (owed_inc[i]) begin
+        owed_high[i] <= retry_seen_srcid[6:4];
+      end
+    end
+    if (offer) begin
+      credit_srcid <= {owed_high[pick_index], pick_index};
+    end
+  end
+
+  // held count, reservations and room
+  logic [3:0] held_next;
+  logic [3:0] reserved_next;
+  logic       return_used;
+
+  assign return_used = dec_credit_return && (reserved_count != '0);
+  assign held_next = held_count + 4'(write_new) - 4'(release_slot) - 4'(|finish);
+  assign reserved_next = reserved_count + 4'(offer) - 4'(write_new && dec_reserved) - 4'(return_used);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_count <= '0;
+      reserved_count <= '0;
+      room <= 4'(SLOTS);
+    end else begin
+      held_count <= held_next;
+      reserved_count <= reserved_next;
+      room <= 4'(SLOTS) - held_next - reserved_next;
+    end
+  end
+
+  // requester protocol errors: AllowRetry 0 without a reservation, PCrdReturn without one, a full count
+  logic [1:0] error_count;
+
+  assign error_count = 2'(dec_valid && dec_noretry && !dec_reserved)
+                     + 2'(dec_credit_return && !return_used)
+                     + 2'(retry_seen && owed_full);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requester_errors <= '0;
+    end else begin
+      requester_errors <= error_count;
+    end
+  end
+
+  // guard result: RETRY, or ERROR for a request with AllowRetry 0 that finds no room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
@@ -322,7 +578,7 @@ module range_guard
     if (dec_valid && dec_retry) begin
       retry_seq <= dec_seq;
       retry_tagres <= '0;
-      retry_tagres[TR_KIND_LO +: 4] <= TR_RETRY;
+      retry_tagres[TR_KIND_LO +: 4] <= dec_noretry ? TR_ERROR : TR_RETRY;
       retry_tagres[TR_SRCID_LO +: 7] <= dec_srcid;
       retry_tagres[TR_TXNID_LO +: 12] <= dec_txnid;
       retry_tagres[TR_BANK_LO +: 2] <= dec_line[7:6];

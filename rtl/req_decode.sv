@@ -10,6 +10,7 @@ module req_decode
   input  logic [11:0] link_txnid,
   input  logic [6:0]  link_opcode,
   input  logic [41:0] link_line,
+  input  logic        link_allow_retry,
   output logic        link_ready,
 
   // held request chosen for re-entry
@@ -18,12 +19,14 @@ module req_decode
   input  logic [11:0] reentry_txnid,
   input  logic [6:0]  reentry_opcode,
   input  logic [41:0] reentry_line,
+  input  logic        reentry_keep,
   output logic        reentry_taken,
 
   // candidate to the guard and its verdict
   output logic        cand_reentry,
   output logic [41:0] cand_line,
   output logic        cand_alloc,
+  output logic        cand_noretry,
   input  logic        guard_hold,
   input  logic        guard_retry,
   input  logic [3:0]  guard_range_mask,
@@ -31,6 +34,7 @@ module req_decode
   input  logic        guard_held_hold,
   input  logic        guard_woken,
   input  logic        guard_held_woken,
+  input  logic        guard_reserved,
 
   input  logic [3:0]  bank_space,
   input  logic        req_retired,
@@ -52,7 +56,11 @@ module req_decode
   output logic        dec_line_hold,
   output logic        dec_held_hold,
   output logic        dec_woken,
-  output logic        dec_held_woken
+  output logic        dec_held_woken,
+  output logic        dec_noretry,
+  output logic        dec_reserved,
+  output logic        dec_keep,
+  output logic        dec_credit_return
 );
 
   // candidate: a held request re-enters ahead of new ones
@@ -69,6 +77,12 @@ module req_decode
   assign cand_opcode = reentry_valid ? reentry_opcode : link_opcode;
   assign cand_line = reentry_valid ? reentry_line : link_line;
   assign cand_bank = cand_line[7:6];
+
+  // requests with AllowRetry 0, and credit returns, which take no stamp
+  logic cand_credit_return;
+
+  assign cand_noretry = !reentry_valid && !link_allow_retry;
+  assign cand_credit_return = !reentry_valid && link_valid && (link_opcode == OP_PCRDRETURN);
 
   // opcode class
   always_comb begin
@@ -89,9 +103,9 @@ module req_decode
   logic [3:0]  seq;
   logic        load;
 
-  assign load = cand_valid && bank_space[cand_bank] && !outstanding[seq ^ 4'd8];
+  assign load = cand_valid && !cand_credit_return && bank_space[cand_bank] && !outstanding[seq ^ 4'd8];
   assign reentry_taken = load && reentry_valid;
-  assign link_ready = load && !reentry_valid;
+  assign link_ready = (load && !reentry_valid) || cand_credit_return;
 
   always_comb begin
     stamped = '0;
@@ -128,8 +142,10 @@ module req_decode
     if (!rst_n) begin
       dec_valid <= 1'b0;
       dec_bank_pass <= '0;
+      dec_credit_return <= 1'b0;
     end else begin
       dec_valid <= load;
+      dec_credit_return <= cand_credit_return;
       for (int b = 0; b < BANKS; b++) begin
         dec_bank_pass[b] <= load && cand_pass && (cand_bank == 2'(b));
       end
@@ -152,6 +168,9 @@ module req_decode
       dec_held_hold <= guard_held_hold;
       dec_woken <= guard_woken;
       dec_held_woken <= guard_held_woken;
+      dec_noretry <= cand_noretry;
+      dec_reserved <= guard_reserved;
+      dec_keep <= reentry_valid && reentry_keep;
     end
   end
 

@@ -22,10 +22,15 @@ module result_merge
   input  logic [4:0]          done_entry,
   output logic                done_take,
 
+  input  logic                credit_valid,
+  input  logic [6:0]          credit_srcid,
+  output logic                credit_busy,
+
   output logic                tagres_valid,
   output logic [TAGRES_W-1:0] tagres_data,
   output logic                req_retired,
-  output logic [3:0]          retired_seq
+  output logic [3:0]          retired_seq,
+  output logic                retired_bounce
 );
 
   localparam int SOURCES = BANKS + 1;
@@ -148,16 +153,25 @@ module result_merge
     end
   end
 
+  // CREDIT result waiting to go out
+  logic                cr_valid;
+  logic [6:0]          cr_srcid;
+  logic [4:0]          cr_wait;
+  logic                cr_force;
+  logic [TAGRES_W-1:0] cr_data;
+
   assign vic_force = vic_valid && (vic_wait >= 5'(FORCE_WAIT)) && !bank_pending[vic_bank];
   assign dn_force = dn_valid && (dn_wait >= 5'(FORCE_WAIT)) && !bank_pending[dn_entry[4:3]];
+  assign cr_force = cr_valid && (cr_wait >= 5'(FORCE_WAIT));
 
-  // choice of the output: forced SNOOPS_DONE, forced victim read, request results, SNOOPS_DONE,
-  // victim read
+  // choice of the output: forced SNOOPS_DONE, forced CREDIT, forced victim read, request results,
+  // SNOOPS_DONE, CREDIT, victim read
   logic       fifo_empty;
   logic       any_arrival;
   logic       send_head;
   logic       bypass;
   logic       send_done;
+  logic       send_credit;
   logic       send_victim;
 
   assign fifo_empty = (count == 4'd0);
@@ -169,10 +183,11 @@ module result_merge
     end
   end
 
-  assign send_head = !fifo_empty && !dn_force && !vic_force;
-  assign bypass = fifo_empty && any_arrival && !dn_force && !vic_force;
-  assign send_done = dn_valid && (dn_force || (fifo_empty && !any_arrival && !vic_force));
-  assign send_victim = vic_valid && !send_done && (vic_force || (fifo_empty && !any_arrival));
+  assign send_head = !fifo_empty && !dn_force && !cr_force && !vic_force;
+  assign bypass = fifo_empty && any_arrival && !dn_force && !cr_force && !vic_force;
+  assign send_done = dn_valid && (dn_force || (fifo_empty && !any_arrival && !cr_force && !vic_force));
+  assign send_credit = cr_valid && !send_done && (cr_force || (fifo_empty && !any_arrival && !vic_force));
+  assign send_victim = vic_valid && !send_done && !send_credit && (vic_force || (fifo_empty && !any_arrival));
 
   logic [TAGRES_W-1:0] bypass_data;
   logic [3:0]          bypass_seq;
@@ -186,13 +201,25 @@ module result_merge
     end
   end
 
+  // a bounce is retired in its turn but never put on tagres
+  logic [SOURCES-1:0] arrival_bounce;
+  logic               head_bounce;
+  logic               send_bounce;
+
+  for (genvar i = 0; i < SOURCES; i++) begin : g_arrival_bounce
+    assign arrival_bounce[i] = (arrival_data[i][TR_KIND_LO +: 4] == TR_BOUNCE);
+  end
+
+  assign head_bounce = (entry[head][TR_KIND_LO +: 4] == TR_BOUNCE);
+  assign send_bounce = send_head ? head_bounce : (bypass && (|(arrival_first & arrival_bounce)));
+
   // output register (edge 8)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tagres_valid <= 1'b0;
       req_retired <= 1'b0;
     end else begin
-      tagres_valid <= send_head || bypass || send_done || send_victim;
+      tagres_valid <= ((send_head || bypass) && !send_bounce) || send_done || send_credit || send_victim;
       req_retired <= send_head || bypass;
     end
   end
@@ -203,6 +230,7 @@ module result_merge
     end else if (bypass) begin
       retired_seq <= bypass_seq;
     end
+    retired_bounce <= send_bounce;
   end
 
   always_ff @(posedge clk) begin
@@ -212,6 +240,8 @@ module result_merge
       tagres_data <= bypass_data;
     end else if (send_done) begin
       tagres_data <= dn_data;
+    end else if (send_credit) begin
+      tagres_data <= cr_data;
     end else if (send_victim) begin
       tagres_data <= vic_data;
     end
@@ -371,6 +401,38 @@ module result_merge
     dn_data[TR_BANK_LO +: 2] = dn_entry[4:3];
     dn_data[TR_DBID_LO +: 5] = dn_entry;
     dn_data[TR_DBIDV_LO] = 1'b1;
+  end
+
+  // CREDIT results from the guard, one at a time
+  logic credit_take;
+
+  assign credit_busy = cr_valid;
+  assign credit_take = credit_valid && !cr_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cr_valid <= 1'b0;
+      cr_wait <= '0;
+    end else if (send_credit) begin
+      cr_valid <= 1'b0;
+    end else if (cr_valid) begin
+      cr_wait <= cr_wait + 5'(cr_wait < 5'(FORCE_WAIT));
+    end else if (credit_valid) begin
+      cr_valid <= 1'b1;
+      cr_wait <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (credit_take) begin
+      cr_srcid <= credit_srcid;
+    end
+  end
+
+  always_comb begin
+    cr_data = '0;
+    cr_data[TR_KIND_LO +: 4] = TR_CREDIT;
+    cr_data[TR_SRCID_LO +: 7] = cr_srcid;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_wb

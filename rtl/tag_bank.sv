@@ -17,6 +17,7 @@ module tag_bank
   input  logic                     req_last,
   input  logic [1:0]               req_range,
   input  logic [6:0]               req_opcode,
+  input  logic                     req_noretry,
   input  logic [6:0]               req_srcid,
   input  logic [11:0]              req_txnid,
   input  logic [3:0]               req_seq,
@@ -92,7 +93,7 @@ module tag_bank
 );
 
   localparam int SRAMS   = WAYS / 2;
-  localparam int INPUT_W = 1 + 1 + 1 + 2 + 7 + 7 + 12 + 4 + SET_W + TAG_W;
+  localparam int INPUT_W = 1 + 1 + 1 + 2 + 7 + 1 + 7 + 12 + 4 + SET_W + TAG_W;
   localparam int WB_W    = SET_W + 3 + 2 + 4 + TR_TAG_W;
   localparam int SNP_W   = 5 + SET_W + TAG_W + RNF + 3 + 1 + 4;
 
@@ -116,7 +117,7 @@ module tag_bank
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (req_valid),
-    .push_data ({req_probe, req_empty, req_last, req_range, req_opcode, req_srcid,
+    .push_data ({req_probe, req_empty, req_last, req_range, req_opcode, req_noretry, req_srcid,
                  req_txnid, req_seq, req_set, req_tag}),
     .pop       (issue),
     .valid     (input_valid),
@@ -128,13 +129,14 @@ module tag_bank
   logic             head_last;
   logic [1:0]       head_range;
   logic [6:0]       head_opcode;
+  logic             head_noretry;
   logic [6:0]       head_srcid;
   logic [11:0]      head_txnid;
   logic [3:0]       head_seq;
   logic [SET_W-1:0] head_set;
   logic [TAG_W-1:0] head_tag;
 
-  assign {head_probe, head_empty, head_last, head_range, head_opcode, head_srcid,
+  assign {head_probe, head_empty, head_last, head_range, head_opcode, head_noretry, head_srcid,
           head_txnid, head_seq, head_set, head_tag} = input_data[0];
 
   always_ff @(posedge clk) begin
@@ -159,6 +161,7 @@ module tag_bank
   logic             last4;
   logic [1:0]       range4;
   logic [6:0]       opcode4;
+  logic             noretry4;
   logic [6:0]       srcid4;
   logic [11:0]      txnid4;
   logic [3:0]       seq4;
@@ -175,6 +178,7 @@ module tag_bank
   logic                last5;
   logic [1:0]          range5;
   logic [6:0]          opcode5;
+  logic                noretry5;
   logic [6:0]          srcid5;
   logic [11:0]         txnid5;
   logic [3:0]          seq5;
@@ -206,6 +210,7 @@ module tag_bank
     last4   <= head_last;
     range4  <= head_range;
     opcode4 <= head_opcode;
+    noretry4 <= head_noretry;
     srcid4  <= head_srcid;
     txnid4  <= head_txnid;
     seq4    <= head_seq;
@@ -220,6 +225,7 @@ module tag_bank
     last5   <= last4;
     range5  <= range4;
     opcode5 <= opcode4;
+    noretry5 <= noretry4;
     srcid5  <= srcid4;
     txnid5  <= txnid4;
     seq5    <= seq4;
@@ -424,6 +430,7 @@ module tag_bank
     .op_trk0             (trk0_5),
     .op_trk1             (trk1_5),
     .op_line             (line5),
+    .op_noretry          (noretry5),
     .op_outstanding      (outstanding5),
     .victim_pending      (victim_pending5),
     .way_match           (way_match),
