@@ -20,7 +20,7 @@ port            dir  meaning
 ``scan_out``    out  24 scan chain outputs, low until chains are stitched
 =============== ==== ===========================================================
 
-Each reset must be held low for at least 16 cycles of its own running clock. The mesh domain then runs its initialization (below). Each reset reaches the registers of its domain through a synchronizer of four flops, which times its assertion as well as its release, so that every register of the domain enters and leaves reset on the same clock edge. A domain therefore enters reset by the fourth rising edge of its clock after its reset port falls, and leaves it four edges after the port rises. From that edge until ``rst_n`` is released, every ``*_lcrdv``, ``*_flitv``, ``rxlinkactiveack``, ``txlinkactivereq`` and ``tagres_valid`` output is low, and the ring node answers accesses to this node with an error. A mesh reset clears the directory, every queue, the tracker, the coalescing buffer and every register of the mesh domain, including the range registers. While the ring domain is in reset the ring node forwards nothing and drives ``ring_out_valid`` low. The mesh-domain registers keep their values through a ring reset, and the ring node's handshake address and data registers have no reset, so that an access that the mesh domain has already seen completes with the values it was started with.
+Each reset must be held low for at least 16 cycles of its own running clock. The mesh domain then runs its initialization (below). Each reset reaches the registers of its domain through a synchronizer of four flops, which times its assertion as well as its release, so that every register of the domain enters and leaves reset on the same clock edge. A domain therefore enters reset by the fourth rising edge of its clock after its reset port falls, and leaves it four edges after the port rises. From that edge until ``rst_n`` is released, every ``*_lcrdv``, ``*_flitv``, ``rxlinkactiveack``, ``txlinkactivereq`` and ``tagres_valid`` output is low, and the ring node answers accesses to this node with an error. A mesh reset clears the directory, every queue, the tracker, the coalescing buffer and every register of the mesh domain, including the range registers. It also voids every protocol credit of this node: owed credits, reservations and CREDIT results that have not left. Every requester that sends to this node, and the response side, must therefore be reset with the mesh, so that no PCrdGrant and no retried request waiting for one outlives a mesh reset. While the ring domain is in reset the ring node forwards nothing and drives ``ring_out_valid`` low. The mesh-domain registers keep their values through a ring reset, and the ring node's handshake address and data registers have no reset, so that an access that the mesh domain has already seen completes with the values it was started with.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -46,7 +46,7 @@ RUN        1      1      credits are granted and flits flow
 DEACTIVATE 0      1      the transmitter returns every credit it holds, then ack falls
 ========== ====== ====== =========================================================
 
-Receive side. In RUN each receive link grants credits one per cycle, starting in the cycle after ack rises, until the transmitter holds the link's full count (REQ 8, RSP 4, DAT 4). Each flit consumed frees its buffer and its credit is granted again. When ``rxlinkactivereq`` falls, no further credit is granted after the next cycle. Because the input is registered first, one credit can still be granted in the cycle after the fall, and the transmitter returns it with the others. The transmitter returns its unused credits as credit-return flits (``*_flitv`` high with opcode 0, which are consumed and not otherwise acted on). When the block holds all its credits again on all three links, it lowers ``rxlinkactiveack``. The block never deactivates the receive side by itself.
+Receive side. In RUN each receive link grants credits one per cycle, starting in the cycle after ack rises, until the transmitter holds the link's full count (REQ 8, RSP 4, DAT 4). Each flit consumed frees its buffer and its credit is granted again. When ``rxlinkactivereq`` falls, no further credit is granted after the next cycle. Because the input is registered first, one credit can still be granted in the cycle after the fall, and the transmitter returns it with the others. The transmitter returns its unused credits as credit-return flits (``*_flitv`` high with opcode 0, which are consumed and not otherwise acted on). When the block holds all its credits again on all three links, it lowers ``rxlinkactiveack``. The block never deactivates the receive side by itself. Deactivation leaves the protocol credits of retried requests as they are, and CREDIT tag results can still leave in DEACTIVATE and STOP.
 
 Transmit side. After initialization the block raises ``txlinkactivereq``. When ``txlinkactiveack`` rises the block counts credits received on ``txsnp_lcrdv``, ``txreq_lcrdv`` and ``txdat_lcrdv`` (up to 15 each) and sends flits while it holds one. The block lowers ``txlinkactivereq`` only in a mesh reset, which also clears its credit counts. The block sends no credit-return flits.
 
@@ -66,7 +66,7 @@ Opcode       30  7  see the request table
 Size         37  3  ignored, a full line is assumed
 Addr         40  48 physical address; bits 5:0 ignored
 NS           88  1  ignored
-AllowRetry   89  1  ignored; a retry tag result may be given to any request
+AllowRetry   89  1  0 for a request sent with a protocol credit, which never gets RETRY (Retries and protocol credits)
 Order        90  2  ignored
 MemAttr      92  4  ignored
 Count        96  3  used only in the block's own write requests
@@ -141,10 +141,29 @@ The first uncorrectable way seen is recorded with its bank, set and way in ``ECC
 Replacement
 ~~~~~~~~~~~
 
-Allocation in the LLC chooses, among LLC ways that are not uncorrectable and do not have a victim read waiting in the bank's writeback queue, the lowest free way, or else the way with the highest age, the lowest way number on a tie. The chosen way gets age 0. Every other LLC way of the set that is not free, not uncorrectable and has an age below 7 gets its age incremented. Allocation in the SF follows the same rule over ways 8 to 11. Hits never change an age. If no way can be chosen, the request gets a ``RETRY`` tag result and nothing changes (this includes a WriteBackFull from an SF way when no LLC way can be chosen).
+Allocation in the LLC chooses, among LLC ways that are not uncorrectable and do not have a victim read waiting in the bank's writeback queue, the lowest free way, or else the way with the highest age, the lowest way number on a tie. The chosen way gets age 0. Every other LLC way of the set that is not free, not uncorrectable and has an age below 7 gets its age incremented. Allocation in the SF follows the same rule over ways 8 to 11. Hits never change an age. If no way can be chosen, the request gets a ``RETRY`` tag result and nothing changes (a request with AllowRetry 0 is sent back to the guard instead). This includes a WriteBackFull from an SF way when no LLC way can be chosen and some LLC way that is not uncorrectable has a victim read waiting. When every LLC way of the set that has no victim read waiting is uncorrectable, no way can ever be chosen for that WriteBackFull. It gets ``ERROR`` and its SF way is freed, so its data is lost, and later requests to the line miss in a set with an uncorrectable way and get ``ERROR`` as well. This is the one ERROR that changes the directory.
 
 Requests
 --------
+
+Requests are decoded by opcode:
+
+=============== ===== ===================================================
+opcode          value class
+=============== ===== ===================================================
+ReadShared      0x01  allocating
+ReadClean       0x02  allocating
+PCrdReturn      0x05  returns a protocol credit (Retries and protocol credits)
+ReadUnique      0x07  allocating
+CleanShared     0x08  clean
+CleanInvalid    0x09  clean
+MakeInvalid     0x0A  clean
+CleanUnique     0x0B  allocating
+Evict           0x0D  non-allocating
+WriteBackFull   0x1B  allocating
+=============== ===== ===================================================
+
+Opcode 0 is a link credit return (CHI links). An allocating request can take a new way, and the range guard holds it inside an active range. Every other value is a request with an unknown opcode.
 
 Requester ``r`` is the request's SrcID bits 3:0. The lookup finds the way of the set whose tag equals the request's, that is data or held, and that is not uncorrectable. A way that holds ``r`` in its presence is said to have ``r``.
 
@@ -215,16 +234,45 @@ Grants that wait for snoops
 
 A grant whose decision also snoops other holders of its own line has ``wait`` set in its tag result. So has the COMP of a CleanShared, CleanInvalid or MakeInvalid request whose decision snoops any holder of its line or reads its own dirty victim. The response side must not answer the requester until the block gives a SNOOPS_DONE tag result with the same DBID. The block gives it when every snoop of that tracker entry has been answered and, if a snoop returned data or the decision read its own dirty victim, when that data's memory write has completed. A result with ``wait`` clear may be answered at once. This keeps a unique grant behind the invalidation of every other copy, a read behind the memory write of a dirty holder's data, and the completion of a clean or invalidate request behind its snoops and its memory write. Such a COMP names its tracker entry in DBID with DBIDvalid 0, since no CompAck follows it. The block sends no forwarding snoop, so that a holder that has dropped its copy never leaves a requester without data.
 
-The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed, or some held request has re-entered or left the buffer, since it was held. It is then compared again, with the ranges, the outstanding lines and the older held requests on its line only, so that two held requests on one line never hold each other. One held request re-enters at a time, the oldest of those that are ready, so a younger one may re-enter while an older one still waits. It keeps its place and age in the buffer while it is compared again, until it passes. A new request is compared with the line of every held request. When the held buffer (8 entries) is full, a request that would be held gets a RETRY tag result at once.
+The range guard holds a request whose line is outstanding, in an active range (allocating requests only), or equal to a held request's line. A held request re-enters at the decode stage, oldest first, once every range that held it is done and, if a line held it, after some tracker entry or buffer line has completed, or some held request has re-entered or left the buffer, since it was held. It is then compared again, with the ranges, the outstanding lines and the older held requests on its line only, so that two held requests on one line never hold each other. One held request re-enters at a time, the oldest of those that are ready, so a younger one may re-enter while an older one still waits. It keeps its place and age in the buffer while it is compared again, until it passes. A new request is compared with the line of every held request. The held buffer has 8 entries, and a new request that would be held gets a RETRY tag result at once when the buffer has no room for it beyond the entries owed to retried requests (Retries and protocol credits).
 
-A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. The lines of an earlier decision include its victim's, from its back-invalidation entry and its victim read's buffer line, and the set interlock keeps a later operation on the same set from issuing until they are visible to the compare. A match gives a RETRY tag result and changes nothing. An unknown opcode gets ERROR ahead of this compare. Probes are not compared, so that a sweep never stalls on them.
+A request can pass the guard while an earlier operation in its bank, not yet decided, is about to make its line outstanding. The bank compares every request, in the cycle after its SRAM read starts, with the lines that its own decisions have made outstanding and that have not completed. The lines of an earlier decision include its victim's, from its back-invalidation entry and its victim read's buffer line, and the set interlock keeps a later operation on the same set from issuing until they are visible to the compare. A match gives a RETRY tag result and changes nothing, or sends a request with AllowRetry 0 back to the guard. An unknown opcode gets ERROR ahead of this compare. Probes are not compared, so that a sweep never stalls on them.
+
+The bank's record of a line ends two cycles after the guard sees its tracker entry or buffer line complete, and a request reaches the bank's compare at least three cycles after its last compare at the guard. The bank therefore never matches a line whose completion the guard had seen. A request gets RETRY from this compare only when an operation of its own bank, request or probe, decided after the request's last guard compare and before its own decision, made its line outstanding. A request is compared at the guard in cycle 1 when it meets no contention, but it can wait in the ingress buffer behind other requests and held re-entries, and it is decided at the latest three cycles before its tag result. A line that is outstanding from the cycle in which the request is sent until its decision therefore always holds the request at the guard, and such a request gets RETRY only from the held buffer. A line that completes while the request waits at the ingress does not hold it. An older request to the same line can then pass the guard just ahead of it, and the grant of that older request, decided first in the same bank, gives it RETRY. The guard sees every tracker entry and buffer line of a decision whose tag result has left ``tagres`` before the cycle of its compare, so a request result that causes such a RETRY leaves ``tagres`` after the retried request was sent and before its RETRY. A probe that causes one shows only by its snoops and victim read, which can leave later.
 
 The snoop issue unit sends a snoop only when no other tracker entry for the same line waits for a CompAck or has a snoop sent and not yet answered, because CHI does not order two snoops of one line to one requester. Snoops of one entry go out one flit per cycle, in presence order, lowest index first.
+
+Retries and protocol credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request with AllowRetry 1 can get RETRY from the guard, when the held buffer has no room for it, and from its bank, by the compare above or when no way can be chosen. The block counts, for each requester, the RETRY results that still wait for a protocol credit, and gives a CREDIT tag result for the requester when it has set aside a held-buffer entry for one of them. Every RETRY result is followed later by exactly one CREDIT result with the same SrcID, unless a mesh reset comes first or the requester exceeds its limit (below), and the n-th CREDIT of a requester follows its n-th RETRY. A request with AllowRetry 0 is never given RETRY from any cause.
+
+The response side sends RetryAck for each RETRY result and PCrdGrant for each CREDIT result, both with PCrdType 0 and to the result's SrcID, and no PCrdGrant otherwise. To one SrcID it sends them in the order of their tag results. A requester that holds a PCrdGrant either resends one of its retried requests with AllowRetry 0 or returns the credit with PCrdReturn. The block reads no PCrdType, so every retry uses the one credit type 0. Requesters that send to this node must differ in SrcID bits 3:0, and one requester may have at most 15 retried requests waiting for a credit from this node. A RETRY of a requester whose owed count is already 15 is not counted, so that request gets no CREDIT, and it is counted as a requester protocol error.
+
+The guard keeps these counts:
+
+============= ==============================================================================================
+count         meaning
+============= ==============================================================================================
+owed          for each SrcID bits 3:0, the RETRY results not yet answered by a CREDIT, 0 to 15. A RETRY counts from the second cycle after it is on ``tagres``
+L             the sum of the owed counts
+R             reservations: entries set aside whose request with AllowRetry 0 (or PCrdReturn) has not yet arrived, 0 to 8
+H             busy held-buffer entries, kept and pending ones included (``STATUS`` 11:8)
+room          8 - H - R, less 1 in the cycle after a request was held as a new entry without a reservation
+============= ==============================================================================================
+
+Credits. In each cycle in which L is above 0, room is above 0 and no CREDIT waits in the guard, the guard sets aside one entry (R + 1) for a requester whose owed count is not zero, lowers that count by one and queues a CREDIT for it. Requesters are taken round robin by SrcID bits 3:0, starting after the last one given a CREDIT. The CREDIT carries SrcID bits 6:4 of the last RETRY counted for its requester. The guard queues at most one CREDIT in two cycles, and the merge holds one CREDIT until it leaves. A CREDIT leaves ``tagres`` at least five cycles after the RETRY that it answers.
+
+New requests. A new request with AllowRetry 1 that the guard would hold is held when room is above L, and otherwise gets RETRY at once, so that entries freed while retried requests wait go to them first. A request with AllowRetry 0 is held whatever the guard's compares give, in a kept entry. It takes a reservation when R is above 0, where R does not count a reservation that a request with AllowRetry 0 or a PCrdReturn took in the cycle before. Without a reservation it is held when room is above L and otherwise gets ERROR at once. Both are requester protocol errors, counted in ``STATUS``. A PCrdReturn ends one reservation. It takes no held entry and has no tag result, and its address, TxnID and AllowRetry are ignored. A PCrdReturn when R is 0 is a requester protocol error.
+
+Kept entries. A kept entry re-enters as any held entry does. When its request passes the guard, the entry stays busy as pending until the request's tag result has left. A pending entry holds new requests and younger held requests on its line, so that the kept request gets the line first, and it does not stop other held requests from re-entering. Where the bank would give RETRY (an outstanding line, or no way that can be chosen), it sends the request back to the guard and no tag result leaves. The entry then waits again with its age kept, until a tracker entry or buffer line completes, unless one has completed since the request passed the guard, and then re-enters. A request with AllowRetry 0 therefore has exactly one tag result, which is never RETRY, and can be compared at the guard and decided any number of times before it. A pending entry is freed in the second cycle after its request's tag result is on ``tagres``.
+
+Each cause of a bank RETRY clears: an outstanding line completes, and a way with a victim read waiting becomes free for allocation when its victim read leaves, after which its buffer line completes. A request sent back to the guard therefore always finds a completion after it passed. A WriteBackFull that can never find a way gets ERROR (Replacement).
 
 Tag result
 ----------
 
-``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, lowest tracker entry first. After 16 cycles a SNOOPS_DONE passes request results of other banks, never one of its own bank. Its grant comes from its own bank and reaches the merge before any of its snoops is sent, so a SNOOPS_DONE never leaves before the grant with its DBID. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue.
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, lowest tracker entry first. After 16 cycles a SNOOPS_DONE passes request results of other banks, never one of its own bank. Its grant comes from its own bank and reaches the merge before any of its snoops is sent, so a SNOOPS_DONE never leaves before the grant with its DBID. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue. CREDIT results wait behind request results and SNOOPS_DONE results and are taken ahead of victim reads. After 16 cycles in the merge a CREDIT leaves ahead of request results of every bank. When more than one result has waited 16 cycles, the SNOOPS_DONE leaves first, then the CREDIT, then the victim read. A request that is sent back to the guard takes its place in the decision order and holds the output for one cycle in which ``tagres_valid`` is low.
 
 ========= ===== ===================================================================
 field     bits  meaning
@@ -245,25 +293,26 @@ tag       62:51 bits 11:0 of the line's tag
 wait      63    the response side waits for SNOOPS_DONE with this DBID
 ========= ===== ===================================================================
 
-========== ===== ===================================================================
-kind       value data banks and response side
-========== ===== ===================================================================
-DATA_LLC   0     read the LLC way and send it to the requester
-DATA_MEM   1     read memory and send it to the requester
-FILL_MEM   2     read memory, send it and write it into the LLC way
-(unused)   3     not produced
-COMP       4     completion without data
-WB_WRITE   5     take the WriteBackFull data into the LLC way
-WB_DROP    6     take and discard the WriteBackFull data
-RETRY      7     send a retry to the requester; nothing changed
-ERROR      8     answer with an error; nothing changed
-VICTIM_READ 9    read the LLC way and send it on ``rxdat`` as CopyBackWrData with TxnID ``line``
-SNOOPS_DONE 10   the snoops of the result with this DBID are answered and their data is in memory
-========== ===== ===================================================================
+=========== ===== ===================================================================
+kind        value data banks and response side
+=========== ===== ===================================================================
+DATA_LLC    0     read the LLC way and send it to the requester
+DATA_MEM    1     read memory and send it to the requester
+FILL_MEM    2     read memory, send it and write it into the LLC way
+(unused)    3     never on ``tagres``
+COMP        4     completion without data
+WB_WRITE    5     take the WriteBackFull data into the LLC way
+WB_DROP     6     take and discard the WriteBackFull data
+RETRY       7     send RetryAck (PCrdType 0) to the requester; nothing changed. A CREDIT follows
+ERROR       8     answer with an error; nothing changed
+VICTIM_READ 9     read the LLC way and send it on ``rxdat`` as CopyBackWrData with TxnID ``line``
+SNOOPS_DONE 10    the snoops of the result with this DBID are answered and their data is in memory
+CREDIT      11    send PCrdGrant (PCrdType 0) to SrcID
+=========== ===== ===================================================================
 
-For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. For SNOOPS_DONE every field but kind, bank, DBID and DBIDvalid is zero, and DBIDvalid is 1 without a second CompAck being expected. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
+For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. For SNOOPS_DONE every field but kind, bank, DBID and DBIDvalid is zero, and DBIDvalid is 1 without a second CompAck being expected. For CREDIT every field but kind and SrcID is zero. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
 
-Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, when two request results reach the merge in one cycle, or when a victim read that has waited 16 cycles leaves ahead of it.
+Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when it has AllowRetry 0 (it is always held), when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, when two request results reach the merge in one cycle, or when a victim read, SNOOPS_DONE or CREDIT that has waited 16 cycles leaves ahead of it.
 
 Snoops and data
 ---------------
@@ -326,10 +375,11 @@ Every register is 32 bits, in the mesh domain, reset by ``rst_n``.
 address name             type fields
 ======= ================ ==== ============================================================
 0x00    ID               RO   31:16 0x4A43, 5:0 ``strap_hn_id``
-0x01    STATUS           RO   0 init_done, 1 receive side in RUN, 2 transmit side in RUN, 11:8 held buffer occupancy, 23:16 dropped flits (saturating)
+0x01    STATUS           RO   0 init_done, 1 receive side in RUN, 2 transmit side in RUN, 11:8 held buffer occupancy, 23:16 dropped flits (saturating), 31:24 requester protocol errors (saturating)
 0x02    ECC_STATUS       RW1C 0 valid (write 1 to clear), 2:1 bank, 10:3 set, 14:11 way
 0x03    ECC_CORRECTED    RO   corrected errors, saturating
 0x04    ERR_INJECT       RW   0 arm, 2:1 bank, 6:3 way, 12:7 first bit, 18:13 second bit, 19 double. The arm bit clears when the injection is applied
+0x05    CREDITS          RO   3:0 reservations R, 15:8 owed credits L
 0x10+8n BASE_LO (n 0-3)  RW   base ``A[37:6]``
 0x11+8n BASE_HI          RW   9:0 base ``A[47:38]``
 0x12+8n LIMIT_LO         RW   limit ``A[37:6]``

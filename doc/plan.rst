@@ -52,7 +52,7 @@ Units
      - opcode class, home-node hash, bank, set and tag, request age stamp
    * - ``range_guard``
      - top, west
-     - compares allocating requests with the active ranges and every request with the outstanding lines, and parks matches in the 8-entry held buffer
+     - compares allocating requests with the active ranges and every request with the outstanding lines, parks matches in the 8-entry held buffer, and keeps the retry credits of the requesters
    * - ``range_splitter``
      - top
      - walks each active range and sends one probe to every bank in a cycle
@@ -67,7 +67,7 @@ Units
      - 32 outstanding lines that wait for snoop responses or a CompAck
    * - ``result_merge``
      - top, east
-     - merges the four banks' results onto ``tagres``, request results ahead of victim reads
+     - merges the four banks' results and the guard's RETRY, ERROR and CREDIT results onto ``tagres``, request results ahead of victim reads
    * - ``snoop_issue``
      - top, east
      - one SNP flit for each holder named by a snoop queue entry
@@ -155,7 +155,7 @@ The rules are given in the interface specification (Bank pipeline). They follow 
 Fixed latency and contention
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The data banks schedule their read from the tag result, so the eight cycles are a fixed latency and not a bound that holds on average. What counts as contention is listed in the interface specification (Tag result). In the pipeline each kind adds cycles at one place. The guard holds a request at edge 2, and a held request that re-enters takes the decode stage. A rewriting, interlocked or short bank keeps the request in its input queue before edge 4. Two request results that reach the merge in one cycle leave one after the other at edge 8, the older first.
+The data banks schedule their read from the tag result, so the eight cycles are a fixed latency and not a bound that holds on average. What counts as contention is listed in the interface specification (Tag result). In the pipeline each kind adds cycles at one place. The guard holds a request at edge 2, and a held request that re-enters takes the decode stage. A request with AllowRetry 0 is always held, so it takes at least one extra pass through decode. A rewriting, interlocked or short bank keeps the request in its input queue before edge 4. Two request results that reach the merge in one cycle leave one after the other at edge 8, the older first.
 
 A sweep in which every probe misses reads consecutive sets in each bank and rewrites nothing, so no interlock or rewrite cycle occurs and the four banks each take one probe a cycle. The testbench measures both properties and prints them as figures:
 
@@ -171,6 +171,54 @@ A sweep in which every probe misses reads consecutive sets in each bank and rewr
      - largest number of cycles from ``rxreq_flitv`` to the matching ``tagres_valid`` among requests that meet no contention
 
 Their bounds are those of the interface specification (Range operations, Tag result).
+
+Held buffer and retry credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The guard keeps the protocol credits of retried requests next to the held buffer, at the west end. It counts the RETRY results owed a credit in 16 counters of 4 bits, one for each SrcID bits 3:0, with the SrcID bits 6:4 last seen for each, and keeps their sum L, the reservations R and the room 8 - H - R as registers. A RETRY is taken from the ``tagres`` output register into a register at the guard before it is counted, so that the wire from the east end ends in a flop. The verdict at the candidate stage uses only registers besides the compares: the room, a thermometer code of L (bits ``L < k`` for k = 1 to 8) and the new hold in the decode register. Room above L is then a decrement and a multiplexer on the room, in parallel with the compare tree, and no sum lies in series with it. A request with AllowRetry 0 decides its reservation in the same stage against R less a reservation taken in the decode register. The round-robin choice of the next requester reads the counters' non-zero flags and a pointer, and its result goes straight into the CREDIT register and the counter that it lowers.
+
+One CREDIT waits in the guard and one in the merge. The guard counts the reservation and lowers the owed count when it queues the CREDIT, and it queues one only when no CREDIT waits in it. The merge takes a queued CREDIT when its own register is empty, and shows that register's state to the guard, so each side forms the take from one register of the other and no path crosses the band twice in a cycle. A CREDIT in the merge waits behind request results and SNOOPS_DONE and is forced after 16 cycles without any bank condition, because it has no way or line that a request result could need ahead of it.
+
+Each held entry is in one of four states. A kept entry holds a request with AllowRetry 0, and its re-entry carries ``req_noretry`` to the bank, which then gives a bounce in place of RETRY. The merge retires a bounce in its turn without ``tagres_valid`` and reports it with a bounce flag beside the retired stamp. The guard registers the retire report before it compares the stamp with its pending entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 24
+
+   * - from
+     - to
+     - event
+     - held event
+   * - free
+     - waiting
+     - a new request is held, or a request with AllowRetry 0 arrives
+     - no
+   * - waiting
+     - out
+     - chosen for re-entry, the oldest ready entry, when no entry is out
+     - yes
+   * - out
+     - waiting
+     - held again at its re-entry
+     - no
+   * - out
+     - free
+     - passed at its re-entry, not kept
+     - yes
+   * - out
+     - pending
+     - passed at its re-entry, kept. The stamp is stored, and the completion flag starts with that cycle's completion
+     - no
+   * - pending
+     - free
+     - its stamp retires with a tag result
+     - yes
+   * - pending
+     - waiting
+     - its stamp retires as a bounce. The entry waits for a completion unless its flag shows one since the pass or one comes in that cycle
+     - no
+
+A pending entry counts as busy for the held count, for new requests on its line and for younger held re-entries on its line, and unlike an out entry it does not stop another entry from re-entering.
 
 Stage budgets
 -------------
@@ -299,6 +347,10 @@ Every signal pin of ``tag_bank`` is on its north edge. The bank numbers its trac
      - in
      - 7
      - CHI opcode of a request, or the single-line CMO opcode of a probe's range operation
+   * - ``req_noretry``
+     - in
+     - 1
+     - the request is the re-entry of a kept held entry, so a retry is given as a bounce (kind 3, which the merge never puts on ``tagres``)
    * - ``req_srcid``
      - in
      - 7
@@ -533,7 +585,7 @@ West pins sit on the band's west edge, east pins on its east edge, and ring, clo
      - 9,337 M5 tracks
      - under 2%
    * - partition north
-     - 507
+     - 508
      - 105.6
      - every third M5 track, 733
      - 69%, 94 um of the edge
