@@ -133,12 +133,82 @@ The plan was reviewed a second time, with the specification and the RTL as they 
      - CleanUnique is an allocating request for the range guard, so an active range that covers its line holds it.
      - Bench run ``test=hazards`` (a CleanUnique inside an active range is held until the range is done; a later ReadUnique from another requester snoops the owner).
    * - DR-22
-     - still open
+     - fixed
      - A request that got RETRY because the held buffer was full is sent again with AllowRetry 0 after the response side's PCrdGrant. With the range still active and the buffer still full it gets a second RETRY, which CHI forbids. The block ignores AllowRetry and tells the response side nothing about free entries.
-     - Not fixed in this round. A fix needs a tag result that tells the response side when a held entry has been reserved for a retried request, the use of AllowRetry in the guard, and a rule for the bank's own RETRYs of such requests.
-     - Bench run ``test=retry_credit``, outside the sign-off bench's runs, fails on this design (the resent request gets a second RETRY five cycles later). Listed in ``signoff/pending``.
+     - The guard counts the RETRY results owed a credit for each requester and gives a CREDIT tag result when it has set aside a held entry for one. A request with AllowRetry 0 is always held in a kept entry, and where its bank would retry it, the bank sends it back to the guard. Its review follows as DR-24 to DR-34.
+     - Bench run ``test=retry_credit`` (``make retry-credit``), which the bench must first learn to answer CREDIT results with a resend. It has not been run on the fixed design, and ``signoff/pending`` still lists it.
    * - DR-23
      - fixed
      - A reset port falling just before a clock edge reached the domain's synchronous resets through the synchronizer's cleared flop without a clock, so one edge could reset some registers and not others (a ring handshake request set while its address was cleared, or a flit sent half reset).
      - Two plain flops follow the cleared pair in each ``reset_sync``, so the domain enters reset on one clock edge, and the test_mode bypass is built from kit cells so that the port cannot reach the reset tree in the functional mode.
      - ``make check-resets`` (fails on the layouts of run R03, passes on the new ones); the sign-off crossings check (on the old top it listed 5,649 registers reached from ``rst_n``); bench runs ``test=mesh_reset`` and ``test=ring_reset`` with resets at sub-cycle offsets during a ring write. Zero-delay simulation cannot show the race itself.
+
+Review of the retry credits
+---------------------------
+
+The fix of DR-22 was reviewed before it was built, from its design text and the RTL it changes, and the design was revised for every finding. The covering bench runs are being written from the specification and have not yet been run on the fixed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-24
+     - serious
+     - The first design kept the retried SrcIDs in a 16-entry list and stopped taking new requests from the REQ ingress while it held more than 7. With no held request and R = 8, the resends that would release the reservations wait behind retried requests in the stopped ingress, so no CREDIT and no credit return ever follows.
+     - No ingress back-pressure. Owed credits are counted for each SrcID bits 3:0 (at most 15 for one requester), and CREDITs are given round robin over the requesters that are owed one.
+     - Bench run ``test=retry_rounds`` (the held buffer full over several rounds of reservation, eight readers and one long range).
+   * - DR-25
+     - serious
+     - A requester returns a credit with PCrdReturn. Taken as a request with AllowRetry 0, it fills a held entry, reaches a bank and gets an ERROR result that has no transaction to answer. Filtered out before the guard, it leaks a reservation each time.
+     - PCrdReturn (0x05) is decoded ahead of the guard. It takes no stamp, no entry and no tag result, and ends one reservation, or counts as a requester protocol error when there is none.
+     - Bench run ``test=retry_credit`` with a returned credit, and the ``CREDITS`` register read after it.
+   * - DR-26
+     - serious
+     - Two requests with AllowRetry 0 in consecutive cycles both see the one reservation that the first takes, and nine requests are written into eight entries. A request with AllowRetry 0 and no reservation could also pass straight to its bank and be bounced with no entry watching it, or be given RETRY.
+     - The reservation is tested at the candidate stage against R less one taken in the decode register. A request with AllowRetry 0 always goes into a kept entry, without a reservation only when room is above L, and otherwise gets ERROR. The bank sees ``req_noretry`` only for the re-entry of a kept entry. It is never given RETRY.
+     - Bench run ``test=retry_credit`` with a resend that holds no credit, and ``STATUS`` bits 31:24 read after it.
+   * - DR-27
+     - serious
+     - A CREDIT leaves in the four edges before a mesh reset takes effect, or a requester keeps a PCrdGrant across the reset. Its resend then finds no reservation, and requesters that wait for a credit never get one.
+     - The specification requires every requester that sends to this node, and the response side, to be reset with the mesh, and voids every credit, reservation and owed credit at a mesh reset. Deactivation of the links keeps them. A resend without a reservation is never given RETRY (DR-26).
+     - Bench run ``test=mesh_reset`` with retried requests outstanding across the reset.
+   * - DR-28
+     - minor
+     - A kept request passes the guard and is bounced by its bank. A request on the same line that arrives while the kept one waits for its decision passes, takes the line, and bounces the kept one again, as often as the timing repeats.
+     - A pending kept entry holds new requests and younger held re-entries on its line like any busy entry, so the kept request gets the line first.
+     - Bench run ``test=retry_bank`` (a bank RETRY source met by a resent request).
+   * - DR-29
+     - minor
+     - The design explained the bank RETRYs that the bench's check had to excuse by a lag between the tracker and the bank's record of a line. The bank's record ends two cycles after the guard sees a completion and a request reaches the bank's compare at least three cycles after the guard's, so the lag cannot cause them.
+     - A copy of the bench with the check widened to every line outstanding when the request was sent flagged 53 bank RETRYs in 15 runs. In each the request had waited at the ingress while that line completed, and the bank's match was on an entry recorded after the request's guard compare (DR-18). In the case read cycle by cycle, an Evict waited ten cycles behind a ReadShared to its line, which passed the guard just ahead of it and was granted first in the same bank. The specification now states this case and the two cycle counts. No delayed copy of the completions was added.
+     - The bench's RETRY check, once it is restored to a line outstanding from the request's send until three cycles before its tag result. That form flagged no RETRY in 80 runs of the copy on the design before the fix, three of which failed other checks.
+   * - DR-30
+     - serious
+     - All eight LLC ways of a set are uncorrectable and a requester writes back a line that it holds in an SF way. The new rule would give ERROR and leave the SF way naming a holder that has dropped the line, so a later read is answered from stale memory with no error.
+     - Only this case can never find a way. It gets ERROR and frees the SF way, so later requests to the line miss in a set with an uncorrectable way and get ERROR. With a victim read waiting on a usable way the result stays RETRY, or a bounce for a kept request.
+     - Not yet covered. The ``ecc`` run injects errors, but into fewer ways of a set.
+   * - DR-31
+     - minor
+     - CREDIT in the merge was to follow SNOOPS_DONE, whose force waits for its bank to have no request result pending. A CREDIT has no bank, and the order of several forced results and the time of the reservation were not given, so a credit could wait without bound or be given twice.
+     - The merge holds one CREDIT, taken from the guard when its register is empty, and forces it after 16 cycles with no bank condition. Forced results leave as SNOOPS_DONE, then CREDIT, then victim read. The reservation is counted when the guard queues the CREDIT.
+     - Bench runs ``test=retry_rounds`` and ``test=retry_credit``; the merge's unit bench has no CREDIT case yet.
+   * - DR-32
+     - minor
+     - The kept and pending states of a held entry, their events and their effect on other entries were not defined, and neither was the retire report of a bounce.
+     - The plan gives the four states (free, waiting, out, pending) with every transition and its held event. The merge reports each retired stamp with a bounce flag.
+     - Bench run ``test=retry_bank``.
+   * - DR-33
+     - minor
+     - The response side could send a PCrdGrant to a requester ahead of an earlier RetryAck to it, since only the order on ``tagres`` was given.
+     - The response side sends RetryAck and PCrdGrant to one SrcID in the order of their tag results.
+     - Specification only. The bench stands in for the response side.
+   * - DR-34
+     - minor
+     - The requester protocol error field, the visibility of R and L, the fixed-latency case of a request with AllowRetry 0 and the held-buffer rule were left open.
+     - ``STATUS`` bits 31:24 count requester protocol errors. The ``CREDITS`` register (0x05) shows R and L. A request with AllowRetry 0 meets contention. The held-buffer rule is room above L.
+     - Bench runs ``test=retry_credit`` and ``test=retry_rounds``, by register reads.
