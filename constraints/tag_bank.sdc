@@ -54,7 +54,7 @@ set_input_delay {*}$outside -max $port_budget $control_in
 set_input_delay {*}$outside -min 0 $control_in
 
 # clk: operations from the bank port
-set request_in [get_ports {req_valid req_probe req_empty req_last req_range req_opcode req_srcid req_txnid req_seq req_set req_tag}]
+set request_in [get_ports {req_valid req_probe req_empty req_last req_range req_opcode req_srcid req_txnid req_seq req_set req_tag req_noretry}]
 set_input_delay {*}$outside -max $port_budget $request_in
 set_input_delay {*}$outside -min 0 $request_in
 set_output_delay {*}$outside -max $port_budget [get_ports req_credit]

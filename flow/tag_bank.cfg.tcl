@@ -30,7 +30,7 @@ set sram_halo 1.08
 set pin_edges {
     north {
         scan_in scan_en rst_n bank_id
-        req_valid req_probe req_empty req_last req_range req_opcode req_srcid req_txnid req_seq req_set req_tag req_credit
+        req_valid req_probe req_empty req_last req_range req_opcode req_srcid req_txnid req_seq req_set req_tag req_noretry req_credit
         trk_free line_free
         inj_arm inj_way inj_bit0 inj_bit1 inj_double inj_fired init_done
         res_valid res_request res_seq res_tagres res_probe_range res_probe_last
