@@ -9,7 +9,7 @@ TIME_LIMIT ?= 300
 RUMUR_FLAGS := --threads $(THREADS) --pack-state off --set-capacity 4000000000
 
 # messages-N is the message model with its RUN constant set to N
-RUNS := messages-0 messages-1 messages-2 pipeline
+RUNS := messages-0 messages-1 messages-2 messages-3 messages-4 pipeline
 
 .PHONY: model model-faults
 .SECONDARY:
@@ -48,11 +48,13 @@ $(BUILD)/%.log: $(BUILD)/%
 FAULTS := messages-0:CLEAR_BY_SNOOP_ONLY messages-1:MARK_AT_LAST_PROBE messages-1:HOLD_VICTIM_WAY \
           messages-0:GUARD_OUTSTANDING messages-0:NO_FORWARD_ON_READ messages-0:NO_FORWARD_ON_CLEAN_UNIQUE \
           messages-0:WAIT_FOR_SNOOPS messages-0:SNOOPS_DONE_AFTER_WRITE messages-2:ONE_SNOOP_PER_LINE messages-0:ONE_WRITE_PER_LINE \
-          messages-1:REENTRY_AFTER_OLDER_ONLY \
+          messages-1:REENTRY_AFTER_OLDER_ONLY messages-3:KEEP_SLOT_UNTIL_DECIDED messages-3:ROOM_LESS_RESERVED \
           pipeline:SET_INTERLOCK pipeline:REWRITE_STALL pipeline:HOLD_VICTIM_WAY \
-          pipeline:OUTSTANDING_RETRY pipeline:VICTIM_AFTER_OWN_BANK
+          pipeline:OUTSTANDING_RETRY pipeline:VICTIM_AFTER_OWN_BANK pipeline:RECORD_CLEARS_BEFORE_COMPARE \
+          pipeline:WAKE_IF_SEEN pipeline:WAKE_IN_REPORT_CYCLE
 
-model-faults: $(BUILD)/messages-0.m $(BUILD)/messages-1.m $(BUILD)/messages-2.m $(BUILD)/pipeline.m
+model-faults: $(BUILD)/messages-0.m $(BUILD)/messages-1.m $(BUILD)/messages-2.m $(BUILD)/messages-3.m \
+              $(BUILD)/pipeline.m
 	@for fault in $(FAULTS); do \
 	  run=$${fault%%:*}; switch=$${fault##*:}; \
 	  name=$(BUILD)/fault-$$run-$$switch; \

@@ -1,9 +1,14 @@
 const
   -- LineY is used in runs 1 (ReadShared, LLC victims) and 2 (ReadUnique, SF victims). In
   -- those runs LineX is only read unique, written and written back and the held buffer never
-  -- fills, and run 1 has only the CleanInvalid range, to bound the run.
+  -- fills, and run 1 has only the CleanInvalid range, to bound the run. Runs 3 and 4 add retry
+  -- credits (RetryAck, PCrdGrant, requests sent again with AllowRetry 0) with a held buffer of one
+  -- entry that can fill, run 3 to the lines of run 0 and run 4 to those of run 1.
   RUN: 0;
-  SECOND_LINE: RUN != 0;
+  SECOND_LINE: RUN = 1 | RUN = 2 | RUN = 4;
+  CREDITS: RUN = 3 | RUN = 4;
+  -- run 4 keeps one data value, so its data checks hold trivially and run 1 checks the data
+  VALUES: RUN = 4 ? 1 : 2;
 
   TRACKER_ENTRIES: 3;
   BUFFER_LINES: 2;
@@ -23,12 +28,14 @@ const
   ONE_SNOOP_PER_LINE: true;
   ONE_WRITE_PER_LINE: true;
   REENTRY_AFTER_OLDER_ONLY: true;
+  KEEP_SLOT_UNTIL_DECIDED: true;
+  ROOM_LESS_RESERVED: true;
 
 type
   Requester: scalarset(2);
   TrackerId: scalarset(TRACKER_ENTRIES);
   BufferId: scalarset(BUFFER_LINES);
-  Value: scalarset(2);
+  Value: scalarset(VALUES);
   Address: enum {LineX, LineY};
   WayIndex: 0..1;
   Lookup: 0..2;
@@ -40,7 +47,7 @@ type
   Snoop: enum {SnpMakeInvalid, SnpCleanInvalid, SnpCleanShared, SnpShared, SnpUnique, SnpSharedFwd, SnpUniqueFwd};
   SnoopReply: enum {SnpResp, SnpRespData, SnpRespFwded, SnpRespDataFwded};
   Response: enum {CompData, Comp, CompDBIDResp, RetryAck, MemoryRead};
-  Phase: enum {Idle, InNetwork, Held, Queued, Waiting};
+  Phase: enum {Idle, InNetwork, Held, Queued, Waiting, Retried};
   SnoopPhase: enum {NoSnoop, ToSend, Sent, Replied};
   AckPhase: enum {NoAck, AckWaited, AckSent};
   BufferState: enum {Free, Reserved, Filled, Completing};
@@ -67,6 +74,11 @@ type
     woken: boolean;
     reentered: boolean;
     behindHeld: boolean;
+    allowRetry: boolean;
+    keep: boolean;
+    bounced: boolean;
+    grantInFlight: boolean;
+    credit: boolean;
     early: boolean;
     response: Response;
     responseValue: Value;
@@ -142,6 +154,11 @@ var
   snapshot: Value;
   writtenSinceProbe: boolean;
 
+  -- retry list and reserved count of the guard
+  retryList: array[0..1] of Requester;
+  listCount: 0..2;
+  reserved: 0..HELD_ENTRIES;
+
 -- directory queries
 
 function Live(w: WayIndex): boolean;
@@ -214,14 +231,61 @@ begin
   return cache[r].phase = Held | (cache[r].phase = InNetwork & cache[r].reentered);
 end;
 
+-- a kept slot stays taken from its pass at the guard until its bank decision is final
+function SlotTaken(r: Requester): boolean;
+begin
+  return InHeldBuffer(r) | (cache[r].keep & cache[r].phase = Queued);
+end;
+
 function HeldCount(): 0..2;
 var n: 0..2;
 begin
   n := 0;
   for r: Requester do
-    if InHeldBuffer(r) then
+    if SlotTaken(r) then
       n := n + 1;
     end;
+  end;
+  return n;
+end;
+
+-- slots neither taken nor owed to a credit already granted
+function Room(): 0..HELD_ENTRIES;
+begin
+  if ROOM_LESS_RESERVED then
+    if HeldCount() + reserved >= HELD_ENTRIES then
+      return 0;
+    end;
+    return HELD_ENTRIES - HeldCount() - reserved;
+  end;
+  if HeldCount() >= HELD_ENTRIES then
+    return 0;
+  end;
+  return HELD_ENTRIES - HeldCount();
+end;
+
+function Listed(r: Requester): boolean;
+begin
+  return exists i: 0..1 do i < listCount & retryList[i] = r end;
+end;
+
+-- a request that was given RETRY and has not yet been taken back into the held buffer
+function Owed(r: Requester): boolean;
+begin
+  return (!isundefined(cache[r].response) & cache[r].response = RetryAck)
+       | cache[r].phase = Retried
+       | (cache[r].phase = InNetwork & !cache[r].allowRetry & !cache[r].reentered & !cache[r].keep);
+end;
+
+-- a credit granted and not yet used by a request that reached the guard
+function CreditOut(r: Requester): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  if cache[r].grantInFlight then n := n + 1; end;
+  if cache[r].credit then n := n + 1; end;
+  if cache[r].phase = InNetwork & !cache[r].allowRetry & !cache[r].reentered & !cache[r].keep then
+    n := n + 1;
   end;
   return n;
 end;
@@ -264,6 +328,7 @@ end;
 function Quiet(): boolean;
 begin
   return (forall r: Requester do cache[r].phase = Idle & isundefined(cache[r].response) & !cache[r].copyback end)
+       & listCount = 0 & reserved = 0
        & (forall t: TrackerId do !tracker[t].used end)
        & (forall b: BufferId do buffer[b].state = Free end)
        & dataCount = 0 & writebackCount = 0 & bankCount = 0;
@@ -271,11 +336,22 @@ end;
 
 -- home node state changes
 
+-- a held event wakes every held request except a bounced one, which waits for a completion
 procedure Wake();
+begin
+  for r: Requester do
+    if cache[r].phase = Held & !cache[r].bounced then
+      cache[r].woken := true;
+    end;
+  end;
+end;
+
+procedure Completed();
 begin
   for r: Requester do
     if cache[r].phase = Held then
       cache[r].woken := true;
+      cache[r].bounced := false;
     end;
   end;
 end;
@@ -350,7 +426,7 @@ begin
       end;
     end;
   end;
-  Wake();
+  Completed();
 end;
 
 procedure FillBuffer(b: BufferId; v: Value);
@@ -397,7 +473,7 @@ begin
    & (forall r: Requester do tracker[t].target[r].phase = NoSnoop end) then
     undefine tracker[t];
     tracker[t].used := false;
-    Wake();
+    Completed();
   end;
 end;
 
@@ -505,7 +581,32 @@ end;
 
 procedure Retry(r: Requester);
 begin
+  assert cache[r].allowRetry "RETRY of a request sent with AllowRetry 0";
   Respond(r, RetryAck);
+  if CREDITS then
+    retryList[listCount] := r;
+    listCount := listCount + 1;
+  end;
+end;
+
+-- a request in a kept slot goes back to wait in it for a completion
+procedure Bounce(r: Requester);
+begin
+  cache[r].phase := Held;
+  cache[r].heldByLine := true;
+  cache[r].heldByRange := false;
+  cache[r].woken := false;
+  cache[r].bounced := true;
+end;
+
+-- the bank's RETRY sources
+procedure Refuse(r: Requester);
+begin
+  if cache[r].keep then
+    Bounce(r);
+  else
+    Retry(r);
+  end;
 end;
 
 -- one request taken from the bank queue and decided
@@ -526,7 +627,7 @@ begin
   cache[r].early := false;
 
   if GUARD_OUTSTANDING & Outstanding(a) then
-    Retry(r);
+    Refuse(r);
     return;
   end;
 
@@ -534,7 +635,7 @@ begin
   case ReadShared:
     if w = 2 then
       if !CanAllocate(0) then
-        Retry(r);
+        Refuse(r);
         return;
       end;
       Evacuate(0, victim, b);
@@ -702,7 +803,8 @@ begin
           ForRequester(r, I);
           WithVictim(victim, b);
         else
-          Retry(r);
+          Refuse(r);
+          return;
         end;
       else
         Respond(r, CompDBIDResp);
@@ -716,7 +818,8 @@ begin
           ForRequester(r, I);
           WithVictim(victim, b);
     elsif !CLEAR_BY_SNOOP_ONLY then
-      Retry(r);
+      Refuse(r);
+      return;
     else
       Respond(r, CompDBIDResp);
       cache[r].drop := true;
@@ -827,7 +930,13 @@ end;
 function CanGuard(r: Requester): boolean;
 begin
   return cache[r].phase = InNetwork
-       & (HoldsByLine(r) | HoldsByRange(r) | BankRoom());
+       & (HoldsByLine(r) | HoldsByRange(r) | BankRoom()
+          | (CREDITS & !cache[r].allowRetry & !cache[r].reentered));
+end;
+
+function CanGrantCredit(): boolean;
+begin
+  return CREDITS & listCount > 0 & Room() > 0;
 end;
 
 function ReentryReady(r: Requester): boolean;
@@ -913,8 +1022,10 @@ end;
 function Progress(): boolean;
 begin
   return CanDecide() | CanRunDataBank() | writebackCount > 0 | CanSendProbe() | CanFinishRange()
+       | CanGrantCredit()
        | (exists r: Requester do
             CanReply(r) | CanGuard(r) | CanIssueSnoop(r) | cache[r].copyback
+            | cache[r].grantInFlight | (cache[r].phase = Retried & cache[r].credit)
             | (CanReenter(r) & !LineHolds(r, true) & !HoldsByRange(r))
           end)
        | (exists t: TrackerId do
@@ -936,6 +1047,11 @@ begin
     cache[r].early := false;
     cache[r].reentered := false;
     cache[r].behindHeld := false;
+    cache[r].allowRetry := true;
+    cache[r].keep := false;
+    cache[r].bounced := false;
+    cache[r].grantInFlight := false;
+    cache[r].credit := false;
   end;
   for w: WayIndex do
     ClearWay(w);
@@ -964,6 +1080,9 @@ begin
   undefine operation;
   undefine snapshot;
   writtenSinceProbe := false;
+  undefine retryList;
+  listCount := 0;
+  reserved := 0;
 end;
 
 -- memory starts with one value per line
@@ -984,7 +1103,7 @@ end;
 ruleset r: Requester; a: Address do
 
   rule "ReadShared"
-    (a = LineX & RUN = 0 | a = LineY & RUN = 1) & !isundefined(memory[LineX]) & cache[r].phase = Idle & cache[r].state[a] = I
+    (a = LineX & (RUN = 0 | RUN = 3) | a = LineY & (RUN = 1 | RUN = 4)) & !isundefined(memory[LineX]) & cache[r].phase = Idle & cache[r].state[a] = I
   ==>
   begin
     cache[r].request := ReadShared;
@@ -1116,8 +1235,16 @@ ruleset r: Requester do
       cache[r].phase := Idle;
     case RetryAck:
       assert cache[r].phase = Waiting "unexpected RetryAck";
-      cache[r].phase := InNetwork;
+      assert cache[r].allowRetry "RetryAck for a request sent with AllowRetry 0";
+      if CREDITS then
+        cache[r].phase := Retried;
+      else
+        cache[r].phase := InNetwork;
+      end;
     endswitch;
+    if cache[r].phase = Idle then
+      cache[r].allowRetry := true;
+    end;
     undefine cache[r].response;
     undefine cache[r].responseValue;
     undefine cache[r].grant;
@@ -1204,7 +1331,18 @@ ruleset r: Requester do
   begin
     byLine := HoldsByLine(r);
     byRange := HoldsByRange(r);
-    if byLine | byRange then
+    if CREDITS & !cache[r].allowRetry & !cache[r].reentered then
+      -- a request sent again with AllowRetry 0 takes its reservation and is held in every case
+      assert reserved > 0 "AllowRetry 0 with no reservation";
+      assert HeldCount() < HELD_ENTRIES "no held entry for a reserved request";
+      reserved := reserved - 1;
+      cache[r].keep := true;
+      cache[r].behindHeld := exists q: Requester do q != r & InHeldBuffer(q) end;
+      cache[r].phase := Held;
+      cache[r].heldByLine := byLine;
+      cache[r].heldByRange := byRange;
+      cache[r].woken := false;
+    elsif byLine | byRange then
       -- a re-entering request keeps its entry and its age
       if cache[r].reentered then
         cache[r].phase := Held;
@@ -1212,7 +1350,7 @@ ruleset r: Requester do
         cache[r].heldByRange := byRange;
         cache[r].woken := false;
         cache[r].reentered := false;
-      elsif HeldCount() < HELD_ENTRIES | SECOND_LINE then
+      elsif (CREDITS ? Room() > listCount : HeldCount() < HELD_ENTRIES | SECOND_LINE) then
         cache[r].behindHeld := exists q: Requester do q != r & InHeldBuffer(q) end;
         cache[r].phase := Held;
         cache[r].heldByLine := byLine;
@@ -1228,6 +1366,7 @@ ruleset r: Requester do
       bankCount := bankCount + 1;
       cache[r].phase := Queued;
       if cache[r].reentered then
+        cache[r].keep := cache[r].keep & KEEP_SLOT_UNTIL_DECIDED;
         cache[r].reentered := false;
         cache[r].behindHeld := false;
         for q: Requester do
@@ -1272,8 +1411,53 @@ begin
     DecideProbe();
   else
     DecideRequest(slot.requester);
+    -- a final result frees the kept slot
+    if cache[slot.requester].keep & cache[slot.requester].phase != Held then
+      cache[slot.requester].keep := false;
+      Wake();
+    end;
   end;
   Tidy();
+end;
+
+-- home node: retry credits
+
+rule "credit granted"
+  CanGrantCredit()
+==>
+var r: Requester;
+begin
+  r := retryList[0];
+  if listCount = 2 then
+    retryList[0] := retryList[1];
+    undefine retryList[1];
+  else
+    undefine retryList[0];
+  end;
+  listCount := listCount - 1;
+  reserved := reserved + 1;
+  assert !cache[r].grantInFlight "second PCrdGrant in flight to one requester";
+  cache[r].grantInFlight := true;
+end;
+
+ruleset r: Requester do
+  rule "PCrdGrant at requester"
+    cache[r].grantInFlight
+  ==>
+  begin
+    assert !cache[r].credit "second credit for one retried request";
+    cache[r].grantInFlight := false;
+    cache[r].credit := true;
+  end;
+
+  rule "request sent again"
+    cache[r].phase = Retried & cache[r].credit
+  ==>
+  begin
+    cache[r].credit := false;
+    cache[r].allowRetry := false;
+    cache[r].phase := InNetwork;
+  end;
 end;
 
 -- home node: snoop issue, one flit at a time from the queue head
@@ -1428,7 +1612,7 @@ end;
 
 ruleset op: RangeOperation do
   rule "range start"
-    range = RangeIdle & !isundefined(memory[LineX]) & !(RUN = 1 & op = CleanShared)
+    range = RangeIdle & !isundefined(memory[LineX]) & !(RUN != 0 & RUN != 2 & op = CleanShared)
   ==>
   begin
     operation := op;
@@ -1501,3 +1685,26 @@ invariant "memory and LLC are current when quiet"
 -- a deadlock is a state with work in progress in which only new requests could move
 invariant "no deadlock"
   (!Quiet() | RangeBusy()) -> Progress();
+
+function CreditsOut(): 0..6;
+var n: 0..6;
+begin
+  n := 0;
+  for r: Requester do
+    n := n + CreditOut(r);
+  end;
+  return n;
+end;
+
+-- every retried request has exactly one list entry or one credit, and the reserved count is the
+-- number of credits granted and not yet taken back at the guard
+invariant "one list entry or credit per retried request"
+  CREDITS -> forall r: Requester do
+    (Listed(r) ? 1 : 0) + CreditOut(r) = (Owed(r) ? 1 : 0)
+  end;
+
+invariant "reserved count equals credits out"
+  CREDITS -> reserved = CreditsOut();
+
+invariant "held entries and reservations fit the buffer"
+  CREDITS -> HeldCount() + reserved <= HELD_ENTRIES;

@@ -11,6 +11,13 @@ const
   HOLD_VICTIM_WAY: true;
   OUTSTANDING_RETRY: true;
   VICTIM_AFTER_OWN_BANK: true;
+  RECORD_CLEARS_BEFORE_COMPARE: true;
+  WAKE_IF_SEEN: true;
+  WAKE_IN_REPORT_CYCLE: true;
+
+  -- edges from a completion at the top (trk_free, line_free) to the bank's record clearing; the
+  -- fault adds two registers to that path
+  LAG: RECORD_CLEARS_BEFORE_COMPARE ? 2 : 4;
 
 type
   Address: enum {LineX, LineY};
@@ -18,7 +25,11 @@ type
   Choice: 0..2;
   Operation: enum {ReadShared, ReadUnique, WriteBackFull, ProbeCleanInvalid};
   WayState: enum {StateI, StateSC, StateSD};
-  Kind: enum {DataLlc, DataMem, FillMem, WbWrite, WbDrop, Retry, VictimRead, NoResult};
+  Kind: enum {DataLlc, DataMem, FillMem, WbWrite, WbDrop, Retry, Bounce, VictimRead, NoResult};
+  Count: 0..TRACKER_ENTRIES+BUFFER_LINES;
+  SlotState: enum {SlotEmpty, SlotWaiting, SlotOut, SlotPending};
+  Report: enum {NoReport, ReportFinal, ReportBounce};
+  LagIndex: 0..LAG-1;
 
   Way: record
     tag: Address;
@@ -36,6 +47,7 @@ type
   Op: record
     operation: Operation;
     line: Address;
+    noRetry: boolean;
   end;
 
   Stage: record
@@ -53,6 +65,15 @@ type
     victimLine: Address;
     unique: boolean;
     operation: Operation;
+    noRetry: boolean;
+  end;
+
+  DecodeRegister: record
+    valid: boolean;
+    reentry: boolean;
+    hold: boolean;
+    lineHold: boolean;
+    woken: boolean;
   end;
 
   Decision: record
@@ -90,6 +111,25 @@ var
   mergeCount: 0..MERGE_DEPTH;
   llc: array[WayIndex] of Content;
   memory: array[Address] of boolean;
+
+  -- top: tracker entries and buffer lines as the guard sees them, their completion pulses
+  -- (trk_free, line_free) and the bank's registered copy, and the bank's outstanding record
+  top: array[Address] of Count;
+  freed: array[LagIndex] of array[Address] of Count;
+  busy: array[Address] of Count;
+
+  -- guard with one kept held slot for the request sent with AllowRetry 0
+  slot: SlotState;
+  slotOp: Op;
+  lineWait: boolean;
+  seen: boolean;
+  arrival: boolean;
+  reentryValid: boolean;
+  decode: DecodeRegister;
+  port: boolean;
+  report: Report;
+  -- ghost: edges until completions that the guard saw at the pass have reached the bank's record
+  stale: 0..LAG;
 
   -- environment
   injected: boolean;
@@ -138,9 +178,32 @@ begin
   return BUFFER_LINES - lines[LineX] - lines[LineY];
 end;
 
-function Outstanding(a: Address): boolean;
+function Completion(): boolean;
 begin
-  return trackers[a] > 0 | lines[a] > 0;
+  return exists a: Address do freed[0][a] > 0 end;
+end;
+
+function Pulses(a: Address): 0..4*(TRACKER_ENTRIES+BUFFER_LINES);
+var n: 0..4*(TRACKER_ENTRIES+BUFFER_LINES);
+begin
+  n := 0;
+  for k: LagIndex do
+    n := n + freed[k][a];
+  end;
+  return n;
+end;
+
+-- edges, this one included, until the completions of line a that the guard has seen reach the bank
+function StaleEdges(a: Address): 0..LAG;
+var n: 0..LAG;
+begin
+  n := 0;
+  for k: LagIndex do
+    if freed[k][a] > 0 & n = 0 then
+      n := LAG - k;
+    end;
+  end;
+  return n;
 end;
 
 function CanIssue(): boolean;
@@ -230,8 +293,9 @@ begin
 
   assert s = directory "decision made on words that miss an earlier operation";
 
+  d.result.noRetry := st.op.noRetry;
   if st.op.operation != ProbeCleanInvalid & OUTSTANDING_RETRY & st.outstanding then
-    d.result.kind := Retry;
+    d.result.kind := st.op.noRetry ? Bounce : Retry;
   else
     switch st.op.operation
     case ReadShared:
@@ -251,7 +315,7 @@ begin
           d.result.way := w;
           d.rewrite := true;
         else
-          d.result.kind := Retry;
+          d.result.kind := st.op.noRetry ? Bounce : Retry;
         end;
       end;
     case ReadUnique:
@@ -274,7 +338,7 @@ begin
           d.result.way := w;
           d.rewrite := true;
         else
-          d.result.kind := Retry;
+          d.result.kind := st.op.noRetry ? Bounce : Retry;
         end;
       end;
     case WriteBackFull:
@@ -337,6 +401,11 @@ procedure Apply(r: TagResult);
 var a: Address;
 begin
   a := r.line;
+  assert !(r.kind = Retry & r.noRetry) "RETRY of a request sent with AllowRetry 0";
+  -- the merge reports the retired result of the kept slot's request to the guard
+  if r.noRetry then
+    report := r.kind = Bounce ? ReportBounce : ReportFinal;
+  end;
   if r.victim then
     assert !isundefined(llc[r.way].line) "victim read of a way that holds no data";
     assert llc[r.way].line = r.victimLine & llc[r.way].fresh "victim read returns another line's data";
@@ -368,6 +437,7 @@ begin
     else
       requestPending[a] := false;
     end;
+  case Bounce:
   case VictimRead:
   endswitch;
 end;
@@ -387,6 +457,33 @@ begin
     trackers[d.victimLine] := trackers[d.victimLine] + 1;
     lines[d.victimLine] := lines[d.victimLine] + 1;
   end;
+end;
+
+-- the top's tracker and buffer lines and the bank's record take the decision's lines at edge 7
+procedure MarkOutstanding(d: Decision);
+var a: Address;
+begin
+  a := d.op.line;
+  if d.result.kind = DataLlc | d.result.kind = DataMem | d.result.kind = FillMem then
+    top[a] := top[a] + 1;
+    busy[a] := busy[a] + 1;
+  end;
+  if d.victimRead then
+    top[d.victimLine] := top[d.victimLine] + 1;
+    busy[d.victimLine] := busy[d.victimLine] + 1;
+  end;
+  if d.snoop then
+    top[d.victimLine] := top[d.victimLine] + 2;
+    busy[d.victimLine] := busy[d.victimLine] + 2;
+  end;
+end;
+
+-- a tracker entry or buffer line completes: trk_valid or line_valid falls and the free pulse is
+-- raised at the same edge
+procedure Complete(a: Address);
+begin
+  top[a] := top[a] - 1;
+  freed[0][a] := freed[0][a] + 1;
 end;
 
 procedure PopMerge();
@@ -415,7 +512,15 @@ function Work(): boolean;
 begin
   return inputCount > 0 | read.valid | check.valid | decision.valid | mergeCount > 0
        | writebackCount > 0 | snoopCount > 0
-       | (exists a: Address do trackers[a] > 0 | lines[a] > 0 end);
+       | (exists a: Address do trackers[a] > 0 | lines[a] > 0 | top[a] > 0 | busy[a] > 0 end)
+       | slot != SlotEmpty | arrival | decode.valid | port | report != NoReport;
+end;
+
+function TopCanMove(): boolean;
+begin
+  return arrival | reentryValid | decode.valid | report != NoReport
+       | (port & inputCount < INPUT_DEPTH) | (slot = SlotWaiting & !lineWait)
+       | (exists a: Address do exists k: LagIndex do freed[k][a] > 0 end end);
 end;
 
 function EnvironmentCanMove(): boolean;
@@ -457,6 +562,24 @@ begin
     writebackPending[a] := false;
     requestPending[a] := false;
   end;
+  for a: Address do
+    top[a] := 0;
+    for k: LagIndex do
+      freed[k][a] := 0;
+    end;
+    busy[a] := 0;
+  end;
+  slot := SlotEmpty;
+  undefine slotOp;
+  lineWait := false;
+  seen := false;
+  arrival := false;
+  reentryValid := false;
+  undefine decode;
+  decode.valid := false;
+  port := false;
+  report := NoReport;
+  stale := 0;
   injected := false;
   probeDone := false;
 end;
@@ -464,22 +587,87 @@ end;
 -- one clock edge: every register takes its next value from the current state
 
 -- the merge may give the cycle to an older result of another bank, or to a victim read that has
--- waited its 16 cycles, which passes only results of other banks, so never one in this merge
-ruleset victimFirst: boolean; otherBank: boolean do
+-- waited its 16 cycles, which passes only results of other banks, so never one in this merge; the
+-- decode stage may wait for bank space or a sequence stamp
+ruleset victimFirst: boolean; otherBank: boolean; stall: boolean do
   rule "clock"
     !(victimFirst & otherBank)
     & (!victimFirst | (mergeCount > 0 & writebackCount > 0 & mergeCount < MERGE_DEPTH
                        & !VICTIM_AFTER_OWN_BANK))
     & (!otherBank | mergeCount < MERGE_DEPTH)
+    & (!stall | reentryValid | arrival)
   ==>
   var issue: boolean;
       words: Set;
       next: Stage;
       nextCheck: Stage;
       nextDecision: Decision;
+      completion: boolean;
+      reentering: boolean;
+      arriving: boolean;
+      passed: boolean;
+      held: boolean;
+      lineHeld: boolean;
   begin
     issue := CanIssue();
     words := sram;
+    completion := Completion();
+    reentering := reentryValid;
+    arriving := arrival;
+    passed := false;
+
+    -- top: the kept slot takes the merge's retire report, the decode register's verdict, departs
+    -- for re-entry or is woken by a completion
+    if report != NoReport then
+      if report = ReportBounce then
+        slot := SlotWaiting;
+        lineWait := !((WAKE_IF_SEEN & seen) | (WAKE_IN_REPORT_CYCLE & completion));
+      else
+        slot := SlotEmpty;
+        undefine slotOp;
+        lineWait := false;
+      end;
+      seen := false;
+      report := NoReport;
+    elsif decode.valid then
+      if decode.hold then
+        slot := SlotWaiting;
+        lineWait := decode.lineHold & !decode.woken & !completion;
+      else
+        slot := SlotPending;
+        seen := false;
+        passed := true;
+      end;
+    elsif slot = SlotWaiting & !lineWait then
+      slot := SlotOut;
+      reentryValid := true;
+    elsif slot = SlotWaiting & completion then
+      lineWait := false;
+    elsif slot = SlotPending & completion then
+      seen := true;
+    end;
+
+    -- top: guard verdict on the candidate, a re-entry ahead of the link; a request with
+    -- AllowRetry 0 from the link is held in every case
+    undefine decode;
+    decode.valid := false;
+    if !stall & (reentering | arriving) then
+      lineHeld := top[slotOp.line] > 0;
+      held := !reentering | lineHeld;
+      decode.valid := true;
+      decode.reentry := reentering;
+      decode.hold := held;
+      decode.lineHold := lineHeld;
+      decode.woken := completion;
+      if reentering then
+        reentryValid := false;
+      else
+        arrival := false;
+      end;
+      if !held then
+        stale := StaleEdges(slotOp.line);
+      end;
+    end;
 
     -- edge 6: decision, from the state before this edge
     if check.valid then
@@ -492,7 +680,10 @@ ruleset victimFirst: boolean; otherBank: boolean do
     -- edge 5: words and the outstanding-line compare
     nextCheck := read;
     if read.valid then
-      nextCheck.outstanding := Outstanding(read.op.line);
+      nextCheck.outstanding := busy[read.op.line] > 0;
+      if read.op.noRetry then
+        assert stale = 0 "compare can match a completion the guard saw";
+      end;
     end;
 
     -- edge 8: tag result to the data banks
@@ -505,8 +696,9 @@ ruleset victimFirst: boolean; otherBank: boolean do
       PopWriteback();
     end;
 
-    -- edge 7: rewrite, queue writes, merge input
+    -- edge 7: rewrite, queue writes, merge input, outstanding record
     if decision.valid then
+      MarkOutstanding(decision);
       if decision.rewrite then
         sram := decision.words;
       end;
@@ -520,6 +712,7 @@ ruleset victimFirst: boolean; otherBank: boolean do
           writebackQueue[writebackCount].victimLine := decision.victimLine;
           writebackQueue[writebackCount].unique := false;
           writebackQueue[writebackCount].operation := ProbeCleanInvalid;
+          writebackQueue[writebackCount].noRetry := false;
           writebackCount := writebackCount + 1;
         end;
       else
@@ -535,6 +728,18 @@ ruleset victimFirst: boolean; otherBank: boolean do
 
     if nextDecision.valid then
       Reserve(nextDecision);
+    end;
+
+    -- completions reach the bank's record LAG edges after the top
+    for a: Address do
+      busy[a] := busy[a] - freed[LAG - 1][a];
+      for k := LAG - 1 to 1 by -1 do
+        freed[k][a] := freed[k - 1][a];
+      end;
+      freed[0][a] := 0;
+    end;
+    if stale > 0 then
+      stale := stale - 1;
     end;
 
     -- edge 4: issue
@@ -553,6 +758,18 @@ ruleset victimFirst: boolean; otherBank: boolean do
       inputCount := inputCount - 1;
     end;
 
+    -- a request that passed the guard reaches the bank's input queue through the bank port,
+    -- which sends one request a cycle
+    if passed | port then
+      if inputCount < INPUT_DEPTH & !injected then
+        input[inputCount] := slotOp;
+        inputCount := inputCount + 1;
+        port := false;
+      else
+        port := true;
+      end;
+    end;
+
     decision := nextDecision;
     check := nextCheck;
     read := next;
@@ -569,6 +786,7 @@ ruleset a: Address do
   begin
     input[inputCount].operation := ReadShared;
     input[inputCount].line := a;
+    input[inputCount].noRetry := false;
     inputCount := inputCount + 1;
     requestPending[a] := true;
     injected := true;
@@ -580,6 +798,7 @@ ruleset a: Address do
   begin
     input[inputCount].operation := ReadUnique;
     input[inputCount].line := a;
+    input[inputCount].noRetry := false;
     inputCount := inputCount + 1;
     requestPending[a] := true;
     injected := true;
@@ -591,10 +810,27 @@ ruleset a: Address do
   begin
     input[inputCount].operation := WriteBackFull;
     input[inputCount].line := a;
+    input[inputCount].noRetry := false;
     inputCount := inputCount + 1;
     writebackPending[a] := true;
     holds[a] := false;
     injected := true;
+  end;
+
+  -- the requester's read sent again with AllowRetry 0 after its PCrdGrant, to the guard
+  ruleset operation: Operation do
+    rule "request sent again with AllowRetry 0"
+      (operation = ReadShared | operation = ReadUnique)
+      & slot = SlotEmpty & !arrival & !decode.valid & !port & report = NoReport
+      & !requestPending[a] & !holds[a] & !writebackPending[a]
+    ==>
+    begin
+      slotOp.operation := operation;
+      slotOp.line := a;
+      slotOp.noRetry := true;
+      arrival := true;
+      requestPending[a] := true;
+    end;
   end;
 
   rule "CompAck"
@@ -604,6 +840,7 @@ ruleset a: Address do
     ackable[a] := ackable[a] - 1;
     grants[a] := grants[a] - 1;
     trackers[a] := trackers[a] - 1;
+    Complete(a);
   end;
 
   rule "memory Comp"
@@ -613,6 +850,7 @@ ruleset a: Address do
     filled[a] := filled[a] - 1;
     lines[a] := lines[a] - 1;
     memory[a] := true;
+    Complete(a);
   end;
 end;
 
@@ -622,6 +860,7 @@ rule "probe"
 begin
   input[inputCount].operation := ProbeCleanInvalid;
   input[inputCount].line := LineX;
+  input[inputCount].noRetry := false;
   inputCount := inputCount + 1;
   probeDone := true;
   injected := true;
@@ -645,8 +884,18 @@ begin
   filled[a] := filled[a] + 1;
   trackers[a] := trackers[a] - 1;
   holds[a] := false;
+  Complete(a);
 end;
 
 invariant "no deadlock"
   Work() -> (CanIssue() | read.valid | check.valid | decision.valid | mergeCount > 0
-             | writebackCount > 0 | EnvironmentCanMove());
+             | writebackCount > 0 | EnvironmentCanMove() | TopCanMove());
+
+-- every completion wakes the slot, so a slot that waits for one needs an entry still to complete
+invariant "bounced request waits for no completion"
+  (slot = SlotWaiting & lineWait)
+    -> exists a: Address do top[a] > 0 | freed[0][a] > 0 end;
+
+invariant "record is the top's lines and pulses in flight"
+  forall a: Address do busy[a] = top[a] + Pulses(a) end;
+
