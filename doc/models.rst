@@ -1,25 +1,27 @@
 Protocol models
 ===============
 
-The message protocol of the home node and the pipeline of one tag bank are model-checked with Rumur, an explicit-state checker for the Murphi language. There are two models. ``model/messages.m`` holds two caching requesters, the home node and memory, exchanging CHI messages. ``model/pipeline.m`` holds one tag bank clocked cycle by cycle, with its tables and queues, the merge and the data banks. Both follow the Juliaca-CMO interface specification (sections Directory, Requests, Victims, Outstanding lines, Grants that wait for snoops, Tag result, Snoops and data, Coalescing buffer, Range operations and Bank pipeline) in its version without forwarding snoops.
+The message protocol of the home node and the pipeline of one tag bank are model-checked with Rumur, an explicit-state checker for the Murphi language. There are two models. ``model/messages.m`` holds two caching requesters, the home node and memory, exchanging CHI messages. ``model/pipeline.m`` holds one tag bank clocked cycle by cycle, with its tables and queues, the merge and the data banks. Both follow the Juliaca-CMO interface specification (sections Directory, Requests, Victims, Outstanding lines, Grants that wait for snoops, Tag result, Snoops and data, Coalescing buffer, Range operations and Bank pipeline) in its version without forwarding snoops. Runs 3 and 4 of the message model and the kept slot of the pipeline model check the retry credits proposed for design review case DR-22, which the specification does not yet hold.
 
 Running the models
 ------------------
 
 ``make model`` runs ``make -C model model``. It needs the Debian package ``rumur`` and a C compiler, and installs nothing. Each model is translated to C with ``rumur --threads 4``, compiled with ``cc -O2 -mcx16`` and run. The generated checker takes no options, so the thread count is fixed when the C is generated. Outputs go to ``build/model``. A run fails when it reports an error or a deadlock, when it does not print ``No error found``, or when it takes more than 300 seconds.
 
-The message model is run three times, with its constant ``RUN`` set to 0, 1 and 2 (``messages-0`` to ``messages-2``). The figures below are from one ``make model`` on the project machine (15 cores, four threads used, other jobs running beside it). The whole target took 352 seconds, of which about 110 seconds were translation and compilation.
+The message model is run five times, with its constant ``RUN`` set to 0 to 4 (``messages-0`` to ``messages-4``). The figures below are from one ``make model`` on the project machine (15 cores, four threads used), while other jobs kept its load average between 20 and 37. The whole target took 812 seconds, of which about 190 seconds were translation and compilation. Runs 0 to 2 explore the same states as before the retry credits were added, and their times grew with the load (62, 60 and 118 seconds on a quieter machine).
 
 ============= =========== ============== ======== ==============================================
 run           states      rules fired    time (s) content
 ============= =========== ============== ======== ==============================================
-messages-0    2,544,943   9,300,728      62       one line, every request, both range operations
-messages-1    2,520,364   11,072,304     60       two lines, LLC victims, CleanInvalid range
-messages-2    4,773,540   20,798,973     118      two lines, SF victims, both range operations
-pipeline      80,520      239,382        0        one bank, two lines of one set
+messages-0    2,544,943   9,300,728      66       one line, every request, both range operations
+messages-1    2,520,364   11,072,304     77       two lines, LLC victims, CleanInvalid range
+messages-2    4,773,540   20,798,973     180      two lines, SF victims, both range operations
+messages-3    4,980,933   17,777,536     188      run 0 with retry credits, CleanInvalid range
+messages-4    2,144,497   9,042,439      101      run 1 with retry credits, one data value
+pipeline      797,269     2,551,939      7        one bank, two lines of one set, one kept slot
 ============= =========== ============== ======== ==============================================
 
-``make model-faults`` checks that the models can fail. It sets each rule constant of the table below to ``false`` in turn, in the run named, and fails unless that run then reports a violation. One ``make model-faults`` took 475 seconds, and every entry failed with the message given.
+``make model-faults`` checks that the models can fail. It sets each rule constant of the table below to ``false`` in turn, in the run named, and fails unless that run then reports a violation. One ``make model-faults`` took 604 seconds under the load given above, and every entry failed. The message given is the first violation reported. With four threads that can change from one run to the next: ``GUARD_OUTSTANDING`` has also failed with ``SnpMakeInvalid reached a dirty holder``, ``VICTIM_AFTER_OWN_BANK`` with ``victim read returns another line's data`` and ``WAKE_IF_SEEN`` with ``bounced request waits for no completion``.
 
 =================================== ============ ============================================ =========================================================
 constant set false                  run          rule switched off                            violation reported
@@ -40,7 +42,14 @@ constant set false                  run          rule switched off              
 ``HOLD_VICTIM_WAY``                 pipeline     no allocation of a way with a victim read    victim read returns another line's data
 ``OUTSTANDING_RETRY``               pipeline     bank retry on its own outstanding lines      FILL_MEM returns stale data
 ``VICTIM_AFTER_OWN_BANK``           pipeline     forced victim read passes other banks only   victim read of a way that holds no data
+``KEEP_SLOT_UNTIL_DECIDED``         messages-3   kept slot and bounce for AllowRetry 0        RETRY of a request sent with AllowRetry 0
+``ROOM_LESS_RESERVED``              messages-3   room for a hold less reserved entries        held entries and reservations fit the buffer
+``RECORD_CLEARS_BEFORE_COMPARE``    pipeline     record clears before the compare             compare can match a completion the guard saw
+``WAKE_IF_SEEN``                    pipeline     no wait after a completion since the pass    no deadlock
+``WAKE_IN_REPORT_CYCLE``            pipeline     completion in the report cycle counts (F8)   bounced request waits for no completion
 =================================== ============ ============================================ =========================================================
+
+``RECORD_CLEARS_BEFORE_COMPARE`` set false adds two registers to the path by which completions reach the bank's record. One added register still passes, because the margin is one cycle (see Pipeline model).
 
 With ``NO_FORWARD_ON_READ`` or ``NO_FORWARD_ON_CLEAN_UNIQUE`` false the model sends the forwarding snoops of the earlier tables (SnpSharedFwd or SnpUniqueFwd with a DATA_FWD grant, or SnpUniqueFwd with COMP). Forwarding is reachable only through these two constants.
 
@@ -57,7 +66,7 @@ Requesters follow the CHI states I, SC, UC and UD. Each has at most one request 
 The home node holds:
 
 - the set, reduced to one LLC way and one SF way, with the classes free, data and held, presence per requester and the unique flag;
-- the range guard, which holds a request on an outstanding line, an allocating request to an active range and a request on a held request's line, and a held buffer of one entry in run 0 and two in runs 1 and 2 (a further request that would be held gets RETRY);
+- the range guard, which holds a request on an outstanding line, an allocating request to an active range and a request on a held request's line, and a held buffer of one entry in runs 0, 3 and 4 and two in runs 1 and 2 (a further request that would be held gets RETRY);
 - re-entry of held requests one at a time, oldest first, after a completion, a re-entry or a departure from the held buffer, with the re-entering request keeping its entry and its age;
 - the bank queue (three entries, first in first out) and the bank decision, which retries a request whose line its own decisions made outstanding, and which issues only with two free tracker entries and a free buffer line;
 - three tracker entries with their snoop targets, CompAck wait, wait flag and reserved buffer line;
@@ -72,6 +81,13 @@ A grant whose tracker entry has the wait flag is answered only when every snoop 
 Every message is a slot of its own (a requester's response, each snoop and snoop response of a tracker entry, a CompAck, a CopyBackWrData, a memory write and its Comp), and any slot can be delivered at any time. The channels are therefore unordered, which is the CHI guarantee between a home node and a requester on all four links. Memory writes are unordered as well.
 
 The three runs bound the state space as follows. Run 0 uses ``LineX`` alone with every request and both range operations (CleanInvalid and CleanShared). Runs 1 and 2 add ``LineY`` to make victims. Requesters read ``LineY`` and drop their copy as soon as it arrives, so ``LineY`` stays in the directory with a stale presence. In run 1 ``LineY`` is read with ReadShared, which takes the LLC way, and in run 2 with ReadUnique, which takes the SF way. In both, ``LineX`` is only read with ReadUnique, written and written back. Run 1 has only the CleanInvalid range.
+
+Retry credits
+~~~~~~~~~~~~~
+
+Runs 3 and 4 add the retry credits. A requester that receives RetryAck waits for PCrdGrant, which may come first, and then sends the same request again with AllowRetry 0. The guard keeps a retry list of the requesters given RETRY and not yet credited, and the reserved count R of credits granted whose request has not yet arrived. The room for a new hold is the number of held entries neither taken nor reserved. While the list is not empty and there is room, the list head is popped, R is incremented and PCrdGrant is sent to that requester. This step stands for the CREDIT tag result and the response side's answer to it. A request with AllowRetry 1 that would be held is held only while the room is larger than the list, and gets RETRY otherwise. A request with AllowRetry 0 takes its reservation and is written into the held buffer whatever the guard's compare says, and its entry is kept. It re-enters like any held request, and its entry stays taken while it waits in the bank queue. A final bank decision frees the entry. Where the bank would give RETRY (outstanding line, or no LLC way because a victim read waits), the request bounces back into its entry and waits for the next completion of a tracker entry or buffer line.
+
+Run 3 has the line, requests and CleanInvalid range of run 0. Run 4 has the lines, requests and range of run 1 with a single data value, which keeps it within the time limit, so its data checks hold trivially and run 1 checks the data for those lines. Both runs are needed. With one line, a resent request that finds no LLC way is always refused for its outstanding line first, because the victim read that blocks the way holds a buffer line of the same line. The no-way bounce is therefore reached only in run 4.
 
 Properties
 ~~~~~~~~~~
@@ -93,9 +109,14 @@ victim read returns another line's data          the data banks read a victim fr
 WB_WRITE took invalid CopyBackWrData             the LLC never takes data from a requester that lost the line
 dirty line dropped by WB_DROP                    WB_DROP never meets a requester still in UD
 data with no reserved sink                       snoop data and victim data always find a reserved buffer line
+RETRY of a request sent with AllowRetry 0        neither the guard nor the bank gives RETRY to a request sent with a credit, and its requester never receives RetryAck for it
+one list entry or credit per retried request     a requester whose request got RETRY and is not yet back in the held buffer has exactly one list entry, PCrdGrant in flight, unused credit or resent request in flight, and any other requester has none
+reserved count equals credits out                R equals the PCrdGrants in flight, unused credits and resent requests not yet at the guard
+held entries and reservations fit the buffer     taken held entries plus R never exceed the held buffer, so a resent request always finds an entry
+second PCrdGrant, second credit                  no requester is sent a second PCrdGrant while it has one in flight or unused
 ================================================ ==========================================================
 
-A re-entry that is held again at once changes only the wake flags of the held requests, so two held requests could pass the turn between them for ever. The ``no deadlock`` check therefore does not count such a re-entry as a step. Rumur's own deadlock check (a state without a step to a different state) is also on, but it cannot fire while a requester can always send a new request. Livelock in general is not checked: a request that is retried or held may be so for ever while other requests proceed. Rumur's ``liveness`` property is not used, because on run 0 it proved about 1,500 of 2.5 million states a second, far beyond the five-minute limit.
+A bounced request is woken only by the completion of a tracker entry or buffer line, not by other requests leaving the held buffer, so ``no deadlock`` also fails when a bounced request waits for a completion that never comes. A re-entry that is held again at once changes only the wake flags of the held requests, so two held requests could pass the turn between them for ever. The ``no deadlock`` check therefore does not count such a re-entry as a step. Rumur's own deadlock check (a state without a step to a different state) is also on, but it cannot fire while a requester can always send a new request. Livelock in general is not checked: a request that is retried or held may be so for ever while other requests proceed. Rumur's ``liveness`` property is not used, because on run 0 it proved about 1,500 of 2.5 million states a second, far beyond the five-minute limit.
 
 Left out
 ~~~~~~~~
@@ -107,6 +128,10 @@ Left out
 - Requests on ``LineY`` in runs 1 and 2 do not leave copies behind, and in those runs ``LineX`` is not read shared, cleaned unique or evicted. The SnpShared of a ReadShared is therefore checked in run 0 only.
 - Error correction, the ERROR tag result and link credits are not modelled. Memory bursts are single lines.
 - The response side and the data banks are modelled only as far as the ordering of tag results, the wait for SNOOPS_DONE and the reading of memory. The place of SNOOPS_DONE among other tag results in the merge is not modelled.
+- RETRY and CREDIT results take no time in the merge, and a bank decision reaches the guard in the same step, so the wait flag of a bounced request is always set and the completions seen while it is in the bank play no part. The pipeline model covers them.
+- The retry list has two entries and can never fill, so the back-pressure on new requests when it is nearly full is not modelled. The held buffer has one entry, so the age order of a bounced request among other held requests is not checked.
+- PCrdReturn, a requester that does not send its retried request again, a request with AllowRetry 0 sent without a credit and the mesh reset of the list and R are not modelled.
+- WriteBackFull is never bounced for want of an LLC way, because the only victim read is that of ``LineX``, which holds ``LineX`` outstanding.
 
 Pipeline model
 --------------
@@ -118,7 +143,28 @@ The model is one tag bank, clocked one edge per step, with its four stages: issu
 
 The set has two LLC ways with tag, state (I, SC, SD) and a held flag. One abstract requester sends ReadShared and ReadUnique on a line it does not hold and WriteBackFull on a line it holds, at most one operation a cycle, and the range sends one CleanInvalid probe of ``LineX``. A ReadUnique miss takes an LLC way as held, in place of an SF way. A requester that is granted a line unique writes it at once, so memory and the LLC copy become stale until the line comes back.
 
-The decision follows the request tables for these operations, including own victim reads in the tag result and snoops for held victims, and retries a request whose line is outstanding at the check stage. A way with a victim read in the writeback queue is not chosen for allocation. Request results go through the merge to the data banks at edge 8. In any cycle the merge may instead give its output to an older result of another bank. A victim read that has waited its 16 cycles passes only results of other banks, and every result in this model's merge comes from its own bank, so with the rule in force a victim read leaves only when the merge holds no request result. The data banks apply tag results in the order given. Snoops are answered with the holder's data only when no grant of the line waits for its CompAck, CompAck follows the grant, and the memory's Comp follows the data.
+The decision follows the request tables for these operations, including own victim reads in the tag result and snoops for held victims, and retries a request whose line is in the bank's outstanding-line record at the check stage. A way with a victim read in the writeback queue is not chosen for allocation. Request results go through the merge to the data banks at edge 8. In any cycle the merge may instead give its output to an older result of another bank. A victim read that has waited its 16 cycles passes only results of other banks, and every result in this model's merge comes from its own bank, so with the rule in force a victim read leaves only when the merge holds no request result. The data banks apply tag results in the order given. Snoops are answered with the holder's data only when no grant of the line waits for its CompAck, CompAck follows the grant, and the memory's Comp follows the data.
+
+Kept slot
+~~~~~~~~~
+
+The model also holds the top's part of the retry credits for one request sent again with AllowRetry 0. The abstract requester can send a ReadShared or ReadUnique with AllowRetry 0 whenever none is in flight. The guard holds it in the kept slot whatever its compare says. The slot re-enters when it does not wait, and the decode stage may stall the re-entry for any number of cycles. The guard compares the re-entering request with the top's tracker entries and buffer lines and either holds it again or passes it. A request that passes goes through the bank port to the bank's input queue and down the pipeline, where the bank bounces it in place of RETRY. The merge reports the retired result to the guard in the cycle after the result leaves. A final result frees the slot. A bounce puts the request back in the slot, which then waits for a completion unless one came while the request was pending or comes in the cycle of the report. Every completion ends that wait. Requests with AllowRetry 1 still go to the bank's input queue directly.
+
+The register stages follow the RTL (``range_guard``, ``req_decode``, ``bank_port``, ``tag_bank``, ``bank_ids``, ``line_tracker`` and ``wb_coalescer``). A tracker entry or buffer line that completes drops its valid bit at the top and raises its free pulse (``trk_free``, ``line_free``) at the same edge. The bank registers the pulse (``trk_free_q``, ``line_free_q``) and clears its record at the next edge. A decision's lines enter the top's view and the bank's record together, at edge 7. The table counts the cycles from a completion in cycle m and from the guard's verdict in cycle n.
+
+===================================================================== ==============
+event                                                                 cycle
+===================================================================== ==============
+top's valid bit low, free pulse                                       m
+bank's registered pulse                                               m+1
+bank's record clear                                                   m+2 onwards
+guard verdict of a request that saw the entry gone                    n, not before m
+request in the decode register                                        n+1
+request in the bank's input queue (earliest issue), slot pending      n+2
+outstanding-line compare                                              n+3 or later
+===================================================================== ==============
+
+A request that passes the guard after a completion is therefore never matched in the bank by that completion's entry, because the entry leaves the record at least one cycle before the earliest compare. A bounce comes only from an entry that the same bank's earlier decisions recorded after the verdict (design review DR-18). Such an entry completes in cycle n+2 at the earliest, while the slot is pending, so the slot need not count completions before it becomes pending. No delayed copy of the completion pulses is needed at the guard.
 
 Properties
 ~~~~~~~~~~
@@ -130,7 +176,11 @@ decision made on words that miss an earlier op   the words read at issue equal t
 victim read returns another line's data          a victim read finds the victim's own current data in the way (design review DR-3)
 DATA_LLC, DATA_MEM, FILL_MEM return stale data   the data banks and memory hold the latest data of the line when it is read
 merge input overflow, data bank queue overflow   the model's finite queues are never exceeded
-no deadlock                                      with work in progress, a stage, queue, merge or environment step is possible
+no deadlock                                      with work in progress, a stage, queue, merge, guard or environment step is possible
+RETRY of a request sent with AllowRetry 0        the bank bounces such a request wherever it would give RETRY
+compare can match a completion the guard saw     every entry whose completion the guard had seen when it passed the kept slot's request has left the bank's record by that request's compare
+bounced request waits for no completion          the kept slot waits for a completion only while a tracker entry or buffer line is outstanding at the top or a free pulse is in the cycle, so it re-enters once they complete
+record is the top's lines and pulses in flight   the bank's record holds exactly the top's valid entries and those whose free pulse is still on its way to the bank
 ================================================ ==========================================================
 
 Left out
@@ -140,8 +190,11 @@ Left out
 - With one requester no grant snoops other holders of its own line, so no grant has the wait flag and no SNOOPS_DONE result is made.
 - Other banks appear only as merge cycles taken from this bank.
 - Queue depths are 2, against a design range of 4 to 12.
-- CleanShared probes, CleanUnique, Evict and the range guard are not modelled. The guard would only keep more requests away from the bank.
+- CleanShared probes, CleanUnique, Evict and the range guard are not modelled, except for the kept slot. The guard would only keep more requests away from the bank.
 - The CopyBackWrData of a WB_WRITE is taken to arrive with the tag result.
+- Only the request sent with AllowRetry 0 goes through the guard. Ranges, other held entries, the retry list and the reservations are not in this model, and the message model checks them. WriteBackFull is not sent with AllowRetry 0.
+- The bounce for want of a way cannot occur, because the one probe queues at most one victim read and one of the two ways can always be chosen. Run 4 of the message model reaches it. That such a bounce is always followed by a completion (the blocking victim read's buffer line is freed only after the victim read has left the queue, so after the compare) is not checked at this level.
+- The bank port passes one request a cycle and keeps the resent request while the input queue is full or takes an operation from the requester in the same cycle. Its credit count and queue depth are not modelled.
 
 Decisions
 ---------
@@ -157,14 +210,19 @@ These readings of the specification were needed to write the models. Each is a r
 7. The bank's outstanding-line compare uses the lines of tracker entries and buffer lines, whether from requests or probes, as they stand in the check cycle.
 8. A request that the bank retries re-enters from the requester as a new request.
 9. A request that re-enters from the held buffer keeps its entry while it is compared again, so a new request cannot take that entry, and it is older than every request held after it first entered the buffer. A request is held behind a re-entering request of its line as behind any held request.
+10. A requester can receive PCrdGrant before the RetryAck that it belongs to, because the two travel apart. The block orders the CREDIT result after the RETRY result on ``tagres`` and assumes nothing about the order in which the requester receives them.
+11. A request sent with AllowRetry 0 is written into the held buffer even when nothing holds it, and reaches the bank only by re-entry. Its entry counts as taken from the pass at the guard until the merge reports a final result.
+12. A bounced request waits for the next completion of a tracker entry or buffer line unless one came while it was pending, counted from the cycle in which its entry becomes pending up to and including the cycle in which the guard takes the merge's report (finding F8). Other requests leaving the held buffer do not end that wait.
+13. No delayed copy of the completion pulses is needed at the guard. With the register stages of the RTL, the bank's record drops a completed entry at least one cycle before it compares any request that passed the guard after that completion.
+14. A request sent with AllowRetry 0 that finds no LLC way is refused for its own outstanding line first whenever the way is blocked by a victim read of that same line. The bounce for want of a way matters only for a victim read of another line.
 
 Findings
 --------
 
-Seven faults in the earlier specification were found by the models. The specification now holds a fix for each, and each fix is in the models behind the constant named. R0 and R1 are requesters, X and Y lines of one set, and X lies in the range. Every scenario is to be built as a bench test. The last column of the table names the existing bench run proposed to hold it.
+Seven faults in the earlier specification were found by the models, and the specification now holds a fix for each. F8 was found in the fix proposed for design review case DR-22 before its RTL was written, and decision 12 gives the rule that the specification must state. Each fix is in the models behind the constant named. R0 and R1 are requesters, X and Y lines of one set, and X lies in the range. Every scenario is to be built as a bench test. The last column of the table names the existing bench run proposed to hold it.
 
 ===== ================================================= ============================== ==========
-id    fault in the earlier specification               constant                       bench run
+id    fault in the earlier specification                constant                       bench run
 ===== ================================================= ============================== ==========
 F1    unique grant before other copies are invalidated  ``WAIT_FOR_SNOOPS``            dr_order
 F2    CleanUnique answered by a forwarded CompData      ``NO_FORWARD_ON_CLEAN_UNIQUE`` dr_order
@@ -173,6 +231,7 @@ F4    two snoops of one line in flight to one holder    ``ONE_SNOOP_PER_LINE``  
 F5    two memory writes of one line in flight           ``ONE_WRITE_PER_LINE``         dr_data
 F6    held requests on one line hold each other         ``REENTRY_AFTER_OLDER_ONLY``   dr_order
 F7    victim read ahead of an older result for its way  ``VICTIM_AFTER_OWN_BANK``      dr_order
+F8    bounced request misses a completion               ``WAKE_IN_REPORT_CYCLE``       retry_credit
 ===== ================================================= ============================== ==========
 
 ``SNOOPS_DONE_AFTER_WRITE`` is part of the fix for F1 and F3 and has its scenario under F3.
@@ -239,6 +298,13 @@ A victim read waits at most 16 cycles. When other banks kept the merge busy, a r
 
 Scenario: in one bank, R0 ReadUnique X and WriteBackFull X (WB_WRITE of way w). Keep the other three banks sending request results for more than 16 cycles while a CleanInvalid probe of X queues a VICTIM_READ of way w. Check on ``tagres`` that the WB_WRITE of way w comes before the VICTIM_READ of way w, that the VICTIM_READ does leave ahead of later results of the other banks, and that memory holds R0's data.
 
+F8 Bounced request misses a completion in its report cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proposed fix keeps the held entry of a request sent with AllowRetry 0 while it is in the bank. A bounce puts the request back to wait for a line completion, unless a per-entry bit has seen a completion since the pass. If that bit is set at the same edge at which the bounce is taken, a completion in the cycle of the merge's report is lost. In the trace, ``LineX`` is dirty in the LLC. The requester sends ReadShared X again with AllowRetry 0, and the guard holds it and takes it back in at once. The range's CleanInvalid probe of X is decided in the cycle of the guard's verdict, and its victim read's buffer line enters the top's view and the bank's record two edges later, so the request passes the guard and is bounced by the bank's compare. The victim read leaves, its memory write completes, and the free pulse of its buffer line comes in the cycle in which the guard takes the bounce's report. The entry is written to wait for a completion, and nothing is outstanding any more, so the request waits for ever. The wait flag must be written as the inverse of the seen bit ORed with the completion of that same cycle, as the guard already does for a request that it holds.
+
+Scenario: X dirty in the LLC (ReadUnique, store, WriteBackFull). R1 gets RETRY for a full held buffer, receives PCrdGrant and sends ReadShared X with AllowRetry 0. Start a CleanInvalid range over X so that its probe is decided in the cycles around the re-entry, and sweep the delay of the memory's Comp for X's victim read over the cycles around the bounce's report (``req_retired`` for the request's stamp). Check that every sweep point ends with the request decided and answered, with no second RETRY, and that no held entry stays busy with nothing outstanding.
+
 Design review coverage
 ----------------------
 
@@ -251,6 +317,9 @@ DR-1    WriteBackFull after its requester lost the line completes   messages-0, 
 DR-2    memory holds the line's data when the range is done         messages-1, ``MARK_AT_LAST_PROBE``: a ReadShared of Y evicts dirty X before the probe, and the range is done with X's data in the buffer
 DR-3    a victim read never reads a later fill                      messages-1 and pipeline, ``HOLD_VICTIM_WAY``: a fill of Y takes the way of X's queued victim read
 DR-4    requests on outstanding lines are held or retried           messages-0, ``GUARD_OUTSTANDING``: a second grant to a requester that already has one on the line reaches a state with work in progress and no possible step; pipeline, ``OUTSTANDING_RETRY``: a read is served from memory before the line's write completes
+DR-22   a request sent with AllowRetry 0 never gets RETRY, every    messages-3, ``KEEP_SLOT_UNTIL_DECIDED``: the resent request passes the guard, frees its entry and is given RETRY by the bank; messages-3, ``ROOM_LESS_RESERVED``: a new hold takes the entry reserved for a credit; pipeline, ``RECORD_CLEARS_BEFORE_COMPARE``, ``WAKE_IF_SEEN`` and ``WAKE_IN_REPORT_CYCLE``: a bounced request waits for a completion that never comes
+        retried request has one list entry or credit, and a bounced
+        request always re-enters (proposed fix, not yet specified)
 ======= =========================================================== ====================================
 
 Bench tests for DR-1 to DR-4 are those of the design review table. The model traces give their message sequences:
@@ -259,3 +328,5 @@ Bench tests for DR-1 to DR-4 are those of the design review table. The model tra
 - DR-2: R1 ReadUnique X, writes it and sends WriteBackFull X (LLC SD). R0 ReadShared Y takes the LLC way (victim read of X into a buffer line). A CleanInvalid range over X is started and its probe misses. The range must not be done before the memory's Comp for X.
 - DR-3: as DR-2, but X's victim read comes from the CleanInvalid probe (the way is freed with a VICTIM_READ queued), and R0 ReadShared Y follows. Y must not be filled into that way while the VICTIM_READ waits.
 - DR-4: with a back-invalidation, a victim read or a grant awaiting CompAck outstanding on X, a request on X must be held by the guard or retried by the bank, and a DATA_MEM or FILL_MEM for X must come after the memory's Comp for X.
+- DR-22, kept entry: a CleanInvalid range over X is active. R0's ReadShared X is held and fills the buffer, and R1's ReadShared X gets RETRY. The range is done, R0 re-enters and passes, and R1 receives PCrdGrant and sends its request again with AllowRetry 0, which is held, re-enters and passes behind R0. R0's grant makes X outstanding, and R1's request must bounce back into its entry and be decided after R0's CompAck, with no second RETRY.
+- DR-22, reservation: R0 and R1 send ReadUnique X. R0 is granted, and R1 gets RETRY from the bank. A credit is granted to R1. R0's Evict X, which the outstanding X would hold, must then get RETRY and must not take the entry reserved for R1.
