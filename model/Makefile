@@ -9,7 +9,7 @@ TIME_LIMIT ?= 300
 RUMUR_FLAGS := --threads $(THREADS) --pack-state off --set-capacity 4000000000
 
 # messages-N is the message model with its RUN constant set to N
-RUNS := messages-0 messages-1 messages-2 messages-3 messages-4 pipeline
+RUNS := messages-0 messages-1 messages-2 messages-3 messages-4 messages-5 pipeline
 
 .PHONY: model model-faults
 .SECONDARY:

@@ -3,16 +3,17 @@ const
   -- those runs LineX is only read unique, written and written back and the held buffer never
   -- fills, and run 1 has only the CleanInvalid range, to bound the run. Runs 3 and 4 add retry
   -- credits (RetryAck, PCrdGrant, requests sent again with AllowRetry 0) with a held buffer of one
-  -- entry that can fill, run 3 to the lines of run 0 and run 4 to those of run 1.
+  -- entry that can fill, run 3 to the lines of run 0 and run 4 to those of run 1. Run 5 is run 3
+  -- with two held entries, where a kept entry and another held request meet.
   RUN: 0;
   SECOND_LINE: RUN = 1 | RUN = 2 | RUN = 4;
-  CREDITS: RUN = 3 | RUN = 4;
+  CREDITS: RUN >= 3;
   -- run 4 keeps one data value, so its data checks hold trivially and run 1 checks the data
   VALUES: RUN = 4 ? 1 : 2;
 
   TRACKER_ENTRIES: 3;
   BUFFER_LINES: 2;
-  HELD_ENTRIES: 1;
+  HELD_ENTRIES: RUN = 5 ? 2 : 1;
   BANK_QUEUE: 3;
   DATA_QUEUE: 4;
 
@@ -599,6 +600,17 @@ begin
   cache[r].bounced := true;
 end;
 
+-- a request leaving the held buffer is no longer older or younger than the others
+procedure Depart(r: Requester);
+begin
+  cache[r].behindHeld := false;
+  for q: Requester do
+    if q != r then
+      cache[q].behindHeld := false;
+    end;
+  end;
+end;
+
 -- the bank's RETRY sources
 procedure Refuse(r: Requester);
 begin
@@ -1103,7 +1115,7 @@ end;
 ruleset r: Requester; a: Address do
 
   rule "ReadShared"
-    (a = LineX & (RUN = 0 | RUN = 3) | a = LineY & (RUN = 1 | RUN = 4)) & !isundefined(memory[LineX]) & cache[r].phase = Idle & cache[r].state[a] = I
+    (a = LineX & (RUN = 0 | RUN = 3 | RUN = 5) | a = LineY & (RUN = 1 | RUN = 4)) & !isundefined(memory[LineX]) & cache[r].phase = Idle & cache[r].state[a] = I
   ==>
   begin
     cache[r].request := ReadShared;
@@ -1337,7 +1349,7 @@ ruleset r: Requester do
       assert HeldCount() < HELD_ENTRIES "no held entry for a reserved request";
       reserved := reserved - 1;
       cache[r].keep := true;
-      cache[r].behindHeld := exists q: Requester do q != r & InHeldBuffer(q) end;
+      cache[r].behindHeld := exists q: Requester do q != r & SlotTaken(q) end;
       cache[r].phase := Held;
       cache[r].heldByLine := byLine;
       cache[r].heldByRange := byRange;
@@ -1351,7 +1363,7 @@ ruleset r: Requester do
         cache[r].woken := false;
         cache[r].reentered := false;
       elsif (CREDITS ? Room() > listCount : HeldCount() < HELD_ENTRIES | SECOND_LINE) then
-        cache[r].behindHeld := exists q: Requester do q != r & InHeldBuffer(q) end;
+        cache[r].behindHeld := exists q: Requester do q != r & SlotTaken(q) end;
         cache[r].phase := Held;
         cache[r].heldByLine := byLine;
         cache[r].heldByRange := byRange;
@@ -1368,11 +1380,9 @@ ruleset r: Requester do
       if cache[r].reentered then
         cache[r].keep := cache[r].keep & KEEP_SLOT_UNTIL_DECIDED;
         cache[r].reentered := false;
-        cache[r].behindHeld := false;
-        for q: Requester do
-          if q != r then
-            cache[q].behindHeld := false;
-          end;
+        -- a kept entry keeps its age until the bank's decision is final
+        if !cache[r].keep then
+          Depart(r);
         end;
         Wake();
       end;
@@ -1414,6 +1424,7 @@ begin
     -- a final result frees the kept slot
     if cache[slot.requester].keep & cache[slot.requester].phase != Held then
       cache[slot.requester].keep := false;
+      Depart(slot.requester);
       Wake();
     end;
   end;
