@@ -1,27 +1,28 @@
 Protocol models
 ===============
 
-The message protocol of the home node and the pipeline of one tag bank are model-checked with Rumur, an explicit-state checker for the Murphi language. There are two models. ``model/messages.m`` holds two caching requesters, the home node and memory, exchanging CHI messages. ``model/pipeline.m`` holds one tag bank clocked cycle by cycle, with its tables and queues, the merge and the data banks. Both follow the Juliaca-CMO interface specification (sections Directory, Requests, Victims, Outstanding lines, Grants that wait for snoops, Tag result, Snoops and data, Coalescing buffer, Range operations and Bank pipeline) in its version without forwarding snoops. Runs 3 and 4 of the message model and the kept slot of the pipeline model check the retry credits proposed for design review case DR-22, which the specification does not yet hold.
+The message protocol of the home node and the pipeline of one tag bank are model-checked with Rumur, an explicit-state checker for the Murphi language. There are two models. ``model/messages.m`` holds two caching requesters, the home node and memory, exchanging CHI messages. ``model/pipeline.m`` holds one tag bank clocked cycle by cycle, with its tables and queues, the merge and the data banks. Both follow the Juliaca-CMO interface specification (sections Directory, Requests, Victims, Outstanding lines, Grants that wait for snoops, Tag result, Snoops and data, Coalescing buffer, Range operations and Bank pipeline) in its version without forwarding snoops. Runs 3 to 5 of the message model and the kept slot of the pipeline model check the retry credits proposed for design review case DR-22, which the specification does not yet hold.
 
 Running the models
 ------------------
 
 ``make model`` runs ``make -C model model``. It needs the Debian package ``rumur`` and a C compiler, and installs nothing. Each model is translated to C with ``rumur --threads 4``, compiled with ``cc -O2 -mcx16`` and run. The generated checker takes no options, so the thread count is fixed when the C is generated. Outputs go to ``build/model``. A run fails when it reports an error or a deadlock, when it does not print ``No error found``, or when it takes more than 300 seconds.
 
-The message model is run five times, with its constant ``RUN`` set to 0 to 4 (``messages-0`` to ``messages-4``). The figures below are from one ``make model`` on the project machine (15 cores, four threads used), while other jobs kept its load average between 20 and 37. The whole target took 812 seconds, of which about 190 seconds were translation and compilation. Runs 0 to 2 explore the same states as before the retry credits were added, and their times grew with the load (62, 60 and 118 seconds on a quieter machine).
+The message model is run six times, with its constant ``RUN`` set to 0 to 5 (``messages-0`` to ``messages-5``). The figures below are from one ``make model`` on the project machine (15 cores, four threads used), while other jobs kept its load average between 26 and 40. The whole target took 1,102 seconds, of which about 230 seconds were translation and compilation. Runs 0 to 2 explore the same states as before the retry credits were added, and their times grew with the load (62, 60 and 118 seconds on a quieter machine).
 
 ============= =========== ============== ======== ==============================================
 run           states      rules fired    time (s) content
 ============= =========== ============== ======== ==============================================
-messages-0    2,544,943   9,300,728      66       one line, every request, both range operations
-messages-1    2,520,364   11,072,304     77       two lines, LLC victims, CleanInvalid range
-messages-2    4,773,540   20,798,973     180      two lines, SF victims, both range operations
-messages-3    4,980,933   17,777,536     188      run 0 with retry credits, CleanInvalid range
-messages-4    2,144,497   9,042,439      101      run 1 with retry credits, one data value
-pipeline      797,269     2,551,939      7        one bank, two lines of one set, one kept slot
+messages-0    2,544,943   9,300,728      92       one line, every request, both range operations
+messages-1    2,520,364   11,072,304     74       two lines, LLC victims, CleanInvalid range
+messages-2    4,773,540   20,798,973     194      two lines, SF victims, both range operations
+messages-3    4,980,933   17,777,536     210      run 0 with retry credits, CleanInvalid range
+messages-4    2,144,497   9,042,439      68       run 1 with retry credits, one data value
+messages-5    4,917,496   17,946,222     223      run 3 with two held entries
+pipeline      797,269     2,551,939      10       one bank, two lines of one set, one kept slot
 ============= =========== ============== ======== ==============================================
 
-``make model-faults`` checks that the models can fail. It sets each rule constant of the table below to ``false`` in turn, in the run named, and fails unless that run then reports a violation. One ``make model-faults`` took 604 seconds under the load given above, and every entry failed. The message given is the first violation reported. With four threads that can change from one run to the next: ``GUARD_OUTSTANDING`` has also failed with ``SnpMakeInvalid reached a dirty holder``, ``VICTIM_AFTER_OWN_BANK`` with ``victim read returns another line's data`` and ``WAKE_IF_SEEN`` with ``bounced request waits for no completion``.
+``make model-faults`` checks that the models can fail. It sets each rule constant of the table below to ``false`` in turn, in the run named, and fails unless that run then reports a violation. One ``make model-faults`` took 751 seconds at a load average between 31 and 38, and every entry failed. The message given is the first violation reported. With four threads that can change from one run to the next: ``GUARD_OUTSTANDING`` has also failed with ``SnpMakeInvalid reached a dirty holder``, ``ONE_WRITE_PER_LINE`` with ``memory stale when the range is done``, ``VICTIM_AFTER_OWN_BANK`` with ``victim read returns another line's data`` and ``WAKE_IF_SEEN`` with ``bounced request waits for no completion``.
 
 =================================== ============ ============================================ =========================================================
 constant set false                  run          rule switched off                            violation reported
@@ -66,7 +67,7 @@ Requesters follow the CHI states I, SC, UC and UD. Each has at most one request 
 The home node holds:
 
 - the set, reduced to one LLC way and one SF way, with the classes free, data and held, presence per requester and the unique flag;
-- the range guard, which holds a request on an outstanding line, an allocating request to an active range and a request on a held request's line, and a held buffer of one entry in runs 0, 3 and 4 and two in runs 1 and 2 (a further request that would be held gets RETRY);
+- the range guard, which holds a request on an outstanding line, an allocating request to an active range and a request on a held request's line, and a held buffer of one entry in runs 0, 3 and 4 and two in runs 1, 2 and 5 (a further request that would be held gets RETRY);
 - re-entry of held requests one at a time, oldest first, after a completion, a re-entry or a departure from the held buffer, with the re-entering request keeping its entry and its age;
 - the bank queue (three entries, first in first out) and the bank decision, which retries a request whose line its own decisions made outstanding, and which issues only with two free tracker entries and a free buffer line;
 - three tracker entries with their snoop targets, CompAck wait, wait flag and reserved buffer line;
@@ -85,9 +86,9 @@ The three runs bound the state space as follows. Run 0 uses ``LineX`` alone with
 Retry credits
 ~~~~~~~~~~~~~
 
-Runs 3 and 4 add the retry credits. A requester that receives RetryAck waits for PCrdGrant, which may come first, and then sends the same request again with AllowRetry 0. The guard keeps a retry list of the requesters given RETRY and not yet credited, and the reserved count R of credits granted whose request has not yet arrived. The room for a new hold is the number of held entries neither taken nor reserved. While the list is not empty and there is room, the list head is popped, R is incremented and PCrdGrant is sent to that requester. This step stands for the CREDIT tag result and the response side's answer to it. A request with AllowRetry 1 that would be held is held only while the room is larger than the list, and gets RETRY otherwise. A request with AllowRetry 0 takes its reservation and is written into the held buffer whatever the guard's compare says, and its entry is kept. It re-enters like any held request, and its entry stays taken while it waits in the bank queue. A final bank decision frees the entry. Where the bank would give RETRY (outstanding line, or no LLC way because a victim read waits), the request bounces back into its entry and waits for the next completion of a tracker entry or buffer line.
+Runs 3 to 5 add the retry credits. A requester that receives RetryAck waits for PCrdGrant, which may come first, and then sends the same request again with AllowRetry 0. The guard keeps a retry list of the requesters given RETRY and not yet credited, and the reserved count R of credits granted whose request has not yet arrived. The room for a new hold is the number of held entries neither taken nor reserved. While the list is not empty and there is room, the list head is popped, R is incremented and PCrdGrant is sent to that requester. This step stands for the CREDIT tag result and the response side's answer to it. A request with AllowRetry 1 that would be held is held only while the room is larger than the list, and gets RETRY otherwise. A request with AllowRetry 0 takes its reservation and is written into the held buffer whatever the guard's compare says, and its entry is kept. It re-enters like any held request, and its entry stays taken while it waits in the bank queue. A final bank decision frees the entry. Where the bank would give RETRY (outstanding line, or no LLC way because a victim read waits), the request bounces back into its entry and waits for the next completion of a tracker entry or buffer line.
 
-Run 3 has the line, requests and CleanInvalid range of run 0. Run 4 has the lines, requests and range of run 1 with a single data value, which keeps it within the time limit, so its data checks hold trivially and run 1 checks the data for those lines. Both runs are needed. With one line, a resent request that finds no LLC way is always refused for its outstanding line first, because the victim read that blocks the way holds a buffer line of the same line. The no-way bounce is therefore reached only in run 4.
+Run 3 has the line, requests and CleanInvalid range of run 0. Run 4 has the lines, requests and range of run 1 with a single data value, which keeps it within the time limit, so its data checks hold trivially and run 1 checks the data for those lines. Run 5 is run 3 with two held entries. There a kept entry keeps its age from its first hold until its final result, across its pass and its bounces, and a request held while it is in the bank is younger than it. With two requesters the guard never gives RETRY for a full buffer in run 5, so its credits all answer the bank's RETRYs, and it is the run in which a kept entry and another held request meet. Runs 3 and 4 are both needed. With one line, a resent request that finds no LLC way is always refused for its outstanding line first, because the victim read that blocks the way holds a buffer line of the same line. The no-way bounce is therefore reached only in run 4.
 
 Properties
 ~~~~~~~~~~
@@ -129,7 +130,7 @@ Left out
 - Error correction, the ERROR tag result and link credits are not modelled. Memory bursts are single lines.
 - The response side and the data banks are modelled only as far as the ordering of tag results, the wait for SNOOPS_DONE and the reading of memory. The place of SNOOPS_DONE among other tag results in the merge is not modelled.
 - RETRY and CREDIT results take no time in the merge, and a bank decision reaches the guard in the same step, so the wait flag of a bounced request is always set and the completions seen while it is in the bank play no part. The pipeline model covers them.
-- The retry list has two entries and can never fill, so the back-pressure on new requests when it is nearly full is not modelled. The held buffer has one entry, so the age order of a bounced request among other held requests is not checked.
+- The retry list has two entries and can never fill, so the back-pressure on new requests when it is nearly full is not modelled. Only run 5 has two held entries, and no run has a kept entry among several other held requests.
 - PCrdReturn, a requester that does not send its retried request again, a request with AllowRetry 0 sent without a credit and the mesh reset of the list and R are not modelled.
 - WriteBackFull is never bounced for want of an LLC way, because the only victim read is that of ``LineX``, which holds ``LineX`` outstanding.
 
@@ -211,7 +212,7 @@ These readings of the specification were needed to write the models. Each is a r
 8. A request that the bank retries re-enters from the requester as a new request.
 9. A request that re-enters from the held buffer keeps its entry while it is compared again, so a new request cannot take that entry, and it is older than every request held after it first entered the buffer. A request is held behind a re-entering request of its line as behind any held request.
 10. A requester can receive PCrdGrant before the RetryAck that it belongs to, because the two travel apart. The block orders the CREDIT result after the RETRY result on ``tagres`` and assumes nothing about the order in which the requester receives them.
-11. A request sent with AllowRetry 0 is written into the held buffer even when nothing holds it, and reaches the bank only by re-entry. Its entry counts as taken from the pass at the guard until the merge reports a final result.
+11. A request sent with AllowRetry 0 is written into the held buffer even when nothing holds it, and reaches the bank only by re-entry. Its entry counts as taken, and keeps its place in the age order, from the pass at the guard until the merge reports a final result. A request held in that time is younger than it.
 12. A bounced request waits for the next completion of a tracker entry or buffer line unless one came while it was pending, counted from the cycle in which its entry becomes pending up to and including the cycle in which the guard takes the merge's report (finding F8). Other requests leaving the held buffer do not end that wait.
 13. No delayed copy of the completion pulses is needed at the guard. With the register stages of the RTL, the bank's record drops a completed entry at least one cycle before it compares any request that passed the guard after that completion.
 14. A request sent with AllowRetry 0 that finds no LLC way is refused for its own outstanding line first whenever the way is blocked by a victim read of that same line. The bounce for want of a way matters only for a victim read of another line.
