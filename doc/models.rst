@@ -86,7 +86,7 @@ The three runs bound the state space as follows. Run 0 uses ``LineX`` alone with
 Retry credits
 ~~~~~~~~~~~~~
 
-Runs 3 to 5 add the retry credits. A requester that receives RetryAck waits for PCrdGrant, which may come first, and then sends the same request again with AllowRetry 0. The guard keeps a retry list of the requesters given RETRY and not yet credited, and the reserved count R of credits granted whose request has not yet arrived. The room for a new hold is the number of held entries neither taken nor reserved. While the list is not empty and there is room, the list head is popped, R is incremented and PCrdGrant is sent to that requester. This step stands for the CREDIT tag result and the response side's answer to it. A request with AllowRetry 1 that would be held is held only while the room is larger than the list, and gets RETRY otherwise. A request with AllowRetry 0 takes its reservation and is written into the held buffer whatever the guard's compare says, and its entry is kept. It re-enters like any held request, and its entry stays taken while it waits in the bank queue. A final bank decision frees the entry. Where the bank would give RETRY (outstanding line, or no LLC way because a victim read waits), the request bounces back into its entry and waits for the next completion of a tracker entry or buffer line.
+Runs 3 to 5 add the retry credits. A requester that receives RetryAck waits for PCrdGrant, which may come first, and then sends the same request again with AllowRetry 0. The guard keeps a retry list of the requesters given RETRY and not yet credited, in the order of their RETRY results, and the reserved count R of credits granted whose request has not yet arrived. The room for a new hold is the number of held entries neither taken nor reserved. While the list is not empty and there is room, the list head is popped, R is incremented and PCrdGrant is sent to that requester. This step stands for the CREDIT tag result and the response side's answer to it. A request with AllowRetry 1 that would be held is held only while the room is larger than the list, and gets RETRY otherwise. A request with AllowRetry 0 takes its reservation and is written into the held buffer whatever the guard's compare says, and its entry is kept. It re-enters like any held request, and its entry stays taken while it waits in the bank queue. A final bank decision frees the entry. Where the bank would give RETRY (outstanding line, or no LLC way because a victim read waits), the request bounces back into its entry and waits for the next completion of a tracker entry or buffer line.
 
 Run 3 has the line, requests and CleanInvalid range of run 0. Run 4 has the lines, requests and range of run 1 with a single data value, which keeps it within the time limit, so its data checks hold trivially and run 1 checks the data for those lines. Run 5 is run 3 with two held entries. There a kept entry keeps its age from its first hold until its final result, across its pass and its bounces, and a request held while it is in the bank is younger than it. With two requesters the guard never gives RETRY for a full buffer in run 5, so its credits all answer the bank's RETRYs, and it is the run in which a kept entry and another held request meet. Runs 3 and 4 are both needed. With one line, a resent request that finds no LLC way is always refused for its outstanding line first, because the victim read that blocks the way holds a buffer line of the same line. The no-way bounce is therefore reached only in run 4.
 
@@ -130,7 +130,7 @@ Left out
 - Error correction, the ERROR tag result and link credits are not modelled. Memory bursts are single lines.
 - The response side and the data banks are modelled only as far as the ordering of tag results, the wait for SNOOPS_DONE and the reading of memory. The place of SNOOPS_DONE among other tag results in the merge is not modelled.
 - RETRY and CREDIT results take no time in the merge, and a bank decision reaches the guard in the same step, so the wait flag of a bounced request is always set and the completions seen while it is in the bank play no part. The pipeline model covers them.
-- The retry list has two entries and can never fill, so the back-pressure on new requests when it is nearly full is not modelled. Only run 5 has two held entries, and no run has a kept entry among several other held requests.
+- The design keeps an owed count for each requester and gives credits round robin over the requesters, where the model keeps a list in the order of the RETRY results. With two requesters the two can serve them in different orders, and the round-robin order is not modelled. Owed counts that reach their limit of 15 are not modelled either. Only run 5 has two held entries, and no run has a kept entry among several other held requests.
 - PCrdReturn, a requester that does not send its retried request again, a request with AllowRetry 0 sent without a credit and the mesh reset of the list and R are not modelled.
 - WriteBackFull is never bounced for want of an LLC way, because the only victim read is that of ``LineX``, which holds ``LineX`` outstanding.
 
