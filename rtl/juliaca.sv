@@ -336,6 +336,7 @@ module juliaca
   logic                done_valid;
   logic [4:0]          done_entry;
   logic                done_take;
+  logic                done_held;
   logic                line_valid [LINES];
   logic [SET_W-1:0]    line_set [LINES];
   logic [TAG_W-1:0]    line_tag [LINES];
@@ -821,6 +822,7 @@ module juliaca
     .done_valid   (done_valid),
     .done_entry   (done_entry),
     .done_take    (done_take),
+    .done_held    (done_held),
     .credit_valid (credit_valid),
     .credit_srcid (credit_srcid),
     .credit_busy  (credit_busy),
@@ -873,6 +875,7 @@ module juliaca
     .done_valid          (done_valid),
     .done_entry          (done_entry),
     .done_take           (done_take),
+    .done_held           (done_held),
     .release_valid       (release_valid),
     .release_line        (release_line),
     .mark                (mark),

@@ -39,6 +39,7 @@ module line_tracker
   output logic                  done_valid,
   output logic [4:0]            done_entry,
   input  logic                  done_take,
+  input  logic                  done_held,
 
   output logic                  release_valid,
   output logic [5:0]            release_line,
@@ -94,6 +95,15 @@ module line_tracker
     dat_entry <= dat_txnid[10:6];
   end
 
+  // SNOOPS_DONE held in the merge, the one taken last
+  logic [4:0] held_entry;
+
+  always_ff @(posedge clk) begin
+    if (done_take) begin
+      held_entry <= done_entry;
+    end
+  end
+
   // entries
   logic             release_now [TRK_ENTRIES];
   logic [RANGES-1:0] entry_mark [TRK_ENTRIES];
@@ -120,6 +130,7 @@ module line_tracker
     logic       line_held;
     logic       snoops_done;
     logic       taken;
+    logic       held;
 
     assign write0 = res_trk0_valid[BANK] && (res_trk0_id[BANK] == 3'(LOCAL));
     assign write1 = res_trk1_valid[BANK] && (res_trk1_id[BANK] == 3'(LOCAL));
@@ -130,9 +141,11 @@ module line_tracker
     assign snoops_next = snoops - 5'(rsp_hit) - 5'(dat_hit);
     assign compack_next = trk_compack[e] && !ack_hit;
     assign taken = done_take && (done_entry == 5'(e));
-    // an entry that owes a SNOOPS_DONE stays valid until the merge has taken it
+    assign held = done_held && (held_entry == 5'(e));
+    // An entry that owes a SNOOPS_DONE completes only when that result is on tagres. Freed when the merge
+    // takes it, the DBID could be granted again and the new grant leave ahead of the SNOOPS_DONE.
     assign complete = trk_valid[e] && (snoops_next == '0) && !compack_next && !waiting
-                   && !(done_pending[e] && !taken);
+                   && !done_pending[e] && !held;
 
     // snoop data waits for its memory write, which ends with the coalescer freeing the line
     assign snoops_done = waiting && (snoops == '0) && !(data_seen && line_held);

@@ -21,6 +21,7 @@ module result_merge
   input  logic                done_valid,
   input  logic [4:0]          done_entry,
   output logic                done_take,
+  output logic                done_held,
 
   input  logic                credit_valid,
   input  logic [6:0]          credit_srcid,
@@ -387,6 +388,7 @@ module result_merge
 
   // SNOOPS_DONE results from the tracker, one at a time
   assign done_take = done_valid && !dn_valid;
+  assign done_held = dn_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -36,6 +36,7 @@ module tb_line_tracker;
   logic                  done_valid;
   logic [4:0]            done_entry;
   logic                  done_take;
+  logic                  done_held;
   logic                  release_valid;
   logic [5:0]            release_line;
   logic [RANGES-1:0]     mark;
@@ -67,6 +68,10 @@ module tb_line_tracker;
   bit         cur_line_held [TRK_ENTRIES];
   bit         cur_waiting [TRK_ENTRIES];
   bit         cur_pending [TRK_ENTRIES];
+  // the one SNOOPS_DONE that the merge has taken and not yet put on tagres
+  bit         m_held;
+  int         m_held_entry;
+  int         holds_seen;
   bit         exp_done_valid;
   int         exp_done_entry;
   bit         exp_done_valid_next;
@@ -101,6 +106,7 @@ module tb_line_tracker;
       line_free[b] = '0;
     end
     done_take = 1'b0;
+    done_held = 1'b0;
     rsp_valid = 1'b0;
     dat_valid = 1'b0;
     mark = '0;
@@ -300,8 +306,18 @@ module tb_line_tracker;
       if (m_valid[e] && m_line_valid[e] && line_free[e / 8][m_line[e]]) m_line_held[e] = 0;
     end
 
-    // SNOOPS_DONE: the merge takes the offered one now and then
-    done_take = done_valid && ($urandom % 100) < 50;
+    // SNOOPS_DONE: the merge takes the offered one now and then, when it holds none, and puts the one it holds
+    // on tagres after a random wait
+    cur_held = m_held;
+    cur_held_entry = m_held_entry;
+    done_held = m_held;
+    done_take = done_valid && !m_held && ($urandom % 100) < 50;
+    if (done_take) begin
+      m_held = 1;
+      m_held_entry = int'(done_entry);
+    end else if (m_held && ($urandom % 100) < 30) begin
+      m_held = 0;
+    end
     for (int e = 0; e < TRK_ENTRIES; e++) begin
       bit taken;
       taken = done_take && done_entry == 5'(e);
@@ -323,11 +339,12 @@ module tb_line_tracker;
       end
     end
 
-    // completions of this cycle; an entry that owes a SNOOPS_DONE stays until it is taken
+    // completions of this cycle; an entry that owes a SNOOPS_DONE stays until it has left the merge
     for (int e = 0; e < TRK_ENTRIES; e++) begin
       exp_free_next[e] = 0;
-      if (m_valid[e] && m_snoops[e] == 0 && !m_compack[e] && !cur_waiting[e]
-          && !(cur_pending[e] && !(done_take && done_entry == 5'(e)))) begin
+      if (m_valid[e] && cur_held && cur_held_entry == e) holds_seen++;
+      if (m_valid[e] && m_snoops[e] == 0 && !m_compack[e] && !cur_waiting[e] && !cur_pending[e]
+          && !(cur_held && cur_held_entry == e)) begin
         exp_free_next[e] = 1;
         m_valid[e] = 0;
         for (int r = 0; r < RANGES; r++) m_mark[e][r] = 0;
@@ -336,6 +353,8 @@ module tb_line_tracker;
   endtask
 
   bit exp_free_next [TRK_ENTRIES];
+  bit cur_held;
+  int cur_held_entry;
   bit exp_release_next;
   int exp_release_line_next;
   bit exp_rsp_drop_next;
@@ -410,6 +429,9 @@ module tb_line_tracker;
     end
     exp_done_valid = 0;
     exp_done_entry = 0;
+    m_held = 0;
+    m_held_entry = 0;
+    holds_seen = 0;
     dones = 0;
     waits_created = 0;
     dones_after_data = 0;
@@ -459,6 +481,7 @@ module tb_line_tracker;
     // reset in the middle of traffic clears every entry
     rst_n = 1'b0;
     idle_inputs();
+    m_held = 0;
     repeat (16) @(negedge clk);
     for (int e = 0; e < TRK_ENTRIES; e++) begin
       if (trk_valid[e] !== 1'b0) begin
@@ -467,12 +490,13 @@ module tb_line_tracker;
       end
     end
 
-    if (errors == 0 && completions > 5000 && releases > 100 && dones > 1000 && dones_after_data > 100) begin
-      $display("PASS tb_line_tracker completions %0d releases %0d snoops done %0d (after data %0d) of %0d waiting grants",
-               completions, releases, dones, dones_after_data, waits_created);
+    if (errors == 0 && completions > 5000 && releases > 100 && dones > 1000 && dones_after_data > 100
+        && holds_seen > 1000) begin
+      $display("PASS tb_line_tracker completions %0d releases %0d snoops done %0d (after data %0d) of %0d waiting grants, %0d entry cycles held in the merge",
+               completions, releases, dones, dones_after_data, waits_created, holds_seen);
     end else begin
-      $display("FAIL tb_line_tracker errors %0d completions %0d releases %0d snoops done %0d (after data %0d)",
-               errors, completions, releases, dones, dones_after_data);
+      $display("FAIL tb_line_tracker errors %0d completions %0d releases %0d snoops done %0d (after data %0d) held %0d",
+               errors, completions, releases, dones, dones_after_data, holds_seen);
     end
     $finish;
   end

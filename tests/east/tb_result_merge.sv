@@ -22,6 +22,7 @@ module tb_result_merge;
   logic                done_valid;
   logic [4:0]          done_entry;
   logic                done_take;
+  logic                done_held;
   logic [15:0]         outstanding = '0;
 
   result_merge dut (
@@ -41,6 +42,7 @@ module tb_result_merge;
     .done_valid   (done_valid),
     .done_entry   (done_entry),
     .done_take    (done_take),
+    .done_held    (done_held),
     .tagres_valid (tagres_valid),
     .tagres_data  (tagres_data),
     .req_retired  (req_retired),
@@ -218,7 +220,19 @@ module tb_result_merge;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      bit held_model;
       cycle <= cycle + 1;
+      // the tracker keeps an entry until its SNOOPS_DONE is on tagres, by done_held
+      held_model = 1'b0;
+      for (int e = 0; e < 32; e++) begin
+        held_model |= done_out_pending[e] && !(tagres_valid && tagres_data[TR_KIND_LO +: 4] == TR_SNOOPS_DONE
+                                               && tagres_data[TR_DBID_LO +: 5] == 5'(e));
+      end
+      if (done_held !== held_model) begin
+        $display("ERROR cycle %0d done_held %0b while a taken SNOOPS_DONE is %0s", cycle, done_held,
+                 held_model ? "still in the merge" : "out or none");
+        errors++;
+      end
       if (done_take) begin
         if (!done_valid || done_queue.size() == 0) begin
           $display("ERROR cycle %0d SNOOPS_DONE taken while none offered", cycle);
