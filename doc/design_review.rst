@@ -212,3 +212,23 @@ The fix of DR-22 was reviewed before it was built, from its design text and the 
      - The requester protocol error field, the visibility of R and L, the fixed-latency case of a request with AllowRetry 0 and the held-buffer rule were left open.
      - ``STATUS`` bits 31:24 count requester protocol errors. The ``CREDITS`` register (0x05) shows R and L. A request with AllowRetry 0 meets contention. The held-buffer rule is room above L.
      - Bench runs ``test=retry_credit`` and ``test=retry_rounds``, by register reads.
+
+Faults found in simulation
+--------------------------
+
+Faults found later, while bench runs were traced cycle by cycle, are listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-35
+     - serious
+     - The COMP of a clean or invalidate request with ``wait`` set names its tracker entry in DBID, and no CompAck holds that entry. The tracker freed it in the cycle after the merge took its SNOOPS_DONE, which can then wait in the merge for 16 cycles or more behind request results of its own bank. The bank gave the entry to a new request, whose result with ``wait`` set left ``tagres`` ahead of the old SNOOPS_DONE, so the response side would answer the new request before its own snoops. In ``test=ranges4`` with seed 1 entry 14's SNOOPS_DONE was taken in cycle 2607, the entry was freed in 2608, the new COMP with DBID 14 left in 2616 and the old SNOOPS_DONE in 2625. A grant with DBIDvalid 1 could take the DBID in the same way (cycle 3860 of that run).
+     - An entry that owes a SNOOPS_DONE completes only when the merge no longer holds that SNOOPS_DONE, so its free pulse to the bank and the guard follows the cycle in which the result is on ``tagres``. The merge gives its held flag to the tracker, which keeps the number of the entry that it handed over. The other ids that a result names were checked. A buffer line named in a VICTIM_READ or a result's ``line`` holds victim data, which the data banks send only after that result, and the line is freed only after its memory write. A DBID with DBIDvalid 1 is freed only after its CompAck, which follows the result. A CREDIT is queued only after its RETRY has left, and its reservation ends only on a resend or PCrdReturn, which follow the PCrdGrant.
+     - Bench run ``test=ranges4`` with seeds 1, 6, 11 and 12 before the fix, by the bench's checks of a waiting result on an entry that already holds one and of a SNOOPS_DONE that matches no waiting grant, which the fixed design passes. These runs still fail on CREDIT results and retries, which the bench does not yet model. A bench check that no result names a DBID before the SNOOPS_DONE of its previous use has left is pending. The tracker's and the merge's unit benches check the later completion and the held flag.

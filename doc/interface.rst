@@ -227,7 +227,7 @@ A request's own victim read is given in its own tag result (``VICTIM`` = 1 with 
 Outstanding lines
 ~~~~~~~~~~~~~~~~~
 
-A line is outstanding from the decision that snoops it, reserves a buffer line for its data or grants it to a requester, until every snoop response, its memory write completion and its CompAck have arrived. Grants that wait for a CompAck are DATA_LLC, DATA_MEM and FILL_MEM, and COMP for CleanUnique.
+A line is outstanding from the decision that snoops it, reserves a buffer line for its data or grants it to a requester, until every snoop response, its memory write completion and its CompAck have arrived and any SNOOPS_DONE that it owes has left ``tagres``. Grants that wait for a CompAck are DATA_LLC, DATA_MEM and FILL_MEM, and COMP for CleanUnique.
 
 Grants that wait for snoops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +272,7 @@ Each cause of a bank RETRY clears: an outstanding line completes, and a way with
 Tag result
 ----------
 
-``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, lowest tracker entry first. After 16 cycles a SNOOPS_DONE passes request results of other banks, never one of its own bank. Its grant comes from its own bank and reaches the merge before any of its snoops is sent, so a SNOOPS_DONE never leaves before the grant with its DBID. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue. CREDIT results wait behind request results and SNOOPS_DONE results and are taken ahead of victim reads. After 16 cycles in the merge a CREDIT leaves ahead of request results of every bank. When more than one result has waited 16 cycles, the SNOOPS_DONE leaves first, then the CREDIT, then the victim read. A request that is sent back to the guard takes its place in the decision order and holds the output for one cycle in which ``tagres_valid`` is low.
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, lowest tracker entry first. After 16 cycles a SNOOPS_DONE passes request results of other banks, never one of its own bank. Its grant comes from its own bank and reaches the merge before any of its snoops is sent, so a SNOOPS_DONE never leaves before the grant with its DBID. Its tracker entry completes only after it has left (Snoops and data), so no later result with the same DBID leaves ahead of it. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue. CREDIT results wait behind request results and SNOOPS_DONE results and are taken ahead of victim reads. After 16 cycles in the merge a CREDIT leaves ahead of request results of every bank. When more than one result has waited 16 cycles, the SNOOPS_DONE leaves first, then the CREDIT, then the victim read. A request that is sent back to the guard takes its place in the decision order and holds the output for one cycle in which ``tagres_valid`` is low.
 
 ========= ===== ===================================================================
 field     bits  meaning
@@ -317,7 +317,7 @@ Fixed latency: a request that meets no contention has its tag result on ``tagres
 Snoops and data
 ---------------
 
-A snoop queue entry sends one SNP flit to each target. Each target answers on ``rxrsp`` (SnpResp, SnpRespFwded) or on ``rxdat`` (SnpRespData, SnpRespDataFwded) with the SNP flit's TxnID. A data response is written into the reserved line and later written to memory. The tracker entry completes when all its targets have answered and, if it waits for one, the CompAck has arrived. A line reserved for a snoop that is answered without data is released.
+A snoop queue entry sends one SNP flit to each target. Each target answers on ``rxrsp`` (SnpResp, SnpRespFwded) or on ``rxdat`` (SnpRespData, SnpRespDataFwded) with the SNP flit's TxnID. A data response is written into the reserved line and later written to memory. The tracker entry completes when all its targets have answered and, if it waits for one, the CompAck has arrived. An entry that owes a SNOOPS_DONE completes no earlier than the cycle after that SNOOPS_DONE is on ``tagres``, because its bank can give the DBID to a new result once it has completed. A line reserved for a snoop that is answered without data is released.
 
 A victim read's data arrives on ``rxdat`` as CopyBackWrData with TxnID equal to its line, from the data banks.
 
