@@ -21,6 +21,10 @@ R07   tag_bank 3baf851       sign-off     +28.4 (0)      \-             +8.4   0
 R08   juliaca  595336e       sign-off     +11.4 (0)      \-             +9.3   0        0     62,530           80%
 R09   tag_bank 2481fdb       sign-off     +28.4 (0)      \-             +8.4   0        0     25,423           52.6%
 R10   juliaca  d7a18d6       grid, IR     \-             \-             \-     \-       \-    62,530           80%
+R12   tag_bank 50dbb78       placement    +32.5 (0)      +2.9 (0)       \-     \-       \-    24,580           52.2%
+R12   juliaca  50dbb78       placement    +34.7 (0)      -1.6 (-3.6)    \-     \-       \-    56,227           79.6%
+R12   tag_bank 79de0eb       placement    +35.5 (0)      +1.1 (0)       \-     \-       \-    22,824           51.8%
+R12   juliaca  79de0eb       placement    +54.1 (0)      +17.8 (0)      \-     \-       \-    55,909           79.5%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -38,3 +42,4 @@ Records
    r08_signoff_juliaca
    r09_signoff_tag_bank_mutants
    r10_top_grid_experiment
+   r12_long_paths
