@@ -66,13 +66,16 @@ set tap_distance 25
 # Power grid: rails and M5 and M6 straps in the band, M7 straps over everything and joined to the partitions'
 # M6 pins, M9 straps of each rail every 40 um under their bumps, and M8 straps of each rail every 20 um. With M8
 # at 40 um the band's top 32 um had no VSS strap, and the static drop there came to 2.06% against 2.0%.
+# M8 and M9 are as wide as the layers allow (2 um). Each M9 strap is two fingers 6 um apart under its bump's
+# 16 um pad, because one 1.6 um strap left the drop at 2.24% against 2.0%. Fingers 3 um apart (1 um gaps) lose
+# the middle one of three in the grid generator.
 set grid_pins {M9}
 set grid_straps {
     M5 {width 0.120 spacing 0.072 pitch 5.4 offset 0.3}
     M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
     M7 {width 0.544 spacing 0.160 pitch 10.8 offset 1.0}
-    M8 {width 1.600 spacing 8.400 pitch 20.0 offset 2.0}
-    M9 {width 1.600 spacing 18.400 pitch 40.0 offset 2.0}
+    M8 {width 2.000 spacing 8.000 pitch 20.0 offset 2.0}
+    M9 {width 2.000 spacing 18.000 pitch 40.0 offset 2.0 fingers 2 finger_pitch 6.0}
 }
 set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set partition_cut_pitch 0.078

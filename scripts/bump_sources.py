@@ -2,7 +2,8 @@
 """Writes the top's static IR-drop feed points from the M9 strap settings of flow/juliaca.cfg.tcl.
 
 Each rail has a bump every 40 um along its M9 straps, VDD and VSS bumps 20 um apart in both
-directions, and each bump is modelled as five feed points on the strap across its 16 um pad.
+directions, and each bump is modelled as five feed points on every finger of the strap under its
+16 um pad.
 """
 import re
 import sys
@@ -18,15 +19,33 @@ def setting(text, pattern):
     return match
 
 
+def strap_setting(text, layer):
+    straps = setting(text, r"set grid_straps \{(.*?)\n\}").group(1)
+    fields = setting(straps, rf"\b{layer} \{{([^}}]*)\}}").group(1).split()
+    if len(fields) % 2:
+        sys.exit(f"bump_sources: {layer} strap settings are not name and value pairs: {fields}")
+    strap = {name: float(value) for name, value in zip(fields[::2], fields[1::2])}
+    for name in ("width", "spacing", "pitch", "offset"):
+        if name not in strap:
+            sys.exit(f"bump_sources: {layer} strap has no {name}")
+    strap.setdefault("fingers", 1)
+    strap.setdefault("finger_pitch", 0.0)
+    return strap
+
+
 def main(config, output):
     text = open(config).read()
     die = [float(v) for v in setting(text, r"set die_area \{([^}]*)\}").group(1).split()]
-    strap = setting(text, r"M9 \{width ([\d.]+) spacing ([\d.]+) pitch ([\d.]+) offset ([\d.]+)\}")
-    width, spacing, pitch, offset = (float(v) for v in strap.groups())
+    strap = strap_setting(text, "M9")
+    width, spacing, pitch, offset = (strap[k] for k in ("width", "spacing", "pitch", "offset"))
+    fingers, finger_pitch = int(strap["fingers"]), strap["finger_pitch"]
+    if (fingers - 1) * finger_pitch + width > PAD_UM:
+        sys.exit(f"bump_sources: {fingers} fingers {finger_pitch} um apart do not fit under a {PAD_UM} um pad")
     margin = float(setting(text, r"set core_margin ([\d.]+)").group(1))
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
 
-    # the grid puts each strap's centre line at the offset from the core's edge, VSS first, then VDD
+    # the grid puts each finger's centre line at its offset from the core's edge, VSS first, then VDD, and
+    # leaves out a finger that would cross the core's edge
     rails = {"VSS": core[0] + offset, "VDD": core[0] + offset + width + spacing}
     first_bump = {"VDD": pitch / 2, "VSS": pitch}
     step = PAD_UM / (POINTS_PER_PAD - 1)
@@ -37,14 +56,17 @@ def main(config, output):
     ]
     for net in ("VDD", "VSS"):
         points = []
-        x = rails[net]
-        while x + width / 2 <= core[2]:
+        group = rails[net]
+        while group + width / 2 <= core[2]:
+            columns = [group + k * finger_pitch for k in range(fingers)]
+            columns = [x for x in columns if x + width / 2 <= core[2]]
             y = first_bump[net]
             while y + PAD_UM / 2 <= core[3]:
-                for k in range(POINTS_PER_PAD):
-                    points.append(f'["M9", {x:.3f}, {y - PAD_UM / 2 + k * step:.3f}]')
+                for x in columns:
+                    for k in range(POINTS_PER_PAD):
+                        points.append(f'["M9", {x:.3f}, {y - PAD_UM / 2 + k * step:.3f}]')
                 y += pitch
-            x += pitch
+            group += pitch
         if not points:
             sys.exit(f"bump_sources: no feed points for {net}")
         lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
