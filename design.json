@@ -75,7 +75,9 @@
       "+test=ecc",
       "+test=dr_data",
       "+test=dr_order",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=retry_credit",
+      "+test=retry_rounds +then=retry_bank"
     ]
   },
   "spec": "doc/interface.rst",

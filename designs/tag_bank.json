@@ -62,7 +62,9 @@
       "+test=credits",
       "+test=ecc",
       "+test=dr_data",
-      "+test=dr_order"
+      "+test=dr_order",
+      "+test=retry_credit",
+      "+test=retry_rounds +then=retry_bank"
     ],
     "instance": "dut.u_bank0"
   },
