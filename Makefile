@@ -308,12 +308,13 @@ unit:
 	tests/east/run.sh
 	tests/top/run.sh
 
-# The bench's run of a retried request resent with AllowRetry 0 stays outside the sign-off bench's runs,
-# because the design still fails it; it passes only on BENCH PASS with no BENCH FAIL.
+# The bench's run of retried requests and their credits alone, also one of the sign-off bench's runs. It passes
+# only on BENCH PASS with no BENCH FAIL.
 .PHONY: retry-credit
 retry-credit:
 	@mkdir -p $(BUILD)/retry_credit
 	verilator --binary --timing -j 4 -f tb/files.f --top-module juliaca_tb -Mdir $(BUILD)/retry_credit/obj \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  -Wno-fatal -Wno-lint -Wno-style > $(BUILD)/retry_credit/build.log 2>&1
 	@$(BUILD)/retry_credit/obj/Vjuliaca_tb +test=retry_credit +period_ns=0.8696 > $(BUILD)/retry_credit/run.log 2>&1; \
 	  grep -E 'BENCH (PASS|FAIL|ERROR)' $(BUILD)/retry_credit/run.log | tail -n 5; \

@@ -72,7 +72,7 @@ The test command is `make ci` (which `.ci/run` calls). It runs the sign-off comm
 | `make flat-timing`, `make check-clocks`, `make check-resets` | flat timing across the hierarchy; clock tree against the plan's budgets; reset entry and reset-tree timing |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make unit` | unit testbenches of the partition, the east units and the top |
-| `make retry-credit` | the open DR-22 case, which fails on this design |
+| `make retry-credit` | the bench's run of retried requests and their credits (`test=retry_credit`), alone; the sign-off bench runs it too |
 | `make model` | the protocol models, outside CI (Debian package `rumur`) |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each level and the project's own checks, each with its planted-fault case, outside CI |
 
