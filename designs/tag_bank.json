@@ -62,7 +62,8 @@
       "+test=credits",
       "+test=ecc",
       "+test=dr_data",
-      "+test=dr_order"
+      "+test=dr_order",
+      "+test=hazards"
     ],
     "instance": "dut.u_bank0"
   },
