@@ -63,6 +63,7 @@
       "+test=ecc",
       "+test=dr_data",
       "+test=dr_order",
+      "+test=hazards",
       "+test=retry_credit",
       "+test=retry_rounds +then=retry_bank"
     ],
