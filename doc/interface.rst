@@ -141,7 +141,7 @@ The first uncorrectable way seen is recorded with its bank, set and way in ``ECC
 Replacement
 ~~~~~~~~~~~
 
-Allocation in the LLC chooses, among LLC ways that are not uncorrectable and do not have a victim read waiting in the bank's writeback queue, the lowest free way, or else the way with the highest age, the lowest way number on a tie. The chosen way gets age 0. Every other LLC way of the set that is not free, not uncorrectable and has an age below 7 gets its age incremented. Allocation in the SF follows the same rule over ways 8 to 11. Hits never change an age. If no way can be chosen, the request gets a ``RETRY`` tag result and nothing changes (a request with AllowRetry 0 is sent back to the guard instead). This includes a WriteBackFull from an SF way when no LLC way can be chosen and some LLC way that is not uncorrectable has a victim read waiting. When every LLC way of the set that has no victim read waiting is uncorrectable, no way can ever be chosen for that WriteBackFull. It gets ``ERROR`` and its SF way is freed, so its data is lost, and later requests to the line miss in a set with an uncorrectable way and get ``ERROR`` as well. This is the one ERROR that changes the directory.
+Allocation in the LLC chooses, among LLC ways that are not uncorrectable and do not have a victim read waiting in the bank's writeback queue, the lowest free way, or else the way with the highest age, the lowest way number on a tie. The chosen way gets age 0. Every other LLC way of the set that is not free, not uncorrectable and has an age below 7 gets its age incremented. Allocation in the SF follows the same rule over ways 8 to 11. Hits never change an age. If no way can be chosen, the request gets a ``RETRY`` tag result and nothing changes (a request with AllowRetry 0 is sent back to the guard instead). This includes a WriteBackFull from an SF way when no LLC way can be chosen and some LLC way that is not uncorrectable has a victim read waiting. When every LLC way of the set is uncorrectable, no way can ever be chosen for that WriteBackFull. It gets ``ERROR`` and its SF way is freed, so its data is lost, and later requests to the line miss in a set with an uncorrectable way and get ``ERROR`` as well. This is the one ERROR that changes the directory.
 
 Requests
 --------
