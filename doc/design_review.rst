@@ -136,7 +136,7 @@ The plan was reviewed a second time, with the specification and the RTL as they 
      - fixed
      - A request that got RETRY because the held buffer was full is sent again with AllowRetry 0 after the response side's PCrdGrant. With the range still active and the buffer still full it gets a second RETRY, which CHI forbids. The block ignores AllowRetry and tells the response side nothing about free entries.
      - The guard counts the RETRY results owed a credit for each requester and gives a CREDIT tag result when it has set aside a held entry for one. A request with AllowRetry 0 is always held in a kept entry, and where its bank would retry it, the bank sends it back to the guard. Its review follows as DR-24 to DR-34.
-     - Bench run ``test=retry_credit`` (``make retry-credit``), which the bench must first learn to answer CREDIT results with a resend. It has not been run on the fixed design, and ``signoff/pending`` still lists it.
+     - Bench run ``test=retry_credit`` (also ``make retry-credit``), now one of the sign-off bench's runs at both levels, which passes on the fixed design. The bench answers every RETRY with RetryAck and every CREDIT with PCrdGrant, and fails on any RETRY to a request with AllowRetry 0.
    * - DR-23
      - fixed
      - A reset port falling just before a clock edge reached the domain's synchronous resets through the synchronizer's cleared flop without a clock, so one edge could reset some registers and not others (a ring handshake request set while its address was cleared, or a flit sent half reset).
@@ -146,7 +146,7 @@ The plan was reviewed a second time, with the specification and the RTL as they 
 Review of the retry credits
 ---------------------------
 
-The fix of DR-22 was reviewed before it was built, from its design text and the RTL it changes, and the design was revised for every finding. The covering bench runs are being written from the specification and have not yet been run on the fixed design.
+The fix of DR-22 was reviewed before it was built, from its design text and the RTL it changes, and the design was revised for every finding. The covering bench runs were then written from the specification, and they pass on the fixed design in the sign-off bench of both levels (``test=retry_credit`` and ``test=retry_rounds +then=retry_bank``).
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ The fix of DR-22 was reviewed before it was built, from its design text and the 
      - serious
      - A CREDIT leaves in the four edges before a mesh reset takes effect, or a requester keeps a PCrdGrant across the reset. Its resend then finds no reservation, and requesters that wait for a credit never get one.
      - The specification requires every requester that sends to this node, and the response side, to be reset with the mesh, and voids every credit, reservation and owed credit at a mesh reset. Deactivation of the links keeps them. A resend without a reservation is never given RETRY (DR-26).
-     - Bench run ``test=mesh_reset`` with retried requests outstanding across the reset.
+     - Bench run ``test=mesh_reset``, with a reservation and an owed credit outstanding across the reset and the ``CREDITS`` register read before and after it.
    * - DR-28
      - minor
      - A kept request passes the guard and is bounced by its bank. A request on the same line that arrives while the kept one waits for its decision passes, takes the line, and bounces the kept one again, as often as the timing repeats.
@@ -186,12 +186,12 @@ The fix of DR-22 was reviewed before it was built, from its design text and the 
      - minor
      - The design explained the bank RETRYs that the bench's check had to excuse by a lag between the tracker and the bank's record of a line. The bank's record ends two cycles after the guard sees a completion and a request reaches the bank's compare at least three cycles after the guard's, so the lag cannot cause them.
      - A copy of the bench with the check widened to every line outstanding when the request was sent flagged 53 bank RETRYs in 15 runs. In each the request had waited at the ingress while that line completed, and the bank's match was on an entry recorded after the request's guard compare (DR-18). In the case read cycle by cycle, an Evict waited ten cycles behind a ReadShared to its line, which passed the guard just ahead of it and was granted first in the same bank. The specification now states this case and the two cycle counts. No delayed copy of the completions was added.
-     - The bench's RETRY check, once it is restored to a line outstanding from the request's send until three cycles before its tag result. That form flagged no RETRY in 80 runs of the copy on the design before the fix, three of which failed other checks.
+     - The bench's RETRY check, restored to a line outstanding from the request's send until its decision, three cycles before its tag result, in every bench run.
    * - DR-30
      - serious
      - All eight LLC ways of a set are uncorrectable and a requester writes back a line that it holds in an SF way. The new rule would give ERROR and leave the SF way naming a holder that has dropped the line, so a later read is answered from stale memory with no error.
      - Only this case can never find a way. It gets ERROR and frees the SF way, so later requests to the line miss in a set with an uncorrectable way and get ERROR. With a victim read waiting on a usable way the result stays RETRY, or a bounce for a kept request.
-     - Not yet covered. The ``ecc`` run injects errors, but into fewer ways of a set.
+     - Bench run ``test=retry_rounds +then=retry_bank``, which makes all eight LLC ways of a set uncorrectable and writes back a line held in an SF way, and then reads it.
    * - DR-31
      - minor
      - CREDIT in the merge was to follow SNOOPS_DONE, whose force waits for its bank to have no request result pending. A CREDIT has no bank, and the order of several forced results and the time of the reservation were not given, so a credit could wait without bound or be given twice.
@@ -231,4 +231,4 @@ Faults found later, while bench runs were traced cycle by cycle, are listed in t
      - serious
      - The COMP of a clean or invalidate request with ``wait`` set names its tracker entry in DBID, and no CompAck holds that entry. The tracker freed it in the cycle after the merge took its SNOOPS_DONE, which can then wait in the merge for 16 cycles or more behind request results of its own bank. The bank gave the entry to a new request, whose result with ``wait`` set left ``tagres`` ahead of the old SNOOPS_DONE, so the response side would answer the new request before its own snoops. In ``test=ranges4`` with seed 1 entry 14's SNOOPS_DONE was taken in cycle 2607, the entry was freed in 2608, the new COMP with DBID 14 left in 2616 and the old SNOOPS_DONE in 2625. A grant with DBIDvalid 1 could take the DBID in the same way (cycle 3860 of that run).
      - An entry that owes a SNOOPS_DONE completes only when the merge no longer holds that SNOOPS_DONE, so its free pulse to the bank and the guard follows the cycle in which the result is on ``tagres``. The merge gives its held flag to the tracker, which keeps the number of the entry that it handed over. The other ids that a result names were checked. A buffer line named in a VICTIM_READ or a result's ``line`` holds victim data, which the data banks send only after that result, and the line is freed only after its memory write. A DBID with DBIDvalid 1 is freed only after its CompAck, which follows the result. A CREDIT is queued only after its RETRY has left, and its reservation ends only on a resend or PCrdReturn, which follow the PCrdGrant.
-     - Bench run ``test=ranges4`` with seeds 1, 6, 11 and 12 before the fix, by the bench's checks of a waiting result on an entry that already holds one and of a SNOOPS_DONE that matches no waiting grant, which the fixed design passes. These runs still fail on CREDIT results and retries, which the bench does not yet model. A bench check that no result names a DBID before the SNOOPS_DONE of its previous use has left is pending. The tracker's and the merge's unit benches check the later completion and the held flag.
+     - Bench run ``test=ranges4`` with seeds 1, 6, 11 and 12 before the fix, by the bench's checks of a waiting result on an entry that already holds one and of a SNOOPS_DONE that matches no waiting grant, which the fixed design passes. On the fixed design with the bench that answers CREDIT results, these four seeds pass (``BENCH PASS``). A bench check that no result names a DBID before the SNOOPS_DONE of its previous use has left is pending. The tracker's and the merge's unit benches check the later completion and the held flag.
