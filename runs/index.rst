@@ -21,6 +21,7 @@ R07   tag_bank 3baf851       sign-off     +28.4 (0)      \-             +8.4   0
 R08   juliaca  595336e       sign-off     +11.4 (0)      \-             +9.3   0        0     62,530           80%
 R09   tag_bank 2481fdb       sign-off     +28.4 (0)      \-             +8.4   0        0     25,423           52.6%
 R10   juliaca  d7a18d6       grid, IR     \-             \-             \-     \-       \-    62,530           80%
+R11   juliaca  db16a5d       GDS, IR      +16.0 (0)      \-             +10.0  1,490    0     62,957           80%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -38,3 +39,4 @@ Records
    r08_signoff_juliaca
    r09_signoff_tag_bank_mutants
    r10_top_grid_experiment
+   r11_top_grid
