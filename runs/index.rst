@@ -26,6 +26,8 @@ R12   tag_bank 50dbb78       placement    +32.5 (0)      +2.9 (0)       \-     \
 R12   juliaca  50dbb78       placement    +34.7 (0)      -1.6 (-3.6)    \-     \-       \-    56,227           79.6%
 R12   tag_bank 79de0eb       placement    +35.5 (0)      +1.1 (0)       \-     \-       \-    22,824           51.8%
 R12   juliaca  79de0eb       placement    +54.1 (0)      +17.8 (0)      \-     \-       \-    55,909           79.5%
+R14   tag_bank 2621fd0       placement    \-             -1.7 (-1.7)    \-     \-       \-    23,310           52.0%
+R14   tag_bank 2621fd0       sign-off     +10.5 (0)      \-             +11.6  22       0     23,310           52.0%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -45,3 +47,4 @@ Records
    r10_top_grid_experiment
    r11_top_grid
    r12_long_paths
+   r14_signoff_tag_bank

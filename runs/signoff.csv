@@ -16,15 +16,15 @@ juliaca,timed_endpoints,51236
 juliaca,wire_length_um,1.09308e+06
 tag_bank,bench_req_latency_cycles,8
 tag_bank,bench_sweep_probes_per_kcycle,3997
-tag_bank,cell_area_um2,3720.67
+tag_bank,cell_area_um2,3688.57
 tag_bank,core_area_um2,23291.5
 tag_bank,die_area_um2,24748.4
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,1
-tag_bank,hold_slack_ns,0.008401
+tag_bank,hold_slack_ns,0.011559
 tag_bank,period_ns,0.8696
-tag_bank,power_mw,50.9693
-tag_bank,setup_slack_ns,0.028376
-tag_bank,synth_cells,22729
-tag_bank,timed_endpoints,19406
-tag_bank,wire_length_um,232264
+tag_bank,power_mw,51.1077
+tag_bank,setup_slack_ns,0.010491
+tag_bank,synth_cells,21234
+tag_bank,timed_endpoints,19574
+tag_bank,wire_length_um,233053
