@@ -6,7 +6,7 @@ Juliaca-CMO is delivered as one hard block, ``juliaca``, for each of the 64 home
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the base revision from the routed databases. The 1.2 GHz revision has not been built yet.
+``make handoff`` builds the views of the base revision from the routed databases, and ``make eco`` those of the 1.2 GHz revision under ``build/eco/``, with the same names.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,9 @@ Hand-off views
    * - LEF
      - abstract of the block with its pins, obstructions and power pins
      - ``build/juliaca/views/juliaca.lef``
+   * - Liberty
+     - timing models of the block at the slow (0.63 V, 100 C), typical (0.7 V, 25 C) and fast (0.77 V, 0 C) corners, each written in a session of its own from the ``func`` constraints without a driving cell
+     - ``build/juliaca/views/juliaca_ss.lib``, ``juliaca_tt.lib``, ``juliaca_ff.lib``
    * - netlist
      - routed Verilog netlist with the scan chains stitched
      - ``build/juliaca/final/juliaca.v``
@@ -34,7 +37,7 @@ Hand-off views
      - GDS, abstract, netlist and SPEF of ``tag_bank``, and its timing models at the slow (0.63 V, 100 C), typical (0.7 V, 25 C) and fast (0.77 V, 0 C) corners
      - ``build/tag_bank/final/``, ``build/tag_bank/views/``
 
-The block's own timing models are not built yet, so the chip times the block flat, from its netlist, the partitions' netlists and the SPEF of each level (each partition's read with ``-path``), as ``make flat-timing`` does.
+The block's timing models leave out paths inside the partitions, which their own models stand for, and path exceptions given with ``-through`` or ``-to``. For the final check the chip times the block flat, from its netlist, the partitions' netlists and the SPEF of each level (each partition's read with ``-path``), as ``make flat-timing`` does. Hold inside a partition reads 4 to 6 ps worse flat than alone.
 
 The SRAMs have typical timing views only, derated by 10% at sign-off. Timing through them in every corner's Liberty is an estimate of the same kind.
 
@@ -55,14 +58,14 @@ Clocks
      - the register ring's clock, asynchronous to ``clk``
      - 250 MHz, 100 MHz in ``shift``
 
-Both clock pins are on the north edge, ``clk`` at its middle. The block's clock latency from ``clk`` to its registers is about 301 ps at the slow corner (run R06). The chip must balance the crosspoint's and the data banks' registers to it, since the port budgets below count from the mean clock arrival at the block's registers.
+Both clock pins are on the north edge, ``clk`` at its middle. The block's clock latency from ``clk`` to its registers is about 301 ps at the slow corner (run R14, 289.7 to 313.9 ps). The chip must balance the crosspoint's and the data banks' registers to it, since the port budgets below count from the mean clock arrival at the block's registers.
 
 Resets and start-up
 -------------------
 
 ``rst_n`` (mesh) and ``ring_rst_n`` (ring) are active low and may be asserted at any time. The block synchronizes both assertion and release, so a domain is in reset by the fourth edge of its clock after its reset falls and leaves it four edges after the reset rises. Each must be held low for at least 16 cycles of its own clock while that clock runs. The chip sequences a mesh reset as follows:
 
-#. Assert ``rst_n`` of the block together with the reset of every caching requester that the node serves. A mesh reset clears the directory, so a requester that kept its cache contents across it would hold lines that the directory no longer lists.
+#. Assert ``rst_n`` of the block together with the reset of every requester that sends to the node and of the node's response side. A mesh reset clears the directory, so a requester that kept its cache contents across it would hold lines that the directory no longer lists, and it voids every protocol credit of the node, so a requester that kept a PCrdGrant or waited for one across it would resend without a reservation or wait for ever.
 #. Keep the clock running for at least 16 cycles, then release ``rst_n``.
 #. The block initializes its tag arrays for 256 cycles. It then raises ``txlinkactivereq`` and answers receive-side activation, as CHI link activation requires.
 #. The crosspoint sends a flit on a link only while it holds a credit for it.
@@ -150,8 +153,17 @@ The data banks of the home node must:
 * answer every VICTIM_READ on ``rxdat`` with CopyBackWrData whose TxnID is the tag result's line,
 * discard the data of a WB_DROP, and accept every tag result in the cycle it is given, since ``tagres`` has no back-pressure.
 
-The response side answers RETRY with a CHI retry and ERROR with an error response. It holds the answer to any result with ``wait`` set, grants and clean or invalidate completions alike, until the SNOOPS_DONE with the same DBID. The block does not yet say when a retried request will be accepted: a request sent again with AllowRetry 0 can get a second RETRY (design review DR-22), which CHI does not allow, so the response side must not rely on the first PCrdGrant being final.
+The response side answers RETRY with RetryAck and ERROR with an error response, and sends PCrdGrant (PCrdType 0) for each CREDIT result and for nothing else, to one SrcID in the order of the tag results. It holds the answer to any result with ``wait`` set, grants and clean or invalidate completions alike, until the SNOOPS_DONE with the same DBID. Requesters that send to the node must differ in SrcID bits 3:0, and each may have at most 15 retried requests waiting for a credit from the node.
 
 The memory controller must answer each burst with exactly one Comp on ``rxrsp`` carrying the burst's TxnID. It rebuilds ``A[11:6]`` of each line of a burst from the home-node hash, and accepts DAT flits in the cycle of the burst's REQ flit or later.
 
 Requesters must send only lines that hash to this node. The formats and rules behind these items are in the interface specification (CHI links, Tag result, Snoops and data).
+
+Known weaknesses
+----------------
+
+* The SRAMs have typical timing views only, so every figure that depends on them, timing, power and drop, is an estimate.
+* The four-state reset simulation takes an unknown reset as inactive in the first cycles, so a flop whose reset is missing but whose input is already known after power-up is not seen.
+* Under continuous guard RETRYs that name its bank, a SNOOPS_DONE can wait in the merge without bound, and its tracker entry with it. This case was not analysed.
+* The protocol models do not cover the round-robin order of credits, the limit of 15 owed credits, PCrdReturn or a mesh reset with credits outstanding. The testbench does.
+
