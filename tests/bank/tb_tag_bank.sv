@@ -15,6 +15,7 @@ module tb_tag_bank;
   logic                     req_last = 1'b0;
   logic [1:0]               req_range = '0;
   logic [6:0]               req_opcode = '0;
+  logic                     req_noretry = 1'b0;
   logic [6:0]               req_srcid = '0;
   logic [11:0]              req_txnid = '0;
   logic [3:0]               req_seq = '0;
@@ -195,19 +196,22 @@ module tb_tag_bank;
   int sent_at;
 
   task automatic send(input logic probe, input logic [6:0] opcode, input logic [6:0] srcid,
-                      input logic [11:0] txnid, input logic [7:0] set, input logic [25:0] tag);
+                      input logic [11:0] txnid, input logic [7:0] set, input logic [25:0] tag,
+                      input logic noretry = 1'b0);
     @(negedge clk);
-    req_valid  = 1'b1;
-    req_probe  = probe;
-    req_empty  = 1'b0;
-    req_opcode = opcode;
-    req_srcid  = srcid;
-    req_txnid  = txnid;
-    req_set    = set;
-    req_tag    = tag;
-    sent_at    = edge_count + 1;
+    req_valid   = 1'b1;
+    req_probe   = probe;
+    req_empty   = 1'b0;
+    req_noretry = noretry;
+    req_opcode  = opcode;
+    req_srcid   = srcid;
+    req_txnid   = txnid;
+    req_set     = set;
+    req_tag     = tag;
+    sent_at     = edge_count + 1;
     @(negedge clk);
-    req_valid = 1'b0;
+    req_valid   = 1'b0;
+    req_noretry = 1'b0;
   endtask
 
   task automatic result(output result_t r);
@@ -242,6 +246,52 @@ module tb_tag_bank;
     line_free[id] = 1'b1;
     @(negedge clk);
     line_free = '0;
+  endtask
+
+  // a stored word whose syndrome is not zero with even overall parity
+  function automatic logic uncorrectable_word(input logic [63:0] word);
+    logic [63:0] recoded;
+    recoded = reference_encode(word[56:0]);
+    return (recoded[62:57] != word[62:57]) && !(^word);
+  endfunction
+
+  typedef logic [63:0] set_words_t [12];
+
+  function automatic set_words_t set_words(input int set);
+    set_words_t words;
+    for (int w = 0; w < 12; w++)
+      words[w] = stored(set, w);
+    return words;
+  endfunction
+
+  // a read hit by a new requester rewrites the way's word, which takes the armed double error
+  task automatic break_way(input int set, input int way, input logic [25:0] tag, input logic [6:0] srcid);
+    result_t hit;
+    int fired_before;
+    fired_before = fired_count;
+    inj_way    = 4'(way);
+    inj_bit0   = 6'd40;
+    inj_bit1   = 6'd41;
+    inj_double = 1'b1;
+    inj_arm    = 1'b1;
+    send(0, OP_READSHARED, srcid, 12'(12'h500 + way), 8'(set), tag);
+    result(hit);
+    check($sformatf("set %0d way %0d hit before its error", set, way), hit.tagres[3:0], TR_DATA_LLC);
+    free_trk(hit.trk0_id);
+    idle(3);
+    check($sformatf("set %0d way %0d injection fired", set, way), fired_count, fired_before + 1);
+    check($sformatf("set %0d way %0d uncorrectable", set, way), uncorrectable_word(stored(set, way)), 1);
+  endtask
+
+  // LLC ways 0 to 7 of a set filled by requester 2 with tags base + way
+  task automatic fill_llc(input int set, input logic [25:0] base);
+    result_t fill;
+    for (int w = 0; w < 8; w++) begin
+      send(0, OP_READSHARED, 7'd2, 12'(12'h400 + w), 8'(set), base + 26'(w));
+      result(fill);
+      check($sformatf("set %0d fill way", set), fill.tagres[35:33], 64'(w));
+      free_trk(fill.trk0_id);
+    end
   endtask
 
   localparam logic [25:0] TAG_A = 26'h2a5_5a5a;
@@ -531,6 +581,121 @@ module tb_tag_bank;
     idle(3);
     check("wb sf freed", stored(30, 8), 0);
     check("wb sf llc way", stored(30, 0), reference_encode(payload(TAG_A, ST_SD, 16'h0004, 0, 0)));
+
+    // a kept request's re-entry on an outstanding line is sent back to the guard
+    begin
+      set_words_t words_before;
+      int owner_trk;
+      send(0, OP_READSHARED, 7'd1, 12'h600, 8'd100, TAG_A);
+      result(r);
+      check("noretry owner kind", r.tagres[3:0], TR_FILL_MEM);
+      owner_trk = r.trk0_id;
+      idle(3);
+      words_before = set_words(100);
+      send(0, OP_READSHARED, 7'd2, 12'h601, 8'd100, TAG_A, 1'b1);
+      result(r);
+      check("outstanding bounce kind", r.tagres[3:0], TR_BOUNCE);
+      check("outstanding bounce is a request result", r.request, 1);
+      check("outstanding bounce ids", {r.tagres[22:11], r.tagres[10:4]}, {12'h601, 7'd2});
+      check("outstanding bounce takes nothing", {r.trk0_valid, r.trk1_valid, r.line_valid}, 0);
+      idle(3);
+      check("outstanding bounce changes no way", 64'(set_words(100) == words_before), 1);
+      check("outstanding bounce queues nothing", {wb_valid, snp_valid}, 0);
+      send(0, OP_READSHARED, 7'd3, 12'h602, 8'd100, TAG_B, 1'b1);
+      result(r);
+      check("noretry without a cause is decided", r.tagres[3:0], TR_FILL_MEM);
+      free_trk(r.trk0_id);
+      free_trk(owner_trk);
+      idle(2);
+      send(0, OP_READSHARED, 7'd2, 12'h601, 8'd100, TAG_A, 1'b1);
+      result(r);
+      check("re-entry after the completion", r.tagres[3:0], TR_DATA_LLC);
+      free_trk(r.trk0_id);
+      idle(2);
+    end
+
+    // a WriteBackFull from an SF way with no LLC way to choose but one whose victim read waits:
+    // RETRY, or a bounce for a kept request, and a way once the victim read has left
+    begin
+      set_words_t words_before;
+      int probe_line;
+      send(0, OP_READUNIQUE, 7'd1, 12'h610, 8'd110, TAG_C);
+      result(r);
+      check("no-way sf line", r.tagres[3:0], TR_DATA_MEM);
+      free_trk(r.trk0_id);
+      fill_llc(110, 26'h80);
+      send(0, OP_WRITEBACKFULL, 7'd2, 12'h611, 8'd110, 26'h87);
+      result(r);
+      check("no-way dirty way 7", {r.tagres[3:0], r.tagres[35:33]}, {TR_WB_WRITE, 3'd7});
+      for (int w = 0; w < 7; w++)
+        break_way(110, w, 26'h80 + 26'(w), 7'd3);
+      send(1, OP_CLEANINVALID, 7'd0, 12'h000, 8'd110, 26'h87);
+      result(r);
+      check("no-way probe reserves a line", {r.request, r.line_valid}, 2'b01);
+      probe_line = r.line_id;
+      idle(2);
+      check("no-way victim read waits", {wb_valid, wb_tagres[35:33]}, {1'b1, 3'd7});
+      words_before = set_words(110);
+      send(0, OP_WRITEBACKFULL, 7'd1, 12'h612, 8'd110, TAG_C);
+      result(r);
+      check("no-way retry", r.tagres[3:0], TR_RETRY);
+      send(0, OP_WRITEBACKFULL, 7'd1, 12'h613, 8'd110, TAG_C, 1'b1);
+      result(r);
+      check("no-way bounce kind", r.tagres[3:0], TR_BOUNCE);
+      check("no-way bounce is a request result", r.request, 1);
+      check("no-way bounce takes nothing", {r.trk0_valid, r.trk1_valid, r.line_valid}, 0);
+      idle(3);
+      check("no-way bounce changes no way", 64'(set_words(110) == words_before), 1);
+      check("no-way bounce queues nothing", {wb_valid, wb_tagres[35:33], snp_valid}, {1'b1, 3'd7, 1'b0});
+      @(negedge clk);
+      wb_ready = 1'b1;
+      @(negedge clk);
+      wb_ready = 1'b0;
+      idle(2);
+      check("no-way victim read left", wb_valid, 0);
+      send(0, OP_WRITEBACKFULL, 7'd1, 12'h613, 8'd110, TAG_C, 1'b1);
+      result(r);
+      check("no-way re-entry takes way 7", {r.tagres[3:0], r.tagres[35:33]}, {TR_WB_WRITE, 3'd7});
+      idle(3);
+      check("no-way re-entry frees the sf way", stored(110, 8), 0);
+      free_line(probe_line);
+      idle(2);
+    end
+
+    // a WriteBackFull from an SF way when every LLC way is uncorrectable loses its data
+    begin
+      set_words_t words_before;
+      send(0, OP_READUNIQUE, 7'd1, 12'h620, 8'd120, TAG_D);
+      result(r);
+      free_trk(r.trk0_id);
+      send(0, OP_READUNIQUE, 7'd4, 12'h621, 8'd120, TAG_E);
+      result(r);
+      check("lost sf ways", {stored(120, 8) != 0, stored(120, 9) != 0}, 2'b11);
+      free_trk(r.trk0_id);
+      fill_llc(120, 26'h90);
+      for (int w = 0; w < 8; w++)
+        break_way(120, w, 26'h90 + 26'(w), 7'd3);
+      words_before = set_words(120);
+      send(0, OP_WRITEBACKFULL, 7'd1, 12'h622, 8'd120, TAG_D);
+      result(r);
+      check("lost kind", r.tagres[3:0], TR_ERROR);
+      check("lost takes nothing", {r.trk0_valid, r.trk1_valid, r.line_valid}, 0);
+      idle(3);
+      check("lost frees the sf way", stored(120, 8), 0);
+      words_before[8] = '0;
+      check("lost changes nothing else", 64'(set_words(120) == words_before), 1);
+      check("lost queues nothing", {wb_valid, snp_valid}, 0);
+      send(0, OP_READSHARED, 7'd5, 12'h623, 8'd120, TAG_D);
+      result(r);
+      check("lost line misses with error", r.tagres[3:0], TR_ERROR);
+      send(0, OP_WRITEBACKFULL, 7'd4, 12'h624, 8'd120, TAG_E, 1'b1);
+      result(r);
+      check("lost kept request gets error", r.tagres[3:0], TR_ERROR);
+      idle(3);
+      check("lost kept request frees its sf way", stored(120, 9), 0);
+      words_before[9] = '0;
+      check("lost set keeps its llc ways", 64'(set_words(120) == words_before), 1);
+    end
 
     // empty probes and a sweep that misses, at one probe per cycle
     begin
