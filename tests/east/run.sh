@@ -34,5 +34,6 @@ run tb_line_tracker "$rtl/line_tracker.sv"
 run tb_wb_coalescer "$rtl/wb_coalescer.sv" "$rtl/sram_64x256.sv" "$rtl/clock_gate.sv" $models
 run tb_range_tracker "$rtl/range_tracker.sv"
 run tb_tx_link "$rtl/tx_link_ctrl.sv" "$rtl/chi_tx_link.sv" "$rtl/clock_gate.sv" $models
-run tb_ring "$rtl/ring_node.sv" "$rtl/cfg_regs.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv"
+run tb_ring "$rtl/ring_node.sv" "$rtl/cfg_regs.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" \
+  "$root/models/cells/INVx1_ASAP7_75t_R.sv" "$root/models/cells/AO22x1_ASAP7_75t_R.sv"
 exit $status

@@ -40,6 +40,9 @@ module tb_ring;
   logic              inj_double;
   logic              inj_fired [BANKS];
   logic [31:0]       range_progress [RANGES];
+  logic [3:0]        reserved_count = 4'd3;
+  logic [7:0]        owed_total = 8'd42;
+  logic [1:0]        requester_errors = 2'd0;
 
   reset_sync u_mesh_reset (.clk (clk), .rst_in_n (rst_n_port), .test_mode (1'b0), .rst_out_n (rst_n));
   reset_sync u_ring_reset (.clk (ring_clk), .rst_in_n (ring_rst_n_port), .test_mode (1'b0), .rst_out_n (ring_rst_n));
@@ -64,6 +67,7 @@ module tb_ring;
     .inj_arm (inj_arm), .inj_way (inj_way), .inj_bit0 (inj_bit0), .inj_bit1 (inj_bit1),
     .inj_double (inj_double), .inj_fired (inj_fired),
     .init_done (1'b1), .rx_run (1'b0), .tx_run (1'b1), .held_count (4'd5),
+    .reserved_count (reserved_count), .owed_total (owed_total), .requester_errors (requester_errors),
     .rsp_dropped (1'b0), .dat_dropped (1'b0)
   );
 
@@ -77,24 +81,26 @@ module tb_ring;
   logic [RING_W-1:0] forward_q [$];
   int                forward_due [$];
   logic [RING_W-1:0] response_q [$];
-  bit                forward_enable;
 
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
-
-  // packets in the node when the ring reset asserts are dropped
-  always @(negedge ring_rst_n) begin
-    forward_q.delete();
-    forward_due.delete();
-  end
 
   // the synchronous reset takes effect at the first ring clock edge after it asserts
   logic ring_rst_seen_n;
   always @(posedge ring_clk) ring_rst_seen_n <= ring_rst_n;
 
+  // ring clock edges since the reset port fell
+  int port_low_edges = 0;
+  always @(posedge ring_clk) port_low_edges = ring_rst_n_port ? 0 : port_low_edges + 1;
+
   always @(posedge ring_clk) begin
     #1;
     if (!ring_rst_seen_n && ring_out_valid !== 1'b0) begin
       $display("ERROR ring_out_valid high in ring reset");
+      errors++;
+    end
+    if (port_low_edges >= 4 && ring_out_valid !== 1'b0) begin
+      $display("ERROR ring cycle %0d ring_out_valid high %0d edges after the ring reset port fell", ring_cycle,
+               port_low_edges);
       errors++;
     end
     if (ring_out_valid) begin
@@ -112,6 +118,12 @@ module tb_ring;
         void'(forward_due.pop_front());
         forwarded++;
       end
+    end
+    // The node's reset follows the port through the synchronizer, so a packet already in its output
+    // register still leaves, and what is in the input register when the reset reaches it is dropped.
+    if (!ring_rst_n) begin
+      forward_q.delete();
+      forward_due.delete();
     end
   end
 
@@ -137,7 +149,7 @@ module tb_ring;
   endtask
 
   task automatic ring_idle();
-    if (forward_enable && ($urandom % 3) == 0) ring_send(1'b1, other_packet());
+    if (($urandom % 3) == 0) ring_send(1'b1, other_packet());
     else ring_send(1'b0, '0);
   endtask
 
@@ -206,7 +218,6 @@ module tb_ring;
     forwarded = 0;
     responses = 0;
     error_responses = 0;
-    forward_enable = 1'b1;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -292,9 +303,36 @@ module tb_ring;
     expect_read(7'h03, 32'd5, "ECC_CORRECTED");
     expect_write(7'h02, 32'h00000001, "ECC_STATUS clear");
     expect_read(7'h02, 32'h00003ad4, "ECC_STATUS after clear");
-    access(1'b0, 7'h05, 32'd0, r);
+
+    // CREDITS shows the reservations and the owed count and ignores writes
+    expect_read(7'h05, 32'h00002a03, "CREDITS");
+    access(1'b1, 7'h05, 32'hffffffff, r);
+    if (r[39]) begin
+      $display("ERROR write to CREDITS answered with error");
+      errors++;
+    end
+    expect_read(7'h05, 32'h00002a03, "CREDITS after a write");
+    reserved_count = 4'd8;
+    owed_total = 8'hf0;
+    expect_read(7'h05, 32'h0000f008, "CREDITS at full count");
+
+    // requester protocol errors, up to three a cycle, saturate in STATUS 31:24
+    @(negedge clk);
+    requester_errors = 2'd2;
+    @(negedge clk);
+    requester_errors = 2'd1;
+    @(negedge clk);
+    requester_errors = 2'd0;
+    expect_read(7'h01, 32'h03000505, "STATUS protocol errors");
+    @(negedge clk);
+    requester_errors = 2'd3;
+    repeat (90) @(negedge clk);
+    requester_errors = 2'd0;
+    expect_read(7'h01, 32'hff000505, "STATUS protocol errors saturated");
+
+    access(1'b0, 7'h06, 32'd0, r);
     if (!r[39]) begin
-      $display("ERROR unmapped address answered without error");
+      $display("ERROR unmapped address 0x06 answered without error");
       errors++;
     end
     access(1'b1, 7'h17, 32'h5, r);
@@ -385,10 +423,11 @@ module tb_ring;
       read_when_ready(7'h00, value);
     end
 
+    expect_read(7'h01, 32'h00000505, "STATUS protocol errors after the mesh resets");
+
     // ring reset: registers keep their values, forwarding stops and resumes
     expect_write(7'h28, 32'h0badf00d, "BASE_LO 3");
     for (int k = 0; k < 12; k++) begin
-      forward_enable = 1'b0;
       fork
         begin
           ring_send(1'b1, {HN, 1'b1, 1'b0, 1'b0, 7'h28, 32'h0badf00d});
@@ -398,17 +437,12 @@ module tb_ring;
           repeat (k) @(posedge ring_clk);
           @(negedge ring_clk);
           ring_rst_n_port = 1'b0;
-          forward_q.delete();
-          forward_due.delete();
           repeat (16) @(posedge ring_clk);
           ring_rst_n_port = 1'b1;
         end
       join
       repeat (4) @(posedge ring_clk);
-      forward_q.delete();
-      forward_due.delete();
       response_q.delete();
-      forward_enable = 1'b1;
       read_when_ready(7'h28, value);
       if (value != 32'h0badf00d) begin
         $display("ERROR ring reset changed BASE_LO 3 to %h", value);
