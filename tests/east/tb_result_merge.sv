@@ -22,6 +22,10 @@ module tb_result_merge;
   logic                done_valid;
   logic [4:0]          done_entry;
   logic                done_take;
+  logic                credit_valid;
+  logic [6:0]          credit_srcid;
+  logic                credit_busy;
+  logic                retired_bounce;
   logic [15:0]         outstanding = '0;
 
   result_merge dut (
@@ -41,10 +45,14 @@ module tb_result_merge;
     .done_valid   (done_valid),
     .done_entry   (done_entry),
     .done_take    (done_take),
+    .credit_valid (credit_valid),
+    .credit_srcid (credit_srcid),
+    .credit_busy  (credit_busy),
     .tagres_valid (tagres_valid),
     .tagres_data  (tagres_data),
     .req_retired  (req_retired),
-    .retired_seq  (retired_seq)
+    .retired_seq  (retired_seq),
+    .retired_bounce (retired_bounce)
   );
 
   // request results carry a serial number in the TxnID field for checking
@@ -54,6 +62,8 @@ module tb_result_merge;
   // bank and cycle of presentation of every request result not yet out, by serial
   int          result_bank [int];
   int          result_cycle [int];
+  bit          result_bounce [int];
+  logic [3:0]  result_seq [int];
   // SNOOPS_DONE results offered by the tracker, and those taken but not yet out
   int          done_queue [$];
   bit          done_out_pending [32];
@@ -67,6 +77,27 @@ module tb_result_merge;
   int          requests_out;
   int          victims_out;
   int          latency_checks;
+  int          bounces_out;
+  int          done_taken_at [32];
+
+  // CREDIT results: one waits in the guard, and the merge holds one from its take until it leaves
+  int          credit_percent;
+  int          bounce_percent;
+  bit          guard_credit;
+  logic [6:0]  guard_credit_srcid;
+  int          guard_queued_at;
+  int          next_credit_srcid;
+  logic [6:0]  merge_credit_srcid [$];
+  int          merge_credit_taken [$];
+  int          credits_out;
+  int          credits_forced;
+  int          credits_passed_requests;
+  int          credits_behind_dones;
+  int          credits_ahead_of_victims;
+  int          dones_left_at;
+  int          last_credit_waited;
+  int          last_credit_cycle;
+  bit          last_credit_passed;
 
   // per bank pending request results, in stamp order
   int          pending_serial [BANKS][$];
@@ -86,10 +117,11 @@ module tb_result_merge;
   int          decide_percent;
   int          pop_delay;
 
-  function automatic logic [TAGRES_W-1:0] request_word(int s, logic [3:0] q, int bank);
+  function automatic logic [TAGRES_W-1:0] request_word(int s, logic [3:0] q, int bank,
+                                                       logic [3:0] kind = TR_DATA_MEM);
     logic [TAGRES_W-1:0] w;
     w = '0;
-    w[TR_KIND_LO +: 4] = TR_DATA_MEM;
+    w[TR_KIND_LO +: 4] = kind;
     w[TR_BANK_LO +: 2] = 2'(bank);
     w[TR_TXNID_LO +: 12] = 12'(s);
     w[TR_DBID_LO +: 4] = q;
@@ -127,6 +159,8 @@ module tb_result_merge;
         retry_tagres = request_word(serial, next_seq, $urandom % BANKS);
         result_bank[serial] = int'(retry_tagres[TR_BANK_LO +: 2]);
         result_cycle[serial] = cycle;
+        result_bounce[serial] = 1'b0;
+        result_seq[serial] = next_seq;
         order_serial.push_back(serial);
         order_seq.push_back(next_seq);
       end else begin
@@ -142,12 +176,17 @@ module tb_result_merge;
     // bank decisions, oldest first in each bank
     for (int b = 0; b < BANKS; b++) begin
       if (pending_serial[b].size() != 0 && ($urandom % 100) < decide_percent) begin
+        bit bounce;
+        bounce = ($urandom % 100) < bounce_percent;
         res_valid[b] = 1'b1;
         res_request[b] = 1'b1;
         res_seq[b] = pending_seq[b][0];
-        res_tagres[b] = request_word(pending_serial[b][0], pending_seq[b][0], b);
+        res_tagres[b] = request_word(pending_serial[b][0], pending_seq[b][0], b,
+                                     bounce ? TR_BOUNCE : TR_DATA_MEM);
         result_bank[pending_serial[b][0]] = b;
         result_cycle[pending_serial[b][0]] = cycle;
+        result_bounce[pending_serial[b][0]] = bounce;
+        result_seq[pending_serial[b][0]] = pending_seq[b][0];
         order_serial.push_back(pending_serial[b][0]);
         order_seq.push_back(pending_seq[b][0]);
         void'(pending_serial[b].pop_front());
@@ -195,7 +234,21 @@ module tb_result_merge;
     end
     done_valid = done_queue.size() != 0;
     done_entry = done_valid ? 5'(done_queue[0]) : 5'($urandom);
+
+    // the guard queues a CREDIT when none waits in it, at most one in two cycles
+    if (!guard_credit && cycle >= guard_queued_at + 2 && ($urandom % 100) < credit_percent) begin
+      guard_credit = 1'b1;
+      guard_credit_srcid = 7'(next_credit_srcid);
+      guard_queued_at = cycle;
+      next_credit_srcid++;
+    end
+    credit_valid = guard_credit;
+    credit_srcid = guard_credit ? guard_credit_srcid : 7'($urandom);
   endtask
+
+  // A CREDIT taken at the edge of cycle t has waited 16 cycles in the merge at the edge of t + 16, is
+  // chosen at the next edge and is seen on tagres by the check at t + 18.
+  localparam int CREDIT_FORCED_LATENCY = 18;
 
   // a forced result must not leave while a request result of its own bank, already inside the
   // merge when the choice was made, is still to come out
@@ -225,10 +278,73 @@ module tb_result_merge;
           errors++;
         end else begin
           done_out_pending[done_queue[0]] = 1'b1;
+          done_taken_at[done_queue[0]] = cycle;
           void'(done_queue.pop_front());
         end
       end
-      if (tagres_valid) begin
+      if (req_retired && retired_bounce) begin
+        if (tagres_valid) begin
+          $display("ERROR cycle %0d bounce retired with tagres_valid high", cycle);
+          errors++;
+        end
+        if (expected.size() == 0 || !result_bounce[expected[0]] || result_seq[expected[0]] != retired_seq) begin
+          $display("ERROR cycle %0d bounce of seq %0d retired out of order", cycle, retired_seq);
+          errors++;
+        end else begin
+          result_bank.delete(expected[0]);
+          result_cycle.delete(expected[0]);
+          void'(expected.pop_front());
+        end
+        bounces_out++;
+      end else if (req_retired && !tagres_valid) begin
+        $display("ERROR cycle %0d request retired without a tag result", cycle);
+        errors++;
+      end
+      if (tagres_valid && tagres_data[TR_KIND_LO +: 4] == TR_CREDIT) begin
+        logic [TAGRES_W-1:0] w;
+        w = '0;
+        w[TR_KIND_LO +: 4] = TR_CREDIT;
+        w[TR_SRCID_LO +: 7] = merge_credit_srcid.size() != 0 ? merge_credit_srcid[0] : 7'd0;
+        if (merge_credit_taken.size() == 0 || tagres_data != w) begin
+          $display("ERROR cycle %0d CREDIT %h not taken or malformed", cycle, tagres_data);
+          errors++;
+        end else begin
+          int waited;
+          bit passed_request;
+          bit passed_done;
+          bit victim_waiting;
+          waited = cycle - merge_credit_taken[0];
+          // a forced SNOOPS_DONE in the cycle before may take the CREDIT's forced slot
+          if (waited > CREDIT_FORCED_LATENCY + int'(dones_left_at == cycle - 1)) begin
+            $display("ERROR cycle %0d CREDIT out %0d cycles after its take", cycle, waited);
+            errors++;
+          end
+          passed_request = 0;
+          foreach (expected[i]) passed_request |= result_cycle[expected[i]] <= cycle - 2;
+          passed_done = 0;
+          for (int e = 0; e < 32; e++) passed_done |= done_out_pending[e] && done_taken_at[e] <= cycle - 2;
+          if (waited < CREDIT_FORCED_LATENCY && passed_request) begin
+            $display("ERROR cycle %0d CREDIT ahead of a request result before its 16 cycles", cycle);
+            errors++;
+          end
+          if (waited < CREDIT_FORCED_LATENCY && passed_done) begin
+            $display("ERROR cycle %0d CREDIT ahead of a SNOOPS_DONE before its 16 cycles", cycle);
+            errors++;
+          end
+          victim_waiting = 0;
+          for (int b = 0; b < BANKS; b++)
+            victim_waiting |= victim_line[b].size() != 0 && victim_sent_at[victim_line[b][0]] < 0;
+          credits_forced += int'(waited >= CREDIT_FORCED_LATENCY);
+          last_credit_waited = waited;
+          last_credit_cycle = cycle;
+          last_credit_passed = passed_request;
+          credits_passed_requests += int'(passed_request);
+          credits_ahead_of_victims += int'(victim_waiting);
+          void'(merge_credit_srcid.pop_front());
+          void'(merge_credit_taken.pop_front());
+        end
+        credits_out++;
+      end else if (tagres_valid) begin
         if (tagres_data[TR_KIND_LO +: 4] == TR_SNOOPS_DONE) begin
           int e;
           logic [TAGRES_W-1:0] w;
@@ -245,6 +361,8 @@ module tb_result_merge;
           done_out_pending[e] = 1'b0;
           check_not_passed(e / 8, "SNOOPS_DONE");
           dones_out++;
+          dones_left_at = cycle;
+          credits_behind_dones += int'(merge_credit_taken.size() != 0 && merge_credit_taken[0] <= cycle - 2);
         end else if (tagres_data[TR_KIND_LO +: 4] == TR_VICTIM_READ) begin
           int line;
           line = int'(tagres_data[TR_LINE_LO +: 6]);
@@ -260,6 +378,10 @@ module tb_result_merge;
             $display("ERROR cycle %0d unexpected request result", cycle);
             errors++;
           end else begin
+            if (result_bounce[expected[0]]) begin
+              $display("ERROR cycle %0d bounce of serial %0d put on tagres", cycle, expected[0]);
+              errors++;
+            end
             if (int'(tagres_data[TR_TXNID_LO +: 12]) != (expected[0] % 4096)) begin
               $display("ERROR cycle %0d got serial %0d expected %0d", cycle,
                        tagres_data[TR_TXNID_LO +: 12], expected[0]);
@@ -276,13 +398,23 @@ module tb_result_merge;
           requests_out++;
         end
       end
-      // a waiting victim read yields only to a request result or a SNOOPS_DONE, and a waiting
-      // SNOOPS_DONE only to a request result or a forced victim read
-      if (dut.vic_valid && !dut.send_victim && !(dut.send_head || dut.bypass || dut.send_done)) begin
+      // the CREDIT that left in this cycle is off the model before the take is looked at
+      if (credit_valid && !credit_busy) begin
+        if (merge_credit_taken.size() != 0) begin
+          $display("ERROR cycle %0d CREDIT taken while one waits in the merge", cycle);
+          errors++;
+        end
+        merge_credit_srcid.push_back(credit_srcid);
+        merge_credit_taken.push_back(cycle);
+        guard_credit = 1'b0;
+      end
+      // a waiting victim read yields only to a request result, a SNOOPS_DONE or a CREDIT, and a waiting
+      // SNOOPS_DONE only to a request result, a forced victim read or a forced CREDIT
+      if (dut.vic_valid && !dut.send_victim && !(dut.send_head || dut.bypass || dut.send_done || dut.send_credit)) begin
         $display("ERROR cycle %0d victim read idles", cycle);
         errors++;
       end
-      if (dut.dn_valid && !dut.send_done && !(dut.send_head || dut.bypass || dut.send_victim)) begin
+      if (dut.dn_valid && !dut.send_done && !(dut.send_head || dut.bypass || dut.send_victim || dut.send_credit)) begin
         $display("ERROR cycle %0d SNOOPS_DONE idles", cycle);
         errors++;
       end
@@ -292,6 +424,26 @@ module tb_result_merge;
       end
       if (dut.dn_valid && dut.send_victim && !dut.vic_force) begin
         $display("ERROR cycle %0d victim read ahead of a SNOOPS_DONE", cycle);
+        errors++;
+      end
+      // a CREDIT in the merge yields to request results, SNOOPS_DONE and forced victim reads only, and
+      // among forced results it follows the SNOOPS_DONE and goes ahead of the victim read
+      if (merge_credit_taken.size() != 0 && merge_credit_taken[0] <= cycle - 1) begin
+        if (!dut.send_credit && !(dut.send_head || dut.bypass || dut.send_done || dut.send_victim)) begin
+          $display("ERROR cycle %0d CREDIT idles", cycle);
+          errors++;
+        end
+        if (dut.send_victim && !dut.vic_force) begin
+          $display("ERROR cycle %0d victim read ahead of a CREDIT", cycle);
+          errors++;
+        end
+        if (dut.send_victim && cycle - merge_credit_taken[0] >= CREDIT_FORCED_LATENCY - 1) begin
+          $display("ERROR cycle %0d victim read ahead of a forced CREDIT", cycle);
+          errors++;
+        end
+      end
+      if (dut.dn_force && dut.send_credit) begin
+        $display("ERROR cycle %0d CREDIT ahead of a forced SNOOPS_DONE", cycle);
         errors++;
       end
       if ((dut.vic_valid && dut.vic_wait >= 5'd16 && !dut.send_victim)
@@ -368,8 +520,10 @@ module tb_result_merge;
   endtask
 
   task automatic run_phase(string name, int cycles, int load, int decide, int victims, int delay,
-                           int dones = 0);
+                           int dones = 0, int credits = 0, int bounces = 0);
     done_percent = dones;
+    credit_percent = credits;
+    bounce_percent = bounces;
     load_percent = load;
     decide_percent = decide;
     victim_percent = victims;
@@ -385,6 +539,8 @@ module tb_result_merge;
     load_percent = 0;
     victim_percent = 0;
     done_percent = 0;
+    credit_percent = 0;
+    bounce_percent = 0;
     decide_percent = 100;
     for (int i = 0; i < 200; i++) begin
       @(negedge clk);
@@ -404,8 +560,103 @@ module tb_result_merge;
         done_out_pending[e] = 1'b0;
       end
     end
-    $display("%s: requests %0d victims %0d snoops done %0d longest victim wait from head visible %0d",
-             name, requests_out, victims_out, dones_out, max_victim_wait);
+    if (guard_credit || merge_credit_taken.size() != 0) begin
+      $display("ERROR %s: a CREDIT never came out", name);
+      errors++;
+      guard_credit = 1'b0;
+      merge_credit_srcid.delete();
+      merge_credit_taken.delete();
+    end
+    $display("%s: requests %0d victims %0d snoops done %0d credits %0d bounces %0d longest victim wait from head visible %0d",
+             name, requests_out, victims_out, dones_out, credits_out, bounces_out, max_victim_wait);
+  endtask
+
+  // one cycle of the random drivers with their present settings
+  task automatic step();
+    @(negedge clk);
+    bank_pops();
+    watch_heads();
+    drive_cycle();
+  endtask
+
+  task automatic wait_credit_out(output int waited, output int out_cycle);
+    int credits_before;
+    credits_before = credits_out;
+    waited = -1;
+    out_cycle = -1;
+    for (int i = 0; i < 60 && credits_out == credits_before; i++) step();
+    if (credits_out != credits_before) begin
+      waited = last_credit_waited;
+      out_cycle = last_credit_cycle;
+    end
+  endtask
+
+  // CREDIT order against each other kind of result, one case at a time
+  task automatic credit_cases();
+    int waited;
+    int out_cycle;
+    load_percent = 0;
+    victim_percent = 0;
+    done_percent = 0;
+    credit_percent = 0;
+    bounce_percent = 0;
+    decide_percent = 100;
+    repeat (30) step();
+
+    // alone: out two cycles after its take, as a lone request result
+    guard_credit = 1'b1;
+    guard_credit_srcid = 7'h5a;
+    wait_credit_out(waited, out_cycle);
+    if (waited != 2) begin
+      $display("ERROR lone CREDIT out %0d cycles after its take", waited);
+      errors++;
+    end
+    repeat (10) step();
+
+    // beside a SNOOPS_DONE taken in the same cycle: the SNOOPS_DONE first
+    guard_credit = 1'b1;
+    guard_credit_srcid = 7'h21;
+    done_queue.push_back(13);
+    wait_credit_out(waited, out_cycle);
+    if (waited != 3 || dones_left_at != out_cycle - 1) begin
+      $display("ERROR CREDIT beside a SNOOPS_DONE out %0d cycles after its take, SNOOPS_DONE at %0d, CREDIT at %0d",
+               waited, dones_left_at, out_cycle);
+      errors++;
+    end
+    repeat (10) step();
+
+    // beside a victim read taken in the same cycle: the CREDIT first
+    guard_credit = 1'b1;
+    guard_credit_srcid = 7'h33;
+    victim_line[1].push_back(16 + 9);
+    victim_pending_line[16 + 9] = 1'b1;
+    victim_expected_bank[16 + 9] = 1;
+    wait_credit_out(waited, out_cycle);
+    step();
+    if (waited != 2 || victim_sent_at[16 + 9] != out_cycle + 1) begin
+      $display("ERROR CREDIT beside a victim read out %0d cycles after its take, victim read at %0d, CREDIT at %0d",
+               waited, victim_sent_at[16 + 9], out_cycle);
+      errors++;
+    end
+    repeat (10) step();
+
+    // under a result every cycle: forced out after its 16 cycles, ahead of results of every bank
+    guard_credit = 1'b1;
+    guard_credit_srcid = 7'h44;
+    load_percent = 100;
+    wait_credit_out(waited, out_cycle);
+    load_percent = 0;
+    if (waited != CREDIT_FORCED_LATENCY || !last_credit_passed) begin
+      $display("ERROR CREDIT under a full stream out %0d cycles after its take, passing results %0b", waited,
+               last_credit_passed);
+      errors++;
+    end
+    repeat (30) step();
+    if (expected.size() != 0) begin
+      $display("ERROR %0d request results lost around the forced CREDIT", expected.size());
+      errors++;
+      expected.delete();
+    end
   endtask
 
   // fixed latency of a lone result: bank pin in cycle t, tagres in cycle t + 2
@@ -467,6 +718,20 @@ module tb_result_merge;
     done_valid = 1'b0;
     done_entry = '0;
     done_percent = 0;
+    credit_valid = 1'b0;
+    credit_srcid = '0;
+    credit_percent = 0;
+    bounce_percent = 0;
+    guard_credit = 1'b0;
+    guard_queued_at = -2;
+    next_credit_srcid = 0;
+    credits_out = 0;
+    credits_forced = 0;
+    credits_passed_requests = 0;
+    credits_behind_dones = 0;
+    credits_ahead_of_victims = 0;
+    bounces_out = 0;
+    dones_left_at = -1;
     dones_out = 0;
     forced_held_by_own_bank = 0;
     forced_passed_other_bank = 0;
@@ -487,6 +752,10 @@ module tb_result_merge;
     run_phase("heavy load, victims, snoops done", 5000, 90, 80, 30, 2, 20);
     run_phase("bursty decisions, snoops done", 5000, 95, 25, 10, 3, 30);
     run_phase("snoops done only", 2000, 0, 100, 0, 2, 40);
+    run_phase("heavy load, victims, snoops done, credits, bounces", 5000, 90, 80, 30, 2, 20, 30, 10);
+    run_phase("bursty decisions, snoops done, credits, bounces", 5000, 95, 25, 10, 3, 30, 50, 10);
+    run_phase("snoops done and credits only", 2000, 0, 100, 20, 2, 30, 60);
+    credit_cases();
 
     // a victim waits while results flow but never more than 16 cycles once taken, plus the
     // input register and round robin over the four banks
@@ -494,13 +763,19 @@ module tb_result_merge;
       $display("ERROR victim wait %0d", max_victim_wait);
       errors++;
     end
+    $display("credits %0d: forced %0d, passing request results %0d, behind a SNOOPS_DONE %0d, with a victim read waiting %0d; bounces %0d",
+             credits_out, credits_forced, credits_passed_requests, credits_behind_dones, credits_ahead_of_victims,
+             bounces_out);
     if (errors == 0 && requests_out > 10000 && victims_out > 1000 && dones_out > 1000 && latency_checks == 20
-        && forced_held_by_own_bank > 50 && forced_passed_other_bank > 50) begin
+        && forced_held_by_own_bank > 50 && forced_passed_other_bank > 50 && credits_out > 1000
+        && credits_forced > 50 && credits_passed_requests > 50 && credits_behind_dones > 50
+        && credits_ahead_of_victims > 50 && bounces_out > 500) begin
       $display("PASS tb_result_merge (forced results held by their own bank %0d cycles, passing other banks %0d times)",
                forced_held_by_own_bank, forced_passed_other_bank);
     end else begin
-      $display("FAIL tb_result_merge errors %0d requests %0d victims %0d snoops done %0d held %0d passed %0d",
-               errors, requests_out, victims_out, dones_out, forced_held_by_own_bank, forced_passed_other_bank);
+      $display("FAIL tb_result_merge errors %0d requests %0d victims %0d snoops done %0d held %0d passed %0d credits %0d bounces %0d",
+               errors, requests_out, victims_out, dones_out, forced_held_by_own_bank, forced_passed_other_bank,
+               credits_out, bounces_out);
     end
     $finish;
   end
