@@ -5,6 +5,7 @@ module tb_top_smoke;
 
   localparam logic [5:0] HN_ID = 6'd5;
   localparam logic [6:0] REQUESTER = 7'd3;
+  localparam logic [6:0] SECOND_REQUESTER = 7'd5;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -137,6 +138,39 @@ module tb_top_smoke;
     end
   end
 
+  // protocol credits: each RETRY is answered by one CREDIT to its SrcID, in order, five or more cycles later
+  int          retry_cycles [16][$];
+  logic [6:0]  retry_srcid [16];
+  logic [6:0]  credits_granted [$];
+  bit          sent_without_retry [logic [11:0]];
+  bit          retried [logic [11:0]];
+  int          final_results [logic [11:0]];
+
+  always @(negedge clk) begin
+    if (tagres_valid && tagres_data[3:0] == TR_RETRY) begin
+      if (sent_without_retry.exists(tagres_data[22:11]))
+        fail($sformatf("RETRY for %0h, sent with AllowRetry 0", tagres_data[22:11]));
+      retry_cycles[tagres_data[7:4]].push_back(cycle);
+      retry_srcid[tagres_data[7:4]] = tagres_data[10:4];
+      retried[tagres_data[22:11]] = 1'b1;
+    end
+    if (tagres_valid && !(tagres_data[3:0] inside {TR_RETRY, TR_CREDIT, TR_SNOOPS_DONE, TR_VICTIM_READ})) begin
+      if (final_results.exists(tagres_data[22:11])) final_results[tagres_data[22:11]]++;
+      else final_results[tagres_data[22:11]] = 1;
+    end
+    if (tagres_valid && tagres_data[3:0] == TR_CREDIT) begin
+      if (tagres_data[63:11] != '0) fail("CREDIT with fields besides kind and SrcID");
+      if (retry_cycles[tagres_data[7:4]].size() == 0) begin
+        fail("CREDIT without a RETRY waiting for it");
+      end else begin
+        if (cycle - retry_cycles[tagres_data[7:4]][0] < 5) fail("CREDIT less than five cycles after its RETRY");
+        if (tagres_data[10:4] != retry_srcid[tagres_data[7:4]]) fail("CREDIT SrcID differs from its RETRY's");
+        void'(retry_cycles[tagres_data[7:4]].pop_front());
+      end
+      credits_granted.push_back(tagres_data[10:4]);
+    end
+  end
+
   // grants that wait for a CompAck
   logic [4:0] compack_due [$];
 
@@ -186,19 +220,46 @@ module tb_top_smoke;
     line_address = {page, line_offset(page, HN_ID), 6'b0};
   endfunction
 
+  // a first send has AllowRetry 1; only a resend after a CREDIT has it 0
   task automatic send_request(input logic [6:0] opcode, input logic [11:0] txnid,
-                              input logic [47:0] address);
+                              input logic [47:0] address, input logic allow_retry = 1'b1,
+                              input logic [6:0] srcid = REQUESTER);
     if (req_credits == 0) fail("no request credit");
+    if (!allow_retry) begin
+      int granted [$];
+      granted = credits_granted.find_first_index(x) with (x == srcid);
+      if (granted.size() == 0) fail($sformatf("resend of %0h with AllowRetry 0 without a CREDIT", txnid));
+      else credits_granted.delete(granted[0]);
+      sent_without_retry[txnid] = 1'b1;
+    end
     @(negedge clk);
     rxreq_flit = '0;
-    rxreq_flit[REQ_SRCID_LO +: 7] = REQUESTER;
+    rxreq_flit[REQ_SRCID_LO +: 7] = srcid;
     rxreq_flit[REQ_TXNID_LO +: 12] = txnid;
     rxreq_flit[REQ_OPCODE_LO +: 7] = opcode;
     rxreq_flit[REQ_ADDR_LO +: 48] = address;
+    rxreq_flit[REQ_ALLOWRETRY_LO] = allow_retry;
     rxreq_flitv = 1'b1;
     req_credits--;
     @(negedge clk);
     rxreq_flitv = 1'b0;
+  endtask
+
+  // the requester resends a retried request once its CREDIT has come
+  task automatic resend_after_credit(input logic [6:0] opcode, input logic [11:0] txnid,
+                                     input logic [47:0] address, input logic [6:0] srcid = REQUESTER);
+    int waited;
+    waited = 0;
+    while (!(srcid inside {credits_granted}) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(srcid inside {credits_granted})) begin
+      fail($sformatf("no CREDIT for the RETRY of %0h", txnid));
+    end else begin
+      wait (req_credits > 0);
+      send_request(opcode, txnid, address, 1'b0, srcid);
+    end
   endtask
 
   task automatic send_credit_returns();
@@ -447,8 +508,9 @@ module tb_top_smoke;
       fail("held request did not re-enter after the CompAck");
     while (compack_due.size() > 0) send_response(OP_COMPACK, {7'd0, compack_due.pop_front()});
 
-    // a request that meets its line's held request while that one re-enters is not left behind
-    tagres_count = 0;
+    // A request that meets its line's held request while that one re-enters is not left behind. Once
+    // woken it can pass the guard ahead of the older request's decision and be retried by its bank, and
+    // it is then resent after its CREDIT.
     send_request(OP_READSHARED, 12'h0f0, line_address(36'h0_0068_0002));
     repeat (12) @(negedge clk);
     held_dbid = compack_due.pop_front();
@@ -459,13 +521,21 @@ module tb_top_smoke;
     send_request(OP_READSHARED, 12'h0f2, line_address(36'h0_0068_0002));
     repeat (20) @(negedge clk);
     while (compack_due.size() > 0) send_response(OP_COMPACK, {7'd0, compack_due.pop_front()});
+    if (retried.exists(12'h0f2)) begin
+      $display("request behind a re-entering one retried by its bank, resent after its CREDIT");
+      resend_after_credit(OP_READSHARED, 12'h0f2, line_address(36'h0_0068_0002));
+      repeat (20) @(negedge clk);
+      while (compack_due.size() > 0) send_response(OP_COMPACK, {7'd0, compack_due.pop_front()});
+    end
     repeat (20) @(negedge clk);
-    if (tagres_count != 3 || tagres_last[22:11] != 12'h0f2)
-      fail($sformatf("request behind a re-entering one: %0d results", tagres_count));
+    if (!final_results.exists(12'h0f2) || final_results[12'h0f2] != 1 || final_results[12'h0f1] != 1)
+      fail("request behind a re-entering one did not complete once");
     if (dut.held_count != 0) fail("held buffer not empty after the re-entry case");
     while (compack_due.size() > 0) send_response(OP_COMPACK, {7'd0, compack_due.pop_front()});
 
-    // eight allocating requests in an active range fill the held buffer, the ninth is retried
+    // eight allocating requests in an active range fill the held buffer, and the next four, one from this
+    // requester and three from another, are retried. Their CREDITs go round robin and each is answered
+    // by a resend with AllowRetry 0.
     base_line = line_address(36'h0_0070_0000);
     limit_line = line_address(36'h0_0070_0000 + 36'd1023);
     ring_access(1'b1, 7'h20, base_line[37:6], ring_data);
@@ -475,23 +545,46 @@ module tb_top_smoke;
     probes = 0;
     ring_access(1'b1, 7'h24, {1'b1, 29'd0, 2'd3}, ring_data);
     tagres_count = 0;
-    for (int k = 0; k < 9; k++) begin
+    for (int k = 0; k < 12; k++) begin
       wait (req_credits > 0);
-      send_request(OP_READUNIQUE, 12'h0e0 + 12'(k), line_address(36'h0_0070_0000 + 36'(17 * k + 3)));
+      send_request(OP_READUNIQUE, 12'h0e0 + 12'(k), line_address(36'h0_0070_0000 + 36'(17 * k + 3)), 1'b1,
+                   k < 9 ? REQUESTER : SECOND_REQUESTER);
     end
     repeat (12) @(negedge clk);
     if (dut.held_count != 8) fail($sformatf("held count %0d with a full buffer", dut.held_count));
-    if (tagres_count != 1 || tagres_last[3:0] != TR_RETRY || tagres_last[22:11] != 12'h0e8)
-      fail("ninth request was not retried");
+    if (tagres_count != 4 || tagres_last[3:0] != TR_RETRY || tagres_last[22:11] != 12'h0eb)
+      fail("the four requests beyond a full buffer were not retried");
     wait (dut.range_done[2]);
     repeat (40) @(negedge clk);
-    if (tagres_count != 9) fail($sformatf("%0d results after the range, 9 expected", tagres_count));
+    if (tagres_count != 16) fail($sformatf("%0d results after the range, 8 held, 4 RETRY and 4 CREDIT expected", tagres_count));
+    ring_access(1'b0, 7'h05, 32'd0, ring_data);
+    if (ring_data != 32'h00000004) fail($sformatf("CREDITS %08h with four reservations", ring_data));
+    for (int k = 8; k < 12; k++)
+      resend_after_credit(OP_READUNIQUE, 12'h0e0 + 12'(k), line_address(36'h0_0070_0000 + 36'(17 * k + 3)),
+                          k < 9 ? REQUESTER : SECOND_REQUESTER);
+    repeat (30) @(negedge clk);
+    for (int k = 0; k < 12; k++)
+      if (!final_results.exists(12'h0e0 + 12'(k)) || final_results[12'h0e0 + 12'(k)] != 1)
+        fail($sformatf("request %0h did not complete once", 12'h0e0 + 12'(k)));
     if (dut.held_count != 0) fail("held buffer not empty after the range");
     while (compack_due.size() > 0) send_response(OP_COMPACK, {7'd0, compack_due.pop_front()});
+    ring_access(1'b0, 7'h05, 32'd0, ring_data);
+    if (ring_data != 32'h00000000) fail($sformatf("CREDITS %08h after the resends", ring_data));
+    for (int k = 0; k < 16; k++)
+      if (retry_cycles[k].size() != 0) fail($sformatf("%0d RETRY of requester %0d without a CREDIT", retry_cycles[k].size(), k));
 
     ring_access(1'b0, 7'h01, 32'd0, ring_data);
     $display("STATUS %08h", ring_data);
     if (ring_data[2:0] != 3'b111) fail("STATUS init_done and run bits");
+    if (ring_data[31:24] != 8'd0) fail("requester protocol errors counted for a requester that kept the rules");
+
+    // a PCrdReturn without a credit held is a requester protocol error and has no tag result
+    tagres_count = 0;
+    send_request(OP_PCRDRETURN, 12'h0f8, line_address(36'h0_0070_0000));
+    repeat (20) @(negedge clk);
+    if (tagres_count != 0) fail("tag result for a PCrdReturn");
+    ring_access(1'b0, 7'h01, 32'd0, ring_data);
+    if (ring_data[31:24] != 8'd1) fail($sformatf("STATUS %08h after a PCrdReturn without a reservation", ring_data));
 
     // receive side deactivation with every credit returned
     @(negedge clk);
