@@ -153,14 +153,17 @@ top-route: $(call stage_odb,juliaca,route_repair)
 top-final: $(call FINAL_FILES,juliaca) $(BUILD)/juliaca/final/juliaca.gds
 handoff: bank-final bank-views top-final $(TOP_VIEWS)
 
-# pictures of the routed levels from their GDS, routing layers M2 to M7 only
+# pictures of the routed levels from their DEFs, with cell and macro outlines but no wires, and each hardened block
+# drawn from its own DEF: $(1) level, $(2) width in pixels, $(3) macro LEFs, $(4) DEFs of hardened blocks
 define final_picture_rule
-$(BUILD)/$(1)/reports/$(1)_final.png: $(BUILD)/$(1)/final/$(1).gds flow/layout_picture.py FORCE
-	$$(call when_changed,$$@,$(BUILD)/$(1)/final/$(1).gds flow/layout_picture.py,$(2),\
-	  $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/$(1)/final/$(1).gds $(PLATFORM_DIR)/KLayout/asap7.lyp $$@ $(2) 20:30:40:50:60:70)
+$(BUILD)/$(1)/reports/$(1)_final.png: $(BUILD)/$(1)/final/$(1).def $(3) $(4) flow/layout_picture.py FORCE
+	$$(call when_changed,$$@,$(BUILD)/$(1)/final/$(1).def $(3) $(4) flow/layout_picture.py,$(2),\
+	  $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/$(1)/final/$(1).def $$@ --width $(2) --lefs $(TECH_LEF) $(CELL_LEFS) $(3) \
+	    $(if $(4),--blocks $(4)) > $(BUILD)/$(1)/logs/final_picture.log 2>&1)
 endef
-$(eval $(call final_picture_rule,tag_bank,500))
-$(eval $(call final_picture_rule,juliaca,900))
+$(eval $(call final_picture_rule,tag_bank,500,$(LEF_DIR)/fakeram_256x128.lef))
+$(eval $(call final_picture_rule,juliaca,900,$(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_64x256.lef \
+	$(BUILD)/tag_bank/views/tag_bank.lef,$(BUILD)/tag_bank/final/tag_bank.def))
 
 .PHONY: pictures
 pictures: $(BUILD)/tag_bank/reports/tag_bank_final.png $(BUILD)/juliaca/reports/juliaca_final.png
