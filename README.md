@@ -4,7 +4,7 @@ Juliaca-CMO is the tag pipeline of one home node of a 64-node coherent mesh, bui
 
 ![juliaca routed](doc/images/juliaca_final.png)
 
-The picture is the routed top of run R06, routing layers M2 to M7 only, with the four partitions below the band of top-level logic and the M7 straps over everything. It is made by `make pictures` (flow/layout_picture.py); `doc/images/tag_bank_final.png` is the partition.
+The picture shows the routed top of the build of run R14, drawn from the final DEFs without wires, fill, decap or tap cells. The four partitions (blue outlines, each drawn from the partition's own DEF) lie below the band of top-level logic. The SRAMs are orange, six in each partition and the coalescer's two at the east end of the band, and the standard cells are grey. It is made by `make pictures` (flow/layout_picture.py), and `doc/images/tag_bank_final.png` shows the partition alone.
 
 ## RTL freeze
 
