@@ -322,3 +322,126 @@ retry-credit:
 # the top's IR-drop feed points, from its M9 strap settings; the result is committed
 signoff/juliaca.bumps.toml: flow/juliaca.cfg.tcl scripts/bump_sources.py
 	python3 scripts/bump_sources.py flow/juliaca.cfg.tcl $@
+
+# Timing ECO of the 1.2 GHz revision on each level's routed base, everything under build/eco: the base timed at the
+# ECO period on the sign-off command's parasitics, up to four rounds each timed on its own extraction, then the
+# final files, GDS and views. The base's database, constraints and scripts are inputs and stay as they are.
+ECO         := $(BUILD)/eco
+ECO_PERIOD  := 833.3
+ECO_ROUNDS  := 1 2 3 4
+ECO_SCRIPTS := eco/session.tcl eco/classes.tcl flow/common.tcl
+ECO_VIEWS   := $(addprefix $(ECO)/tag_bank/views/,tag_bank.lef tag_bank_ss.lib tag_bank_ff.lib tag_bank_tt.lib)
+eco_round_odb = $(if $(filter 0,$(2)),$(BUILD)/$(1)/final/$(1).odb,$(ECO)/$(1)/round$(2).odb)
+eco_round_spefs = $(if $(filter 0,$(2)),slow $(BUILD)/signoff/$(1).base_slack/parasitics/SS.spef \
+	fast $(BUILD)/signoff/$(1).base_slack/parasitics/FF.spef,slow $(ECO)/$(1)/round$(2).spef fast $(ECO)/$(1)/round$(2).spef)
+eco_step = $(if $(filter 0,$(1)),base,round$(1))
+eco_history = $(foreach k,0 $(filter-out $(1),$(wordlist 1,$(1),$(ECO_ROUNDS))),$(ECO)/$(2)/figures_$(call eco_step,$(k)).tsv)
+eco_env = LEVEL=$(1) ECO_DIR=$(ECO)/$(1) CLK_PERIOD=$(ECO_PERIOD) ECO_VIEWS=$(ECO)/tag_bank/views
+
+# $(1) level, $(2) inputs of the level's timing (the ECO partition's views at the top)
+define eco_rule
+$(BUILD)/signoff/$(1).base_slack/parasitics/SS.spef: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds signoff/$(1).toml FORCE
+	$$(call when_changed,$$@,$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds signoff/$(1).toml,,\
+	  ( signoff run signoff/$(1).toml --only slack -j 4 --out $(BUILD)/signoff/$(1).base_slack \
+	      > $(BUILD)/signoff/$(1).base_slack.log 2>&1; test -s $$@ && test -s $(BUILD)/signoff/$(1).base_slack/parasitics/FF.spef ))
+
+$(BUILD)/signoff/$(1).base_slack/parasitics/FF.spef: $(BUILD)/signoff/$(1).base_slack/parasitics/SS.spef
+	@test -s $$@
+
+$(ECO)/$(1)/figures_base.tsv: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/signoff/$(1).base_slack/parasitics/FF.spef \
+		eco/measure.tcl $(ECO_SCRIPTS) flow/$(1).cfg.tcl constraints/$(1).sdc $(2) FORCE
+	$$(call when_changed,$$@,$(BUILD)/$(1)/final/$(1).odb $(BUILD)/signoff/$(1).base_slack/parasitics/SS.spef \
+	  $(BUILD)/signoff/$(1).base_slack/parasitics/FF.spef eco/measure.tcl $(ECO_SCRIPTS) flow/$(1).cfg.tcl constraints/$(1).sdc $(2),$(ECO_PERIOD),\
+	  ( mkdir -p $(ECO)/$(1)/logs && rm -f $(ECO)/$(1)/base_cells.tsv && \
+	    export $(call eco_env,$(1)) ECO_STEP=base ECO_ODB=$(BUILD)/$(1)/final/$(1).odb \
+	      ECO_SPEFS="$(call eco_round_spefs,$(1),0)" ECO_CELLS=$(ECO)/$(1)/base_cells.tsv && \
+	    $(call layout,eco/measure.tcl,$(ECO)/$(1)/logs/measure_base.log) ))
+
+$(ECO)/$(1)/base_cells.tsv: $(ECO)/$(1)/figures_base.tsv
+	@test -s $$@
+endef
+
+# round $(2) of level $(1), and its measure on its own extraction; $(3) inputs of the level's timing
+define eco_round_rule
+$(ECO)/$(1)/round$(2).odb: $(call eco_round_odb,$(1),$(shell expr $(2) - 1)) $(call eco_history,$(2),$(1)) \
+		$(ECO)/$(1)/base_cells.tsv eco/round.tcl $(ECO_SCRIPTS) flow/$(1).cfg.tcl constraints/$(1).sdc $(3) FORCE
+	$$(call when_changed,$$@,$(call eco_round_odb,$(1),$(shell expr $(2) - 1)) $(call eco_history,$(2),$(1)) \
+	  $(filter %.spef,$(call eco_round_spefs,$(1),$(shell expr $(2) - 1))) $(ECO)/$(1)/base_cells.tsv eco/round.tcl \
+	  $(ECO_SCRIPTS) flow/$(1).cfg.tcl constraints/$(1).sdc $(3),$(ECO_PERIOD),\
+	  ( export $(call eco_env,$(1)) ECO_STEP=round$(2) ECO_ODB=$(call eco_round_odb,$(1),$(shell expr $(2) - 1)) \
+	      ECO_SPEFS="$(call eco_round_spefs,$(1),$(shell expr $(2) - 1))" ECO_CELLS=$(ECO)/$(1)/base_cells.tsv \
+	      ECO_OUT=$(ECO)/$(1)/round$(2) ECO_HISTORY="$(call eco_history,$(2),$(1))" && \
+	    $(call layout,eco/round.tcl,$(ECO)/$(1)/logs/round$(2).log) && \
+	    ! $(call layout_log_faults,$(ECO)/$(1)/logs/round$(2).log) ))
+
+$(ECO)/$(1)/round$(2).spef: $(ECO)/$(1)/round$(2).odb
+	@test -s $$@
+
+$(ECO)/$(1)/figures_round$(2).tsv: $(ECO)/$(1)/round$(2).odb $(ECO)/$(1)/round$(2).spef eco/measure.tcl $(ECO_SCRIPTS) \
+		flow/$(1).cfg.tcl constraints/$(1).sdc $(3) FORCE
+	$$(call when_changed,$$@,$(ECO)/$(1)/round$(2).odb $(ECO)/$(1)/round$(2).spef eco/measure.tcl $(ECO_SCRIPTS) \
+	  flow/$(1).cfg.tcl constraints/$(1).sdc $(3),$(ECO_PERIOD),\
+	  ( export $(call eco_env,$(1)) ECO_STEP=round$(2) ECO_ODB=$(ECO)/$(1)/round$(2).odb \
+	      ECO_SPEFS="$(call eco_round_spefs,$(1),$(2))" && \
+	    $(call layout,eco/measure.tcl,$(ECO)/$(1)/logs/measure_round$(2).log) ))
+endef
+
+# the last round as the level's final files and GDS: $(1) level, $(2) layouts of hardened blocks, $(3) their LEFs
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+ECO_FINAL = $(addprefix $(ECO)/$(1)/final/$(1),.odb .def .v .sdc .spef)
+define eco_final_rule
+$(ECO)/$(1)/final/$(1).odb: $(ECO)/$(1)/round$(ECO_LAST).odb $(ECO)/$(1)/figures_round$(ECO_LAST).tsv eco/final.tcl $(ECO_SCRIPTS) \
+		flow/$(1).cfg.tcl constraints/$(1).sdc FORCE
+	$$(call when_changed,$$@,$(ECO)/$(1)/round$(ECO_LAST).odb eco/final.tcl $(ECO_SCRIPTS) \
+	  flow/$(1).cfg.tcl constraints/$(1).sdc,$(ECO_PERIOD),\
+	  ( export $(call eco_env,$(1)) ECO_ODB=$(ECO)/$(1)/round$(ECO_LAST).odb && \
+	    $(call layout,eco/final.tcl,$(ECO)/$(1)/logs/final.log) ))
+
+$(filter-out %.odb,$(call ECO_FINAL,$(1))): $(ECO)/$(1)/final/$(1).odb
+	@test -s $$@
+
+$(ECO)/$(1)/final/$(1).gds: $(ECO)/$(1)/final/$(1).def flow/stream.py $(2) FORCE
+	$$(call when_changed,$$@,$(ECO)/$(1)/final/$(1).def flow/stream.py $(2),$(GDS_FILES),\
+	  ( cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO)/$(1)/final/asap7.lyt && \
+	    $(call stream,$(ECO)/$(1)/final/$(1).def,$$@,$(1),$(ECO)/$(1)/final/asap7.lyt,$(TECH_LEF) $(CELL_LEFS) $(3),$(GDS_FILES),$(2),$(ECO)/$(1)/logs/stream.log) ))
+endef
+
+# the ECO partition's views, each corner in a session of its own; the abstract must equal the base's
+define eco_view_rule
+$(1): $(ECO)/tag_bank/final/tag_bank.odb $(ECO)/tag_bank/final/tag_bank.spef eco/views.tcl $(ECO_SCRIPTS) \
+		flow/tag_bank.cfg.tcl constraints/tag_bank.sdc constraints/tag_bank_views.sdc FORCE
+	$$(call when_changed,$$@,$(ECO)/tag_bank/final/tag_bank.odb $(ECO)/tag_bank/final/tag_bank.spef eco/views.tcl $(ECO_SCRIPTS) \
+	  flow/tag_bank.cfg.tcl constraints/tag_bank.sdc constraints/tag_bank_views.sdc,$(notdir $(1)) $(ECO_PERIOD),\
+	  ( export $(call eco_env,tag_bank) VIEW=$(notdir $(1)) && \
+	    $(call layout,eco/views.tcl,$(ECO)/tag_bank/logs/view_$(notdir $(1)).log) ))
+endef
+
+$(eval $(call eco_rule,tag_bank,))
+$(foreach k,$(ECO_ROUNDS),$(eval $(call eco_round_rule,tag_bank,$(k),)))
+$(eval $(call eco_final_rule,tag_bank,,$(LEF_DIR)/fakeram_256x128.lef))
+$(foreach view,$(ECO_VIEWS),$(eval $(call eco_view_rule,$(view))))
+$(eval $(call eco_rule,juliaca,$(ECO_VIEWS)))
+$(foreach k,$(ECO_ROUNDS),$(eval $(call eco_round_rule,juliaca,$(k),$(ECO_VIEWS))))
+$(eval $(call eco_final_rule,juliaca,$(ECO)/tag_bank/final/tag_bank.gds,$(LEF_DIR)/fakeram7_64x256.lef $(ECO)/tag_bank/views/tag_bank.lef))
+
+# the ECO record of each level, generated into eco/ and committed
+define eco_record_rule
+eco/$(1)_touched.txt eco/$(1)_record.txt &: $(BUILD)/$(1)/final/$(1).def $(ECO)/$(1)/final/$(1).def \
+		$(ECO)/$(1)/figures_round$(ECO_LAST).tsv eco/record.py signoff/$(1)_eco.toml
+	python3 eco/record.py $(1) $(BUILD)/$(1)/final/$(1).def $(ECO)/$(1)/final/$(1).def $(ECO)/$(1) signoff/$(1)_eco.toml
+endef
+$(foreach level,tag_bank juliaca,$(eval $(call eco_record_rule,$(level))))
+
+.PHONY: eco eco-bank eco-top check-eco-grid check-eco-grid-bad
+eco-bank: $(call ECO_FINAL,tag_bank) $(ECO)/tag_bank/final/tag_bank.gds $(ECO_VIEWS) eco/tag_bank_touched.txt
+	cmp $(BUILD)/tag_bank/views/tag_bank.lef $(ECO)/tag_bank/views/tag_bank.lef
+	@LEVEL=tag_bank tclsh scripts/check_eco_grid.tcl
+eco-top: eco-bank $(call ECO_FINAL,juliaca) $(ECO)/juliaca/final/juliaca.gds eco/juliaca_touched.txt
+	@LEVEL=juliaca tclsh scripts/check_eco_grid.tcl
+eco: eco-bank eco-top
+
+# power grid of each ECO level against its base, and the same check on a planted case
+check-eco-grid:
+	@status=0; for level in tag_bank juliaca; do LEVEL=$$level tclsh scripts/check_eco_grid.tcl || status=1; done; exit $$status
+check-eco-grid-bad:
+	@CHECK_RUN=tclsh scripts/check_cases.sh check_eco_grid
