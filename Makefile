@@ -325,7 +325,7 @@ signoff/juliaca.bumps.toml: flow/juliaca.cfg.tcl scripts/bump_sources.py
 
 # Timing ECO of the 1.2 GHz revision on each level's routed base, everything under build/eco: the base timed at the
 # ECO period on the sign-off command's parasitics, up to four rounds each timed on its own extraction, then the
-# final files, GDS and views. The base's database, constraints and scripts are inputs and stay as they are.
+# best round's final files, GDS and views. The base's database, constraints and scripts are inputs and stay as they are.
 ECO         := $(BUILD)/eco
 ECO_PERIOD  := 833.3
 ECO_ROUNDS  := 1 2 3 4
@@ -386,15 +386,15 @@ $(ECO)/$(1)/figures_round$(2).tsv: $(ECO)/$(1)/round$(2).odb $(ECO)/$(1)/round$(
 	    $(call layout,eco/measure.tcl,$(ECO)/$(1)/logs/measure_round$(2).log) ))
 endef
 
-# the last round as the level's final files and GDS: $(1) level, $(2) layouts of hardened blocks, $(3) their LEFs
+# the best round as the level's final files and GDS: $(1) level, $(2) layouts of hardened blocks, $(3) their LEFs
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 ECO_FINAL = $(addprefix $(ECO)/$(1)/final/$(1),.odb .def .v .sdc .spef)
 define eco_final_rule
-$(ECO)/$(1)/final/$(1).odb: $(ECO)/$(1)/round$(ECO_LAST).odb $(ECO)/$(1)/figures_round$(ECO_LAST).tsv eco/final.tcl $(ECO_SCRIPTS) \
-		flow/$(1).cfg.tcl constraints/$(1).sdc FORCE
-	$$(call when_changed,$$@,$(ECO)/$(1)/round$(ECO_LAST).odb eco/final.tcl $(ECO_SCRIPTS) \
-	  flow/$(1).cfg.tcl constraints/$(1).sdc,$(ECO_PERIOD),\
-	  ( export $(call eco_env,$(1)) ECO_ODB=$(ECO)/$(1)/round$(ECO_LAST).odb && \
+$(ECO)/$(1)/final/$(1).odb: $(foreach k,$(ECO_ROUNDS),$(ECO)/$(1)/round$(k).odb $(ECO)/$(1)/figures_round$(k).tsv) eco/final.tcl \
+		$(ECO_SCRIPTS) flow/$(1).cfg.tcl constraints/$(1).sdc FORCE
+	$$(call when_changed,$$@,$(foreach k,$(ECO_ROUNDS),$(ECO)/$(1)/round$(k).odb $(ECO)/$(1)/figures_round$(k).tsv) eco/final.tcl \
+	  $(ECO_SCRIPTS) flow/$(1).cfg.tcl constraints/$(1).sdc,$(ECO_PERIOD),\
+	  ( export $(call eco_env,$(1)) ECO_ROUNDS="$(ECO_ROUNDS)" && \
 	    $(call layout,eco/final.tcl,$(ECO)/$(1)/logs/final.log) ))
 
 $(filter-out %.odb,$(call ECO_FINAL,$(1))): $(ECO)/$(1)/final/$(1).odb

@@ -1,9 +1,43 @@
 source eco/session.tcl
 
-# the last round's database as the level's final files, written ahead of extraction, which drops the router's patches
+# The round that ends best, each timed on its own extraction: hold met in both modes first, then the worst and
+# total setup slack; of equals the earliest. A round that did not converge is so dropped.
+proc read_figures {file} {
+    set stream [open $file]
+    lassign [split [string trim [read $stream]] \n] header values
+    close $stream
+    set figures {}
+    foreach name [split $header \t] value [split $values \t] {
+        dict set figures $name $value
+    }
+    return $figures
+}
+set best ""
+foreach round $::env(ECO_ROUNDS) {
+    set figures [read_figures $eco/figures_round$round.tsv]
+    set hold 0
+    foreach name {hold_tns_func_fast hold_tns_func_slow hold_tns_shift_fast hold_tns_shift_slow} {
+        if {[dict get $figures $name] >= 0} {
+            incr hold
+        }
+    }
+    set key [list $hold [dict get $figures setup_slow] [dict get $figures setup_tns_slow]]
+    puts "final: round $round, hold met in $hold of 4, setup WNS [lindex $key 1] ps, TNS [lindex $key 2] ps"
+    if {$best eq "" || [lindex $key 0] > [lindex $best 1 0] || ([lindex $key 0] == [lindex $best 1 0]
+            && ([lindex $key 1] > [lindex $best 1 1] || ([lindex $key 1] == [lindex $best 1 1] && [lindex $key 2] > [lindex $best 1 2])))} {
+        set best [list $round $key]
+    }
+}
+set round [lindex $best 0]
+puts "final: round $round is taken"
+set stream [open $eco/reports/final_round.txt w]
+puts $stream "round$round"
+close $stream
+
+# that round's database as the level's final files, written ahead of extraction, which drops the router's patches
 set ::clock_tree_built 1
 read_corners
-read_db $::env(ECO_ODB)
+read_db $eco/round$round.odb
 set final $eco/final
 file mkdir $final
 write_db $final/$level.odb

@@ -10,7 +10,9 @@ open_eco $::env(ECO_ODB) $::env(ECO_SPEFS)
 set block [ord::get_db_block]
 set start_figures [figures]
 
-# hold slack that a faster cell must leave at its output, in ps
+# The passes aim 3 ps past the period, since the round's own extraction of resized and new cells' wires moves
+# slack by a few ps either way. A faster cell must leave 10 ps of hold slack at its output.
+set setup_margin 3.0
 set hold_guard 10.0
 set cell_share 0.03
 set slvt_share 0.35
@@ -99,15 +101,15 @@ proc hold_met {} {
     return 1
 }
 
-# cells that drive a stage of the failing paths, with the sum of their paths' misses; clock cells and macros are
-# left out, and so is a cell whose output has less hold slack than the guard, since a faster cell would take it
+# Cells that drive a stage of the failing paths, and the registers that end them, whose setup time follows
+# their flavour and size, with the sum of their paths' misses. Macros and partitions are left out.
 proc path_cells {} {
     set weights {}
     foreach path_end [failing_ends] {
-        set miss [expr {-[$path_end slack] * 1e12}]
+        set miss [expr {$::setup_margin - [$path_end slack] * 1e12}]
         foreach point [$path_end points] {
             set pin [$point pin]
-            if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+            if {[$pin is_top_level_port] || ([sta::pin_direction $pin] ne "output" && $pin ne [$path_end endpoint])} {
                 continue
             }
             set inst [sta::sta_to_db_inst [$pin instance]]
@@ -237,17 +239,15 @@ proc size_pass {} {
 }
 
 # Repeaters: a net of a failing path whose wire alone takes over the wire cause, driver and load more than
-# 40 um apart, gets a buffer halfway that drives the failing load alone. New nets have no parasitics in this
-# session, so the buffer is judged by the round's extraction and not here.
+# 40 um apart, gets a buffer that drives the failing load alone, a quarter, half or three quarters of the way to
+# it. New nets have no extracted parasitics in this session, so each try is judged with all wires estimated from
+# the placement, and the best one stays if it lowers the total miss.
 set repeater BUFx4_ASAP7_75t_SL
 set repeater_distance 40.0
-proc buffer_pass {} {
-    set added 0
+proc long_wires {} {
+    set wires {}
     set units [$::block getDbUnitsPerMicron]
     foreach path_end [failing_ends] {
-        if {[room] <= 0} {
-            break
-        }
         set previous ""
         foreach point [$path_end points] {
             set pin [$point pin]
@@ -257,17 +257,51 @@ proc buffer_pass {} {
                 lassign [[sta::sta_to_db_pin [lindex $previous 0]] getAvgXY] - driver_x driver_y
                 lassign [[sta::sta_to_db_pin $pin] getAvgXY] - load_x load_y
                 set distance [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($units)}]
-                if {$distance > $::repeater_distance} {
-                    set x [expr {($driver_x + $load_x) / 2.0 / $units}]
-                    set y [expr {($driver_y + $load_y) / 2.0 / $units}]
-                    set buffer [insert_buffer -buffer_cell $::repeater -load_pins [list [get_full_name $pin]] \
-                        -location [list $x $y] -buffer_name eco_repeater -net_name eco_wire]
-                    touch [$::block findInst [get_full_name $buffer]] added
-                    incr added
-                    break
+                set load [get_full_name $pin]
+                if {$distance > $::repeater_distance && ![dict exists $wires $load]} {
+                    dict set wires $load [list $driver_x $driver_y $load_x $load_y]
                 }
             }
             set previous [list $pin $arrival]
+        }
+    }
+    return $wires
+}
+
+proc buffer_pass {} {
+    set added 0
+    set units [$::block getDbUnitsPerMicron]
+    set wires [long_wires]
+    if {[dict size $wires] == 0} {
+        return 0
+    }
+    estimate_parasitics -placement
+    dict for {load points} $wires {
+        if {[room] <= 0} {
+            break
+        }
+        lassign $points driver_x driver_y load_x load_y
+        lassign [slow_setup] tns wns
+        set best ""
+        foreach share {0.25 0.5 0.75} {
+            set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $units}]
+            set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $units}]
+            set buffer [get_full_name [insert_buffer -buffer_cell $::repeater -load_pins [list $load] \
+                -location [list $x $y] -buffer_name eco_repeater -net_name eco_wire]]
+            lassign [slow_setup] new_tns new_wns
+            remove_buffers [list $buffer]
+            if {$new_tns > $tns + 0.1 && $new_wns >= $wns && ($best eq "" || $new_tns > [lindex $best 1])} {
+                set best [list $share $new_tns]
+            }
+        }
+        if {$best ne ""} {
+            set share [lindex $best 0]
+            set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $units}]
+            set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $units}]
+            set buffer [insert_buffer -buffer_cell $::repeater -load_pins [list $load] \
+                -location [list $x $y] -buffer_name eco_repeater -net_name eco_wire]
+            touch [$::block findInst [get_full_name $buffer]] added
+            incr added
         }
     }
     return $added

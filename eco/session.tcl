@@ -106,9 +106,11 @@ proc figures {} {
     return $figures
 }
 
-# worst path of each end that misses setup at the slow corner
+# worst path of each end that misses setup at the slow corner, or comes within the margin (ps) of it
+set setup_margin 0.0
 proc failing_ends {} {
-    sta::find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0
+    sta::find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $::setup_margin
 }
 
 # figures of one step as a table of one row
