@@ -427,8 +427,8 @@ $(eval $(call eco_final_rule,juliaca,$(ECO)/tag_bank/final/tag_bank.gds,$(LEF_DI
 # the ECO record of each level, generated into eco/ and committed
 define eco_record_rule
 eco/$(1)_touched.txt eco/$(1)_record.txt &: $(BUILD)/$(1)/final/$(1).def $(ECO)/$(1)/final/$(1).def \
-		$(ECO)/$(1)/figures_round$(ECO_LAST).tsv eco/record.py signoff/$(1)_eco.toml
-	python3 eco/record.py $(1) $(BUILD)/$(1)/final/$(1).def $(ECO)/$(1)/final/$(1).def $(ECO)/$(1) signoff/$(1)_eco.toml
+		$(ECO)/$(1)/figures_round$(ECO_LAST).tsv eco/record.py
+	python3 eco/record.py $(1) $(BUILD)/$(1)/final/$(1).def $(ECO)/$(1)/final/$(1).def $(ECO)/$(1)
 endef
 $(foreach level,tag_bank juliaca,$(eval $(call eco_record_rule,$(level))))
 

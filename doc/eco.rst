@@ -94,9 +94,11 @@ Checks of the result
    * - logic, ports, pins, pin order, outline, clock tree unchanged
      - ``[frozen]`` of the ECO configuration, against the base's final DEF (the sign-off command reads no database of the layout tool)
    * - cells touched within 3%
-     - the goal ``eco_cells_pct``, ``(cells_added + cells_resized + cells_moved) * 100 / BASE_CELLS``, at most 3.0; ``eco/record.py`` fails when ``BASE_CELLS`` differs from the base
+     - the goal ``eco_cells_pct``, ``(cells_added + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed)``, at most 3.0, where the divisor is the base's placed cells; ``eco/record.py`` also fails over the limit
    * - period
      - the goal ``period_clk_ns`` at most 0.8334
+   * - power and drop at 1.2 GHz
+     - the ECO configurations run the bench's workload with ``+period_ns=0.8333``, since the sign-off command takes power only from a workload at the signed-off period
    * - power grid unchanged
      - ``scripts/check_eco_grid.tcl`` (``make check-eco-grid``) compares every supply wire, via and rectangle of each final DEF with the base's; ``make check-eco-grid-bad`` runs it on a copy of the partition's base with a strap moved and another removed, which must fail
    * - partition abstract unchanged

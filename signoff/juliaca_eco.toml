@@ -125,12 +125,17 @@ reason = "DAT header fields that the block ignores: QoS, TgtID, SrcID, TxnID bit
 start = "build/juliaca/final/juliaca.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
+# the bench's workload at the ECO period, so that power and drop are those of 1.2 GHz
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 [[goal]]
 figure = "period_clk_ns"
 max = 0.8334
 
-# cells added, resized or moved, in percent of the base's 62,957 placed cells (eco/juliaca_record.txt)
+# cells added, resized or moved, in percent of the base's placed cells, which are the ECO's less those added and
+# with those removed
 [[goal]]
 figure = "eco_cells_pct"
-value = "(cells_added + cells_resized + cells_moved) * 100.0 / 62957"
+value = "(cells_added + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed)"
 max = 3.0

@@ -53,12 +53,17 @@ load_ff = 5
 start = "build/tag_bank/final/tag_bank.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
+# the bench's workload at the ECO period, so that power and drop are those of 1.2 GHz
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 [[goal]]
 figure = "period_clk_ns"
 max = 0.8334
 
-# cells added, resized or moved, in percent of the base's 25,423 placed cells (eco/tag_bank_record.txt)
+# cells added, resized or moved, in percent of the base's placed cells, which are the ECO's less those added and
+# with those removed
 [[goal]]
 figure = "eco_cells_pct"
-value = "(cells_added + cells_resized + cells_moved) * 100.0 / 25423"
+value = "(cells_added + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed)"
 max = 3.0
