@@ -216,6 +216,6 @@ Rounds of the top, each timed on its own extraction:
      - 6.1
      - 184
 
-Hold in the shift mode equalled the functional mode's at every step. Round 2 is the final one. The 184 cells, all resized and none moved or added, are 0.29% of the top's cells and 9.7% of its limit, and the SLVT share rose from 15.3% to 15.6%. The partition's rounds made no change, since none of its ends failed.
+Hold in the shift mode equalled the functional mode's at every step. Round 2 is the final one. The 184 cells, all resized and none added, two of them also moved by the legalizer, are 0.29% of the top's cells (0.30% as sign-off counts them, once as resized and once as moved) and 9.7% of its limit, and the SLVT share rose from 15.3% to 15.6%. The partition's rounds made no change, since none of its ends failed.
 
 What bounded each round was the difference between the parasitics that a round works on and its own extraction afterwards: round 1 closed every end on the base's sign-off parasitics and came out 4.9 ps short on its own extraction, and round 2 aimed 3 ps past the period and came out 1.1 ps past it. The flow's extraction reads slower than sign-off's: on the unchanged partition at 833.3 ps it gave 7.5 ps of worst slack where the sign-off parasitics gave 17.4. Of the 184 cells, 45 are registers, launching or capturing, whose flavour sets their clock-to-output and setup times. No repeater was inserted in either round.
