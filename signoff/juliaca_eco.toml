@@ -105,8 +105,8 @@ reason = "bits of the partition's VICTIM_READ result that are tied inside it (ki
 # flit fields that the specification ignores
 [[allow]]
 what = "unread_input"
-names = ["rxreq_flit[0]", "rxreq_flit[1]", "rxreq_flit[2]", "rxreq_flit[3]", "rxreq_flit[4]", "rxreq_flit[5]", "rxreq_flit[6]", "rxreq_flit[7]", "rxreq_flit[8]", "rxreq_flit[9]", "rxreq_flit[10]", "rxreq_flit[37]", "rxreq_flit[38]", "rxreq_flit[39]", "rxreq_flit[40]", "rxreq_flit[41]", "rxreq_flit[42]", "rxreq_flit[43]", "rxreq_flit[44]", "rxreq_flit[45]", "rxreq_flit[88]", "rxreq_flit[89]", "rxreq_flit[90]", "rxreq_flit[91]", "rxreq_flit[92]", "rxreq_flit[93]", "rxreq_flit[94]", "rxreq_flit[95]", "rxreq_flit[96]", "rxreq_flit[97]", "rxreq_flit[98]", "rxreq_flit[99]", "rxreq_flit[100]", "rxreq_flit[101]", "rxreq_flit[102]", "rxreq_flit[103]", "rxreq_flit[104]", "rxreq_flit[105]", "rxreq_flit[106]", "rxreq_flit[107]", "rxreq_flit[108]", "rxreq_flit[109]", "rxreq_flit[110]", "rxreq_flit[111]", "rxreq_flit[112]", "rxreq_flit[113]", "rxreq_flit[114]", "rxreq_flit[115]", "rxreq_flit[116]", "rxreq_flit[117]", "rxreq_flit[118]", "rxreq_flit[119]", "rxreq_flit[120]", "rxreq_flit[121]", "rxreq_flit[122]", "rxreq_flit[123]", "rxreq_flit[124]", "rxreq_flit[125]", "rxreq_flit[126]", "rxreq_flit[127]"]
-reason = "REQ fields that the block ignores: QoS, TgtID, Size, address bits 5:0, NS, AllowRetry, Order, MemAttr, Count and the reserved bits"
+names = ["rxreq_flit[0]", "rxreq_flit[1]", "rxreq_flit[2]", "rxreq_flit[3]", "rxreq_flit[4]", "rxreq_flit[5]", "rxreq_flit[6]", "rxreq_flit[7]", "rxreq_flit[8]", "rxreq_flit[9]", "rxreq_flit[10]", "rxreq_flit[37]", "rxreq_flit[38]", "rxreq_flit[39]", "rxreq_flit[40]", "rxreq_flit[41]", "rxreq_flit[42]", "rxreq_flit[43]", "rxreq_flit[44]", "rxreq_flit[45]", "rxreq_flit[88]", "rxreq_flit[90]", "rxreq_flit[91]", "rxreq_flit[92]", "rxreq_flit[93]", "rxreq_flit[94]", "rxreq_flit[95]", "rxreq_flit[96]", "rxreq_flit[97]", "rxreq_flit[98]", "rxreq_flit[99]", "rxreq_flit[100]", "rxreq_flit[101]", "rxreq_flit[102]", "rxreq_flit[103]", "rxreq_flit[104]", "rxreq_flit[105]", "rxreq_flit[106]", "rxreq_flit[107]", "rxreq_flit[108]", "rxreq_flit[109]", "rxreq_flit[110]", "rxreq_flit[111]", "rxreq_flit[112]", "rxreq_flit[113]", "rxreq_flit[114]", "rxreq_flit[115]", "rxreq_flit[116]", "rxreq_flit[117]", "rxreq_flit[118]", "rxreq_flit[119]", "rxreq_flit[120]", "rxreq_flit[121]", "rxreq_flit[122]", "rxreq_flit[123]", "rxreq_flit[124]", "rxreq_flit[125]", "rxreq_flit[126]", "rxreq_flit[127]"]
+reason = "REQ fields that the block ignores: QoS, TgtID, Size, address bits 5:0, NS, Order, MemAttr, Count and the reserved bits"
 
 [[allow]]
 what = "unread_input"
