@@ -356,7 +356,7 @@ eco_env = LEVEL=$(1) ECO_DIR=$(ECO)/$(1) CLK_PERIOD=$(ECO_PERIOD) ECO_VIEWS=$(EC
 define eco_rule
 $(BUILD)/signoff/$(1).base_slack/parasitics/SS.spef: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds signoff/$(1).toml FORCE
 	$$(call when_changed,$$@,$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds signoff/$(1).toml,,\
-	  ( signoff run signoff/$(1).toml --only slack -j 4 --out $(BUILD)/signoff/$(1).base_slack \
+	  ( rm -rf $(BUILD)/signoff/$(1).base_slack && signoff run signoff/$(1).toml --only slack -j 4 --out $(BUILD)/signoff/$(1).base_slack \
 	      > $(BUILD)/signoff/$(1).base_slack.log 2>&1; test -s $$@ && test -s $(BUILD)/signoff/$(1).base_slack/parasitics/FF.spef ))
 
 $(BUILD)/signoff/$(1).base_slack/parasitics/FF.spef: $(BUILD)/signoff/$(1).base_slack/parasitics/SS.spef

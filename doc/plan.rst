@@ -5,7 +5,7 @@ Juliaca-CMO is the tag pipeline of a home node in the coherent mesh of a server 
 
 The mesh clock is locked to one eighth of the HBM3E pin rate. The first stepping's 9.2 Gb/s stacks give 1.15 GHz (869.6 ps), and the block is frozen and signed off at that rate. A second supplier's 9.6 Gb/s stacks give 1.2 GHz (833.3 ps), which the block reaches as a timing ECO of the frozen database. The kit is ASAP7. The block is planned at about 113,000 placed cells and 26 SRAMs.
 
-What is seen at the ports and registers (flits, link activation, directory rules, tag results, range operations and the register map) is given in the interface specification. This document gives the structure that implements it, and derives the sizes and margins of that structure. The sizes, areas, delays and powers derived here are estimates from the kit's data and the floorplan, and none of them comes from a run yet.
+What is seen at the ports and registers (flits, link activation, directory rules, tag results, range operations and the register map) is given in the interface specification. This document gives the structure that implements it, and derives the sizes and margins of that structure. The sizes, areas, delays and powers derived here are estimates from the kit's data and the floorplan. The measured figures of the routed levels stand beside them in the last section (Planned and measured), each with its run.
 
 Levels, clocks and modes
 ------------------------
@@ -665,7 +665,7 @@ The block has one supply pair, VDD and VSS, and no switched domain.
      - M1 and M2 rails, M3 and M5 straps, M6 straps that are also the partition's supply pins
      - 0.5% of the supply
    * - top
-     - M7 straps joined to the partitions' M6 pins, M8 and M9 mesh fed from bumps: M9 straps of each rail every 40 um under its bumps, M8 straps of each rail every 20 um. The band's rows take the partition's rails and M3 and M5 straps, joined to M7 by via stacks without M6 straps.
+     - M7 straps joined to the partitions' M6 pins, M8 and M9 mesh fed from bumps: M9 straps of each rail every 40 um under its bumps, each as two 2 um fingers 6 um apart, and M8 straps 2 um wide, each rail every 20 um. The band's rows take the partition's rails and M3 and M5 straps, joined to M7 by via stacks without M6 straps.
      - 2.0% of the supply
 
 The limit of 2.5% per rail is shared between the levels because their drops add. A cell in a partition sees the drop of the partition's grid from its M6 pins plus the drop of the top's grid at those pins. The partition takes 0.5%, since its current enters through M6 straps over its whole area and reaches every row within a short path. The top takes 2.0%, since it carries the whole die's current from the bumps.
