@@ -700,3 +700,49 @@ The 1.2 GHz revision
 --------------------
 
 The 1.2 GHz revision is an ECO of the signed-off 1.15 GHz database. The frozen RTL and scripts stay as they are, so the base database can be rebuilt, and the ECO is a script on that database. It may add, resize, swap or move at most 3% of the cells of the partition and 3% at the top. Macros, pins, outline, power grid and scan chains stay fixed. Its sign-off configurations use the same limits as the base, a ``clk`` period of 833.3 ps and a frozen table.
+
+Planned and measured
+--------------------
+
+The figures below are from the routed levels of run R14 (layouts of commit 2621fd0, RTL of commit 67b85cb), from the sign-off command's whole run on the partition in that run, and from the project's own checks on the same layouts. Timing through the SRAMs, power and drop rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - figure
+     - planned
+     - measured
+   * - partition cells, placed (without taps)
+     - 24,000
+     - 23,310 (synthesis 21,234), R14
+   * - top cells, placed (without taps)
+     - 17,000, corrected to about 62,500
+     - 57,722 (synthesis 50,253), R14
+   * - partition utilization
+     - 53%
+     - 52.0%, R14
+   * - partition setup at 869.6 ps, routed
+     - 34.5 ps more than at 833.3 ps
+     - +10.5 ps (sign-off, R14)
+   * - every stage at 833.3 ps, placed
+     - met
+     - partition -1.7 ps, top -10.3 ps (ideal clocks, R14)
+   * - flat timing across the hierarchy at 869.6 ps
+     - met
+     - setup +28.3 ps (SS), hold +9.9 ps (FF), R14
+   * - partition clock insertion, skew
+     - about 200 ps, at most 30 ps
+     - 184.7 ps, 15.9 ps, R14
+   * - SRAM clock lead
+     - 25 to 55 ps, about 40 ps
+     - 38.0 to 48.9 ps, R14
+   * - partition static drop
+     - 0.5%
+     - 0.29% (VSS), R14 (estimate)
+   * - top static drop
+     - 2.0%
+     - VDD 1.71%, VSS 1.57%, R11 (estimate)
+   * - power of the block
+     - 175 to 200 mW
+     - 234 mW on the bench's workload at TT, R08; partition 51.1 mW, R14 (estimates)
