@@ -10,9 +10,10 @@ open_eco $::env(ECO_ODB) $::env(ECO_SPEFS)
 set block [ord::get_db_block]
 set start_figures [figures]
 
-# The passes aim 3 ps past the period, since the round's own extraction of resized and new cells' wires moves
-# slack by a few ps either way. A faster cell must leave 10 ps of hold slack at its output.
-set setup_margin 3.0
+# The passes aim 6 ps past the period: the round's own extraction of resized and new cells' wires moves slack by a
+# few ps either way, and the sign-off command read a partition input path 2.9 ps worse than this script's measure
+# on the same parasitics. A faster cell must leave 10 ps of hold slack at its output.
+set setup_margin 6.0
 set hold_guard 10.0
 set cell_share 0.03
 set slvt_share 0.35
@@ -350,8 +351,8 @@ proc read_figures {file} {
 # the passes, cheapest first, each only while ends still miss
 set counts {swapped 0 sized 0 buffered 0 hold 0}
 set stop ""
-if {[dict get $start_figures failing] == 0 && [hold_met]} {
-    set stop "every end meets setup and hold"
+if {[llength [failing_ends]] == 0 && [hold_met]} {
+    set stop "every end meets setup with the margin, and hold"
 } elseif {![converging]} {
     set stop "the last round did not converge"
 } elseif {[room] <= 0} {
