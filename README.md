@@ -1,86 +1,89 @@
 # Juliaca-CMO
 
-Juliaca-CMO is the tag pipeline of one home node of a 64-node coherent mesh, built in ASAP7. It looks up and updates the LLC and snoop-filter tags of every coherent request in four hardened tag banks, issues the snoops that the directory calls for, gathers dirty lines into memory bursts, and runs up to four address-range clean or invalidate operations in the background. It is taken to sign-off at 1.15 GHz (869.6 ps), and is to be raised to 1.2 GHz (833.3 ps) by timing ECO. The top level `juliaca` holds the links, the range guard and splitter, the merge, the coalescing buffer and the register ring node, and places four copies of the partition `tag_bank`.
+Juliaca-CMO is the tag pipeline of one home node of a 64-node coherent mesh, built in ASAP7. It looks up and updates the LLC and snoop-filter tags of every coherent request in four hardened tag banks, issues the snoops that the directory calls for, gathers dirty lines into memory bursts, and runs up to four address-range clean or invalidate operations in the background. The base revision is signed off at 1.15 GHz (869.6 ps), and a second revision is made for 1.2 GHz (833.3 ps) by timing ECO on the base's routed databases. The top level `juliaca` holds the links, the range guard and splitter, the merge, the coalescing buffer and the register ring node, and places four copies of the partition `tag_bank`.
 
 ![juliaca routed](doc/images/juliaca_final.png)
 
-The picture shows the routed top of the build of run R14, drawn from the final DEFs without wires, fill, decap or tap cells. The four partitions (blue outlines, each drawn from the partition's own DEF) lie below the band of top-level logic. The SRAMs are orange, six in each partition and the coalescer's two at the east end of the band, and the standard cells are grey. It is made by `make pictures` (flow/layout_picture.py), and `doc/images/tag_bank_final.png` shows the partition alone.
+The picture is the routed top of run R14, drawn from the final DEFs by `make pictures` (flow/layout_picture.py): standard cells in grey, SRAMs in orange, partitions outlined in blue, wires and power straps left out. The band of top-level logic runs along the north edge with the coalescer's two SRAMs at its east end, and the four partitions stand below it, each with three stacks of two SRAMs. `doc/images/tag_bank_final.png` is the partition.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3baf851 (the files under `rtl/`). After freeze an RTL change needs a reason from a report, a review or a failing test. CI runs the sign-off command's coverage check from freeze on.
+The RTL (the files under `rtl/`) is frozen at commit 67b85cb. It was opened after the first freeze (commit 3baf851) for three reasons: review case DR-22 with its failing run `make retry-credit` (retry credits), the long paths at 833.3 ps of runs R01 and R02, and the tracker fault DR-35 that a traced bench run showed. After freeze an RTL change needs a reason from a report, a review or a failing test. The retry-credit fix costs about 1,700 cells at the top's synthesis (48,536 to 50,253, against the sign-off ceiling of 51,000) and six registers in the partition.
 
 ## Targets and results
 
-Figures are from the routed levels of run R06 (partition and RTL of commit 3baf851, top of commit 595336e), the sign-off command's whole runs on `tag_bank` (runs R07 and R09) and on `juliaca` (run R08), and the project's own checks on those layouts. See [runs/index.rst](runs/index.rst).
+Base revision, 1.15 GHz: layouts of commit 2621fd0, RTL and bench of commit 39729d3, whole sign-off runs R14 (`tag_bank`) and R15 (`juliaca`), and the project's own checks on the same layouts. See [runs/index.rst](runs/index.rst).
 
-**`tag_bank` is signed off**: SIGNOFF PASS in run R09 (layout and RTL of commit 3baf851, bench of commit 2481fdb). **`juliaca` is not**: in its whole run R08 every check passed but the static IR drop on VDD, which stands in `signoff/pending`, and the levels check, which passes since run R09.
+**`tag_bank` is signed off** (SIGNOFF PASS, run R14). **`juliaca` is not yet signed off in this round**: its whole run R15 on the same layouts was still running when these figures were set, and each of its checks that had ended had passed (lock, size, placement, structure, design, grid, crossings, equiv, bench, macros, coverage, lvs, electrical, parasitics, slack, corners, power, rtl, ir, gatesim, routing); DRC, mutants and the timing-constraint checks had not ended.
 
-| target | specification | measured | source |
+| target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, frozen | 869.6 ps, slow corner, 5% OCV, 25 ps setup uncertainty | setup WNS tag_bank +28.4 ps, juliaca +11.4 ps (sign-off); flat +13.3 ps | R07, R08, R06 |
-| hold | 8 ps uncertainty, at every corner | tag_bank +8.4 ps, juliaca +9.3 ps (sign-off); flat +9.7 ps (FF) | R07, R08, R06 |
-| mesh clock, after ECO | 833.3 ps | not run on the routed levels; at placement tag_bank +18.3 ps, juliaca -17.3 ps | R02 |
-| port budgets | west 40%, east 45%, ring 2 ns | in the SDC; the sign-off command's sdc and constrained checks pass at both levels | R07, R08 |
-| fixed latency | at most 8 cycles | 8 cycles (`FIGURE req_latency_cycles 8`) | R08 |
-| sweep rate | at least 3,900 probes per 1,000 cycles | 3,997 | R08 |
-| SLVT share | at most 35% of cells | tag_bank 9.8%, juliaca 11.5% | R06 |
-| outline | about 1.4 wide to tall | 448.2 x 318.4 um, 1.41 | R06 |
-| partition utilization | 53% | 52.2% (own check), 52.6% (sign-off) | R06, R07 |
-| channels between partitions | at most 12 um | 6 um | R06 |
-| routing layers | partition M6, top M7 | routed on M2 to M6 and M2 to M7 | R07, R08 |
-| clock tree | partition insertion near 200 ps, skew within 30 ps, SRAMs 25 to 55 ps early | 182 ps, 21 ps, SRAMs 30 to 44 ps early; partition registers 4 to 20 ps after the top's | R06 |
-| static IR drop | 2.5% per rail (0.5% partition, 2.0% top) | partition 0.26%; top VDD 2.24%, VSS 1.87% (1.71% and 1.57% with the grid of run R10, not yet taken in) | R07, R08, R10 |
-| power | none | 234 mW on the bench's workload at TT (partition 51.0 mW each) | R08 |
-| coverage | 90% of lines and branches | 99.0% and 98.0% (top's configuration); 99.2% and 97.8% (partition's) | R08, R09 |
-| mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | R08, R09 |
-| DRC, LVS | no class of error beyond a stock block's | pass at both levels | R07, R08 |
-| ECO | at most 3% of cells per level | not started | |
-| size | about 113,000 placed cells, 26 SRAMs | 164,222 placed cells (4 x 25,423 + 62,530), 139,074 logic cells, 26 SRAMs | R07, R08 |
+| mesh clock, base | 869.6 ps, slow corner, 5% OCV, 25 ps setup uncertainty | setup WNS tag_bank +10.5 ps, juliaca passed (R15, figure not yet read) (sign-off); flat +28.3 ps | R14, R15 |
+| hold | 8 ps uncertainty, every corner | tag_bank +11.6 ps, juliaca passed (R15) (sign-off); flat +9.9 ps (FF) | R14, R15 |
+| mesh clock, 1.2 GHz revision | 833.3 ps by ECO, at most 3% of cells per level | partition: ECO of 129 cells (0.5% of 24,497), setup +6.2 ps and hold +7.0 ps on its own extraction; its sign-off run was still running. Top: not yet made | R16 |
+| every stage meets 833.3 ps when placed | plan | tag_bank -1.7 ps, juliaca -10.3 ps at placement (ideal clocks) | R14 |
+| port budgets | west 40%, east 45%, ring 2 ns, partition 70/30 | in the SDC; sign-off sdc and constrained checks pass | R14, R15 |
+| fixed latency | at most 8 cycles | 8 cycles | R14 |
+| sweep rate | at least 3,900 probes per 1,000 cycles | 3,997 | R14 |
+| SLVT share | at most 35% of cells | tag_bank 9.8%, juliaca 8.1% | R14 |
+| die area | tag_bank at most 24,800 um2, juliaca at most 143,000 um2 | 24,748 um2 (105.6 x 234.36 um), 142,699 um2 (448.2 x 318.4 um) | R14, R15 |
+| partition utilization | 53% | 52.0% | R14 |
+| clock tree | partition insertion near 200 ps, skew within 30 ps, SRAMs 25 to 55 ps early | 184.7 ps, 15.9 ps, SRAMs 38 to 49 ps early; partition registers 5 to 17 ps after the top's | R14 |
+| static IR drop | 0.5% in a partition, 2.0% at the top | partition 0.29%; top passed in R15 (VDD 1.71%, VSS 1.57% on the same grid in R11) | R14, R15 |
+| power | none | partition 51.1 mW (top's workload, TT); block passed in R15 (each partition at 51.1 mW) | R14, R15 |
+| coverage | 90% of lines and branches | partition 99.7%, 98.4%; top passed in R15 | R14, R15 |
+| mutants | 85% of all, 70% of control | partition 28 of 30 (1 more proved equivalent), 20 of 20; top not yet ended in R15 | R14, R15 |
+| DRC, LVS | no class of error beyond a stock block's | partition pass; top LVS passed in R15, DRC not yet ended (the same grid passed DRC in R11) | R14, R15 |
+| size | about 113,000 placed cells and 26 SRAMs (plan's corrected figure about 164,000) | 150,962 placed cells (4 x 23,310 + 57,722), 26 SRAMs; synthesis 21,234 and 50,253 | R14 |
 
-The top is far above its estimate of 17,000 cells, mainly in the coalescing buffer's line addresses, the range guard's compares, about 4,700 hold buffers and one inverter for each flop (run R01 gives the breakdown).
+The top is far above its first estimate of 17,000 cells, mainly in the coalescing buffer's line addresses, the range guard's compares, the hold buffers on the west inputs and one inverter for each flop (runs R01 and R02).
 
 ## Status
 
-Closed: the partition's sign-off (run R09), the specification (doc/), the protocol models (`make model`), the full RTL of both levels (frozen), the testbench (ten runs, all passing in about 24 s), constraints of both modes, the flow from RTL to GDS and views at both levels, scan chains with their shift simulation, the four-state reset simulation, flat timing across the hierarchy, the clock budget check, the reset timing check, the floorplan and scan target check, and the equivalence of the stitched partition with its RTL. The six cases of the second design review are recorded in doc/design_review.rst (DR-18 to DR-23): two were already handled, three were fixed, one is open.
+Closed: the partition's sign-off (run R14), the retry credits (review case DR-22 and its review DR-24 to DR-34, with the protocol models extended and the bench runs `retry_credit`, `retry_rounds` and `retry_bank` among the sign-off runs), the tracker fault DR-35, the long paths of runs R01 and R02 (run R12), the top's static drop with M9 fingers under each bump (run R11), the timing views of both levels, the flow from RTL to GDS and views at both levels, and the project's own checks listed below.
 
-Open, with figures in `signoff/pending`: the top's static drop on VDD (2.24% against 2.0%; a grid that passes is in run R10 but has had no DRC run), and the open review case DR-22 (`make retry-credit`). Also open: a whole run of the top after run R09 (its other checks passed in R08, and its levels check passes on its own since R09), the block's own timing models, and the 1.2 GHz ECO.
+Open:
+- The top's whole sign-off run R15 had not ended when these figures were set.
+- The 1.2 GHz revision: the partition's ECO is made and its sign-off run was still running; the top's ECO, its sign-off, and `make eco` as one command have not been run on this base (both were run on the base before this round's RTL change, run R13).
+- `make signoff` has not been run as one command from a clean clone in this round. Each of its steps was run on the layouts of run R14.
+- The planted case `reset_rx_credit_valid` of `make reset-sim-bad` no longer fails. The simulator takes `if (!rst_n)` with an unknown reset as false in the two cycles before the reset synchronizer's plain stages settle, so a flop whose reset is removed loads a known 0 from its logic and the four-state check sees nothing. The case stays in as a listed miss; the other two planted cases fail as planted.
 
 Known weaknesses:
-- DR-22: the block ignores AllowRetry and has no result that tells the response side when a retried request will be accepted, so a request resent with AllowRetry 0 can be retried again (`make retry-credit` fails). The bank's own RETRY (DR-18) has the same gap.
-- A request that re-enters right after its line's tracker entry completes can still get a RETRY from its bank, whose record of outstanding lines lags the tracker by a few cycles (safe, not in the specification, not analysed further).
-- The top's own timing models are not built; the chip times the block flat.
-- The bench's reference model counts corrected ECC errors for request results only, not for probes, so a run that injected an error into a set that a sweep later probes would fail the end-of-run ECC check on correct RTL. No run does that now.
-- Drawn mutants that survive at the top and that a test could catch: the line-busy flag of bank 3, the merge's round-robin pick, range probe bookkeeping in the range tracker, and the marking of a tracker entry for a range; three more are argued unobservable (two lost resets of valid flags, one clock-gate enable held on).
-- One drawn partition mutant survives (a snoop-filter way choice that only an uncorrectable way 8 changes): its effect reaches only partition outputs that the top reads while their valid is low, so it is argued unobservable at the ports, without a proof.
-
-CI passed on a clean clone of commit 62e1ac3 (9 passed, 0 failed, 24 minutes), with coverage among its checks.
+- At placement with ideal clocks, neither level meets 833.3 ps after the retry credits joined the long-path fixes (partition -1.7 ps in its decision stage, top -10.3 ps in the coalescer's bank compare and -2.0 ps in the guard's verdict), against +1.1 ps and +17.8 ps with the long-path fixes alone (run R12). The same logic moved by up to 30 ps between placements. The ECO recovers it by threshold swaps and sizing.
+- The partition's worst routed path is a request input through about 115 ps of hold buffers into its input queue (+10.5 ps at 869.6 ps), a class that loses about 11 ps at 833.3 ps.
+- Mutant survivors: at the partition, `bank_decide.sv:206` (a snoop-filter way choice that only an uncorrectable way 8 changes, argued unobservable at the ports) and `bank_check.sv:248` (one bit of the code word that the rewrite writes into SRAM 3, which the next read corrects, so it shows only in `ECC_CORRECTED`, and no run reads that count after such a rewrite). The top's survivors of this RTL are not yet known.
+- Under continuous guard RETRYs that name its bank, a SNOOPS_DONE can wait in the merge without bound. This was not analysed.
+- The protocol models leave out the round-robin order of credits, the owed-count limit, PCrdReturn and a mesh reset with credits outstanding; the bench covers them.
+- The SRAMs have typical timing views only, so timing, power and drop figures through them are estimates.
 
 ## Building and testing
 
-The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`. The function checks run beside the layout steps, which share nothing with them, and the early run of the top needs the partition routed for its views. Each step's log is in `build/ci/`.
+The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and mutants checks on the top beside the layout steps, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`.
 
 | target | what |
 |---|---|
 | `make bank-place`, `make top-place` | synthesis through detailed placement of one level, with reports at 869.6 and 833.3 ps and a picture |
 | `make bank-views` | the partition's abstract and timing views for the top |
-| `make bank-final`, `make top-final`, `make handoff` | clock tree, routing, GDS and views of each level |
+| `make bank-final`, `make top-final`, `make handoff` | clock tree, routing, GDS, abstracts and timing views (SS, TT, FF) of both levels |
+| `make eco` | the 1.2 GHz revision: timing ECO of both routed levels, with GDS, views and the ECO record |
 | `make pictures` | pictures of both routed levels |
 | `make equivalence` | the stitched partition against its RTL |
 | `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | scan shift through all 24 chains; four-state reset simulation of the RTL and of the netlists |
 | `make flat-timing`, `make check-clocks`, `make check-resets` | flat timing across the hierarchy; clock tree against the plan's budgets; reset entry and reset-tree timing |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make unit` | unit testbenches of the partition, the east units and the top |
-| `make retry-credit` | the bench's run of retried requests and their credits (`test=retry_credit`), alone; the sign-off bench runs it too |
+| `make retry-credit` | the bench's retry-credit run alone |
 | `make model` | the protocol models, outside CI (Debian package `rumur`) |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on each level and the project's own checks, each with its planted-fault case, outside CI |
+| `make signoff` | every level rebuilt to GDS, both revisions, the sign-off command on each configuration and the project's own checks, each with its planted-fault case, outside CI |
 
-The sign-off command `signoff` must be installed; it is the project's sign-off and is configured in `signoff/`, with open items in `signoff/pending`. The synthesis, layout, simulation and equivalence tools, their versions and which step each runs are in [tools/README.rst](tools/README.rst). The build folder `build/` may be a link to a cache folder. `signoff/juliaca.bumps.toml` is generated by `scripts/bump_sources.py` (`make signoff/juliaca.bumps.toml`) and committed.
+The sign-off command `signoff` must be installed; it is the project's sign-off and is configured in `signoff/` (base and ECO configuration of each level), with open items in `signoff/pending`. The synthesis, layout, simulation and equivalence tools, their versions and which step each runs are in [tools/README.rst](tools/README.rst). The build folder `build/` may be a link to a cache folder. `signoff/juliaca.bumps.toml` is generated by `scripts/bump_sources.py` (`make signoff/juliaca.bumps.toml`) and committed.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the plan, with the pipeline, budgets, floorplan, clocking, power and DFT
-- [doc/interface.rst](doc/interface.rst): ports, flits, directory rules, tag results, ranges and registers
+- [doc/plan.rst](doc/plan.rst): the plan, with the pipeline, budgets, floorplan, clocking, power and DFT, and measured figures beside the planned ones
+- [doc/interface.rst](doc/interface.rst): ports, flits, directory rules, tag results, retries and protocol credits, ranges and registers
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each
+- [doc/models.rst](doc/models.rst): the protocol models
+- [doc/eco.rst](doc/eco.rst): the timing ECO of the 1.2 GHz revision
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [runs/index.rst](runs/index.rst): the table of runs and their records
