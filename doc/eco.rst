@@ -53,7 +53,7 @@ Each measure writes ``build/eco/LEVEL/reports/classes_STEP.rpt``. The class of a
 A round
 -------
 
-A round stops at once when every end meets setup and hold, when the round before cut the total negative slack by less than a tenth and the worst slack by less than 1 ps, or when the cell limit is reached. Otherwise it runs these passes in order, each only while ends still come within 3 ps of the period:
+A round stops at once when every end meets setup with 6 ps to spare and meets hold, when the round before cut the total negative slack by less than a tenth and the worst slack by less than 1 ps, or when the cell limit is reached. Otherwise it runs these passes in order, each only while ends still come within 6 ps of the period:
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ A round stops at once when every end meets setup and hold, when the round before
      - threshold swaps are taken back, latest first, while an end misses hold
      -
 
-The 3 ps margin allows for the round's own extraction of the wires of resized and new cells. A swap keeps the cell's footprint and pins, so its wires stay as they are. After the passes the fill is removed, every untouched cell is locked, the changed cells are legalized, the touched nets are routed again (incremental global route, then detailed route), the rows are filled, and the database is extracted. The measure of the round runs in a session of its own on that extraction.
+The 6 ps margin allows for the round's own extraction of the wires of resized and new cells, and for the sign-off command reading a path a few ps worse than the round's measure on the same parasitics (2.9 ps on the partition's worst input path of the closed base, run R16). A swap keeps the cell's footprint and pins, so its wires stay as they are. After the passes the fill is removed, every untouched cell is locked, the changed cells are legalized, the touched nets are routed again (incremental global route, then detailed route), the rows are filled, and the database is extracted. The measure of the round runs in a session of its own on that extraction.
 
 The final step takes the round that ends best: hold met in both modes first, then the worst and the total setup slack, the earliest of equals. A round that made things worse is so dropped.
 
