@@ -28,6 +28,10 @@ R12   tag_bank 79de0eb       placement    +35.5 (0)      +1.1 (0)       \-     \
 R12   juliaca  79de0eb       placement    +54.1 (0)      +17.8 (0)      \-     \-       \-    55,909           79.5%
 R14   tag_bank 2621fd0       placement    \-             -1.7 (-1.7)    \-     \-       \-    23,310           52.0%
 R14   tag_bank 2621fd0       sign-off     +10.5 (0)      \-             +11.6  22       0     23,310           52.0%
+R14   juliaca  2621fd0       placement    \-             -10.3 (-13.9)  \-     \-       \-    57,722           80%
+R15   juliaca  2621fd0       sign-off     +17.9 (0)      -18.6 (-25.9)  +8.6   1,604    0     57,722           80%
+R16   tag_bank 2621fd0       ECO          \-             +6.3 (0)       +6.5   \-       0     23,310           52.5%
+R16   juliaca  2621fd0       ECO          \-             -0.0 (-0.0)    +9.9   \-       0     57,722           80%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -47,4 +51,7 @@ Records
    r10_top_grid_experiment
    r11_top_grid
    r12_long_paths
+   r13_eco_trial
    r14_signoff_tag_bank
+   r15_signoff_juliaca
+   r16_eco_closed_base

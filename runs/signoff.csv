@@ -1,19 +1,19 @@
 name,figure,value
 juliaca,bench_req_latency_cycles,8
 juliaca,bench_sweep_probes_per_kcycle,3997
-juliaca,cell_area_um2,9436
+juliaca,cell_area_um2,9832.29
 juliaca,core_area_um2,34032.6
 juliaca,die_area_um2,142699
-juliaca,excepted_endpoints,5180
+juliaca,excepted_endpoints,5446
 juliaca,exceptions,10
-juliaca,hold_slack_ns,0.009342
+juliaca,hold_slack_ns,0.008643
 juliaca,max_delays_ns,14.8696
 juliaca,period_ns,0.8696
-juliaca,power_mw,234.185
-juliaca,setup_slack_ns,0.01139
-juliaca,synth_cells,48485
-juliaca,timed_endpoints,51236
-juliaca,wire_length_um,1.09308e+06
+juliaca,power_mw,234.925
+juliaca,setup_slack_ns,0.017862
+juliaca,synth_cells,50247
+juliaca,timed_endpoints,52376
+juliaca,wire_length_um,1.09146e+06
 tag_bank,bench_req_latency_cycles,8
 tag_bank,bench_sweep_probes_per_kcycle,3997
 tag_bank,cell_area_um2,3688.57
@@ -28,3 +28,18 @@ tag_bank,setup_slack_ns,0.010491
 tag_bank,synth_cells,21234
 tag_bank,timed_endpoints,19574
 tag_bank,wire_length_um,233053
+tag_bank_eco,bench_req_latency_cycles,8
+tag_bank_eco,bench_sweep_probes_per_kcycle,3997
+tag_bank_eco,cell_area_um2,3688.57
+tag_bank_eco,core_area_um2,23291.5
+tag_bank_eco,die_area_um2,24748.4
+tag_bank_eco,eco_cells_pct,0.526595
+tag_bank_eco,excepted_endpoints,0
+tag_bank_eco,exceptions,1
+tag_bank_eco,hold_slack_ns,0.006529
+tag_bank_eco,period_ns,0.8333
+tag_bank_eco,power_mw,52.2273
+tag_bank_eco,setup_slack_ns,0.00634
+tag_bank_eco,synth_cells,21234
+tag_bank_eco,timed_endpoints,19574
+tag_bank_eco,wire_length_um,233048
