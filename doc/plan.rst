@@ -704,7 +704,7 @@ The 1.2 GHz revision is an ECO of the signed-off 1.15 GHz database. The frozen R
 Planned and measured
 --------------------
 
-The figures below are from the routed levels of run R14 (layouts of commit 2621fd0, RTL of commit 67b85cb), from the sign-off command's whole run on the partition in that run, and from the project's own checks on the same layouts. Timing through the SRAMs, power and drop rest on the SRAMs' typical-only views and are estimates.
+The figures below are from the routed levels of run R14 (layouts of commit 2621fd0, RTL of commit 67b85cb), from the sign-off command's whole runs on them (R14 for the partition, R15 for the top), from the ECO of run R16, and from the project's own checks on the same layouts. Timing through the SRAMs, power and drop rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -740,9 +740,21 @@ The figures below are from the routed levels of run R14 (layouts of commit 2621f
    * - partition static drop
      - 0.5%
      - 0.29% (VSS), R14 (estimate)
+   * - top setup at 869.6 ps, routed
+     - met
+     - +17.9 ps (sign-off, R15)
+   * - hold at FF, routed
+     - met with 8 ps uncertainty
+     - partition +11.6 ps (R14), top +8.6 ps (R15)
    * - top static drop
      - 2.0%
-     - VDD 1.71%, VSS 1.57%, R11 (estimate)
+     - VDD 1.72%, VSS 1.57%, R15 (estimate)
    * - power of the block
      - 175 to 200 mW
-     - 234 mW on the bench's workload at TT, R08; partition 51.1 mW, R14 (estimates)
+     - 234.9 mW on the bench's workload at TT, R15; partition 51.1 mW, R14 (estimates)
+   * - 1.2 GHz revision, partition
+     - 833.3 ps within 3% of cells
+     - setup +6.3 ps, hold +6.5 ps, 129 cells resized (0.53%), sign-off R16
+   * - 1.2 GHz revision, top
+     - 833.3 ps within 3% of cells
+     - -18.6 ps on the base, -0.0 ps at one end after 49 cells resized (0.07%), own extraction, R16
