@@ -17,12 +17,12 @@ Limits
      - ``juliaca``
    * - cells added, resized or moved
      - at most 3% of the level's placed cells
-     - 762 of 25,423
-     - 1,888 of 62,957
+     - 734 of 24,497
+     - 1,988 of 66,274
    * - SLVT cells
      - at most 35% of the level's placed cells
-     - 8,898
-     - 22,034
+     - 8,573
+     - 23,195
    * - fixed
      - macros, pins, outline, power grid, scan chains, clock tree
      -
@@ -32,7 +32,7 @@ Limits
      -
      -
 
-A placed cell is a standard cell other than a tap, filler or decap. The partition's limit applies once, to the partition that is placed four times, and the top's limit to the top's own cells. The counts in the table are those of the base of run R13 and follow the base.
+A placed cell is a standard cell other than a tap, filler or decap. The partition's limit applies once, to the partition that is placed four times, and the top's limit to the top's own cells. The counts in the table are those of the closed base of run R16 (placed cells as the sign-off command counts them, taps included) and follow the base.
 
 Steps
 -----
@@ -219,3 +219,9 @@ Rounds of the top, each timed on its own extraction:
 Hold in the shift mode equalled the functional mode's at every step. Round 2 is the final one. The 184 cells, all resized and none added, two of them also moved by the legalizer, are 0.29% of the top's cells (0.30% as sign-off counts them, once as resized and once as moved) and 9.7% of its limit, and the SLVT share rose from 15.3% to 15.6%. The partition's rounds made no change, since none of its ends failed.
 
 What bounded each round was the difference between the parasitics that a round works on and its own extraction afterwards: round 1 closed every end on the base's sign-off parasitics and came out 4.9 ps short on its own extraction, and round 2 aimed 3 ps past the period and came out 1.1 ps past it. The flow's extraction reads slower than sign-off's: on the unchanged partition at 833.3 ps it gave 7.5 ps of worst slack where the sign-off parasitics gave 17.4. Of the 184 cells, 45 are registers, launching or capturing, whose flavour sets their clock-to-output and setup times. No repeater was inserted in either round.
+
+The closed base
+---------------
+
+Run R16 ran the stage on the base closed in run R14. At 833.3 ps on the base's sign-off parasitics the partition kept +2.5 ps and the top missed by 18.6 ps at two ends, both from a partition's ``wb_tagres`` output into the merge's victim-read register. The partition's rounds resized 129 cells and its revision passed sign-off (setup +6.3 ps, hold +6.5 ps). The top's rounds resized 49 cells and left one end, the guard's verdict path, less than 0.05 ps short on its own extraction, with every cell on it already SLVT. That end needs useful skew or cloning, which the script does not have, and the top's ECO configuration has not been run on it.
+
