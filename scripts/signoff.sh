@@ -32,6 +32,13 @@ step handoff make handoff
 step signoff-tag_bank signoff run signoff/tag_bank.toml -j 4
 step signoff-juliaca signoff run signoff/juliaca.toml -j 4
 
+# the 1.2 GHz revision, made by timing ECO on the base's routed databases, and its sign-off
+step eco make eco
+step signoff-tag_bank_eco signoff run signoff/tag_bank_eco.toml -j 4
+step signoff-juliaca_eco signoff run signoff/juliaca_eco.toml -j 4
+step check-eco-grid make check-eco-grid
+step check-eco-grid-bad make check-eco-grid-bad
+
 # the project's own checks, each with its planted faults
 step equivalence make equivalence
 step scan-sim make scan-sim
@@ -48,6 +55,7 @@ step check-resets-bad make check-resets-bad
 step retry-credit make retry-credit
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
+step unit make unit
 
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
 echo "${passed} passed, ${failed} failed"
