@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
+Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. R13 is a trial of the timing ECO on the pre-closure base, timed at 833.3 ps only. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
 
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 run   level    source        stage        WNS 869.6 ps   WNS 833.3 ps   hold   overflow DRC   cells            utilization
@@ -21,6 +21,8 @@ R07   tag_bank 3baf851       sign-off     +28.4 (0)      \-             +8.4   0
 R08   juliaca  595336e       sign-off     +11.4 (0)      \-             +9.3   0        0     62,530           80%
 R09   tag_bank 2481fdb       sign-off     +28.4 (0)      \-             +8.4   0        0     25,423           52.6%
 R10   juliaca  d7a18d6       grid, IR     \-             \-             \-     \-       \-    62,530           80%
+R13   tag_bank e861087       ECO trial    \-             +17.5 (0)      +8.4   \-       0     25,423           52.6%
+R13   juliaca  e861087       ECO trial    \-             +4.1 (0)       +5.6   \-       0     62,957           \-
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -38,3 +40,4 @@ Records
    r08_signoff_juliaca
    r09_signoff_tag_bank_mutants
    r10_top_grid_experiment
+   r13_eco_trial
