@@ -48,7 +48,7 @@ The whole sign-off run of ``signoff/tag_bank_eco.toml`` (``-j 4``, 112 minutes, 
 - power and ir: ``the workload test=workload runs clk at 0.87 ns, and the mode func signs it off at 0.8333 ns``. The ECO configurations now run the workload with ``+period_ns=0.8333`` (commit e861087);
 - record: runs/signoff.csv has no row for ``tag_bank_eco``. No row was recorded from this trial, since its figures are not those of the closed base.
 
-The whole run of ``signoff/juliaca_eco.toml`` (``-j 4``) started before commit e861087, from the configuration without the workload's period. Of its checks, these passed: lock, design, size, placement, structure, grid, equiv, rtl, crossings, frozen (logic, ports, pins, pin order, outline and clock tree unchanged), lvs, macros, electrical, parasitics, slack (42 items, both modes, all corners), corners, clocks, sdc, constrained, exceptions, bench, coverage, routing and gatesim. Power and ir failed on the workload's period as in the partition's run. DRC_STATUS
+The whole run of ``signoff/juliaca_eco.toml`` (``-j 4``) started before commit e861087, from the configuration without the workload's period. Of its checks, these passed: lock, design, size, placement, structure, grid, equiv, rtl, crossings, frozen (logic, ports, pins, pin order, outline and clock tree unchanged), lvs, macros, electrical, parasitics, slack (42 items, both modes, all corners), corners, clocks, sdc, constrained, exceptions, bench, coverage, routing and gatesim. Power and ir failed on the workload's period as in the partition's run. Its DRC, on 288 windows of 10 um, had finished 77 of them when this record was written, and mutants, levels, goals and record had not yet run.
 
 Run again with the corrected configurations, ``--only power,ir`` passed at both levels: the partition at 52.1 mW with 0.27% of drop, and the top at 31.2 mW, without the partitions' current, because the partition's whole run holds no power figure for the top to take. ``--only frozen,placement,goals`` on the top gave ``cells_added=0 cells_removed=0 cells_resized=184 cells_moved=2`` and ``eco_cells_pct: 0.29544 (at most 3)``; two of the four sized cells were moved by the legalizer and count twice there. Its ``period_clk_ns`` goal needs the timing checks and was judged only in the whole run.
 
