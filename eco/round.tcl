@@ -1,10 +1,6 @@
 source eco/session.tcl
 source eco/classes.tcl
 
-# One round of the timing ECO on the database and parasitics of the round before: threshold swaps, then sizes,
-# then repeaters on long wires, each within what is left of the cell limit; hold in both modes is checked after
-# every pass; then the changed cells are legalized with all others locked, the touched nets are routed again and
-# the rows filled.
 set step $::env(ECO_STEP)
 open_eco $::env(ECO_ODB) $::env(ECO_SPEFS)
 set block [ord::get_db_block]
