@@ -48,9 +48,17 @@ The whole sign-off run of ``signoff/tag_bank_eco.toml`` (``-j 4``, 112 minutes, 
 - power and ir: ``the workload test=workload runs clk at 0.87 ns, and the mode func signs it off at 0.8333 ns``. The ECO configurations now run the workload with ``+period_ns=0.8333`` (commit e861087);
 - record: runs/signoff.csv has no row for ``tag_bank_eco``. No row was recorded from this trial, since its figures are not those of the closed base.
 
-The whole run of ``signoff/juliaca_eco.toml`` (``-j 4``) started before commit e861087, from the configuration without the workload's period. Of its checks, these passed: lock, design, size, placement, structure, grid, equiv, rtl, crossings, frozen (logic, ports, pins, pin order, outline and clock tree unchanged), lvs, macros, electrical, parasitics, slack (42 items, both modes, all corners), corners, clocks, sdc, constrained, exceptions, bench, coverage, routing and gatesim. Power and ir failed on the workload's period as in the partition's run. Its DRC, on 288 windows of 10 um, had finished 77 of them when this record was written, and mutants, levels, goals and record had not yet run.
+The whole run of ``signoff/juliaca_eco.toml`` (``-j 4``) started before commit e861087, from the configuration without the workload's period. Of its checks, these passed: lock, design, size, placement, structure, grid, equiv, rtl, crossings, frozen (logic, ports, pins, pin order, outline and clock tree unchanged), lvs, macros, electrical, parasitics, slack (42 items, both modes, all corners), corners, clocks, sdc, constrained, exceptions, bench, coverage, routing, gatesim and mutants. Power and ir failed on the workload's period as in the partition's run. After about three hours the run stopped with no verdict, no report and no message in its log, when its DRC had checked 232 of its 288 windows of 10 um; the machine had killed another process for want of memory some 20 minutes before. The rest of DRC, levels, goals and record were not judged in that run.
 
-Run again with the corrected configurations, ``--only power,ir`` passed at both levels: the partition at 52.1 mW with 0.27% of drop, and the top at 31.2 mW, without the partitions' current, because the partition's whole run holds no power figure for the top to take. ``--only frozen,placement,goals`` on the top gave ``cells_added=0 cells_removed=0 cells_resized=184 cells_moved=2`` and ``eco_cells_pct: 0.29544 (at most 3)``; two of the four sized cells were moved by the legalizer and count twice there. Its ``period_clk_ns`` goal needs the timing checks and was judged only in the whole run.
+Run again with the corrected configurations, ``--only power,ir`` passed at both levels: the partition at 52.1 mW with 0.27% of drop, and the top at 31.2 mW, without the partitions' current, because the partition's whole run holds no power figure for the top to take. ``--only slack,frozen,placement,goals,levels,record -v`` on the top passed slack, frozen and placement, and gave::
+
+    pass period_clk_ns: 0.8333 (at most 0.8334)
+    pass eco_cells_pct: 0.29544 (at most 3)
+    fail tag_bank: build/signoff/tag_bank_eco/report.json says FAIL
+    error run: runs/signoff.csv has no row for juliaca_eco: run once with --record, and commit it
+    figures: cells_added=0 cells_removed=0 cells_resized=184 cells_moved=2 nets_rerouted=292
+
+Two of the four sized cells were moved by the legalizer and count twice in ``eco_cells_pct``. The bench's goals of the locked limits need the bench, which that run left out.
 
 ======================================== ======================= =======================
 setup and hold at sign-off, 833.3 ps     ``tag_bank``            ``juliaca``
@@ -64,7 +72,8 @@ base at 869.6 ps, setup and hold         +28.4, +8.4 ps          +16.8, +9.5 ps
 Not checked or not done
 -----------------------
 
-- Neither ECO configuration passed a whole run: the partition's frozen check cannot compare a layout with itself, its record has no row, and the top's levels check needs the partition's whole run to pass.
+- Neither ECO configuration passed a whole run: the partition's frozen check cannot compare a layout with itself, neither configuration has a row in runs/signoff.csv, and the top's levels check needs the partition's whole run to pass.
+- The top's DRC was judged on 232 of its 288 windows only, and its result was not reported, because the run stopped; the router's own check of the final database found no violation.
 - The top's drop was judged without the partitions' current, and with the committed bump file, which follows the committed grid and not the uncommitted grid of this base.
 - Cloning, layer assignment of the cross-block buses and useful skew are not in the script, and no class of this trial called for them. In the make runs of the final script no repeater was tried; a test of the pass on the top's round 1 database rejected the one candidate at all three places.
 - The flat timing, clock budget and reset checks of ``make`` were not run on the ECO levels, and the ECO has no target for them yet.
