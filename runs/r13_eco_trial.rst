@@ -73,7 +73,7 @@ Not checked or not done
 -----------------------
 
 - Neither ECO configuration passed a whole run: the partition's frozen check cannot compare a layout with itself, neither configuration has a row in runs/signoff.csv, and the top's levels check needs the partition's whole run to pass.
-- The top's DRC was judged on 232 of its 288 windows only, and its result was not reported, because the run stopped; the router's own check of the final database found no violation.
+- The top's DRC had run on 232 of its 288 windows when the run stopped, and gave no result; only the router's own check of the final database, which found no violation, stands for it.
 - The top's drop was judged without the partitions' current, and with the committed bump file, which follows the committed grid and not the uncommitted grid of this base.
 - Cloning, layer assignment of the cross-block buses and useful skew are not in the script, and no class of this trial called for them. In the make runs of the final script no repeater was tried; a test of the pass on the top's round 1 database rejected the one candidate at all three places.
 - The flat timing, clock budget and reset checks of ``make`` were not run on the ECO levels, and the ECO has no target for them yet.
