@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
+Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. R13 is a trial of the timing ECO on the pre-closure base, timed at 833.3 ps only. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
 
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 run   level    source        stage        WNS 869.6 ps   WNS 833.3 ps   hold   overflow DRC   cells            utilization
@@ -26,6 +26,8 @@ R12   tag_bank 50dbb78       placement    +32.5 (0)      +2.9 (0)       \-     \
 R12   juliaca  50dbb78       placement    +34.7 (0)      -1.6 (-3.6)    \-     \-       \-    56,227           79.6%
 R12   tag_bank 79de0eb       placement    +35.5 (0)      +1.1 (0)       \-     \-       \-    22,824           51.8%
 R12   juliaca  79de0eb       placement    +54.1 (0)      +17.8 (0)      \-     \-       \-    55,909           79.5%
+R13   tag_bank e861087       ECO trial    \-             +17.5 (0)      +8.4   \-       0     25,423           52.6%
+R13   juliaca  e861087       ECO trial    \-             +4.1 (0)       +5.6   \-       0     62,957           \-
 R14   tag_bank 2621fd0       placement    \-             -1.7 (-1.7)    \-     \-       \-    23,310           52.0%
 R14   tag_bank 2621fd0       sign-off     +10.5 (0)      \-             +11.6  22       0     23,310           52.0%
 R14   juliaca  2621fd0       placement    \-             -10.3 (-13.9)  \-     \-       \-    57,722           80%
