@@ -25,7 +25,7 @@ Base revision, 1.15 GHz: layouts of commit 2621fd0, RTL and bench of commit 3972
 | port budgets | west 40%, east 45%, ring 2 ns, partition 70/30 | in the SDC; sign-off sdc and constrained checks pass | R14, R15 |
 | fixed latency | at most 8 cycles | 8 cycles | R14 |
 | sweep rate | at least 3,900 probes per 1,000 cycles | 3,997 | R14 |
-| SLVT share | at most 35% of cells | tag_bank 9.8%, juliaca 8.1% | R14 |
+| SLVT share | at most 35% of cells | tag_bank 9.8%, juliaca 8.1% of the standard cells without taps (floorplan check); 15.8% and 11.5% of the placed cells as the ECO record counts them, 16.4% and 11.6% after the ECO | R14, R16 |
 | die area | tag_bank at most 24,800 um2, juliaca at most 143,000 um2 | 24,748 um2 (105.6 x 234.36 um), 142,699 um2 (448.2 x 318.4 um) | R14, R15 |
 | partition utilization | 53% | 52.0% | R14 |
 | clock tree | partition insertion near 200 ps, skew within 30 ps, SRAMs 25 to 55 ps early | 184.7 ps, 15.9 ps, SRAMs 38 to 49 ps early; partition registers 5 to 17 ps after the top's | R14 |
