@@ -55,7 +55,7 @@ Known weaknesses:
 - The protocol models leave out the round-robin order of credits, the owed-count limit, PCrdReturn and a mesh reset with credits outstanding; the bench covers them.
 - The SRAMs have typical timing views only, so timing, power and drop figures through them are estimates.
 
-CI passed on a clean clone of commit 66a7cea (`9 passed, 0 failed`, 11 minutes); later commits change only documents and run records.
+CI passed on a clean clone of commit 66a7cea (`9 passed, 0 failed`, 11 minutes); later commits change only documents, run records and a comment of the ECO round script.
 
 ## Building and testing
 
