@@ -163,7 +163,7 @@ Known weaknesses
 ----------------
 
 * The SRAMs have typical timing views only, so every figure that depends on them, timing, power and drop, is an estimate.
-* The four-state reset simulation takes an unknown reset as inactive in the first cycles, so a flop whose reset is missing but whose input is already known after power-up is not seen.
+* The four-state reset simulation of the RTL holds the reset synchronizers' two plain stages at their reset value until two edges have passed under reset, since the simulator takes ``if (!rst_n)`` with an unknown reset as false. The synchronizers' own start from unknown is therefore exercised by the netlist runs only.
 * Under continuous guard RETRYs that name its bank, a SNOOPS_DONE can wait in the merge without bound, and its tracker entry with it. This case was not analysed.
 * The protocol models do not cover the round-robin order of credits, the limit of 15 owed credits, PCrdReturn or a mesh reset with credits outstanding. The testbench does.
 

@@ -30,7 +30,9 @@ rtl)
       exit 1
     fi
   fi
+  echo '`define RESET_RTL_START' > "$out/rtl_start.svh"
   {
+    echo "$out/rtl_start.svh"
     echo "$rtl/juliaca_pkg.sv"
     ls "$rtl"/*.sv | grep -v '/juliaca_pkg\.sv$'
     ls models/*.sv

@@ -150,6 +150,33 @@ module reset_tb;
     ring_released = 1'b1;
   end
 
+`ifdef RESET_RTL_START
+  // RTL runs only. An RTL simulator takes "if (!rst_n)" with an unknown rst_n as false, so in the two edges
+  // before a synchronizer's two plain stages settle every register takes its next-state branch from inputs that
+  // are known, and a register without a reset would leave them known. The plain stages are therefore held at
+  // their reset value from the start until those two edges have passed under reset; a register without a reset
+  // then stays unknown. The netlist runs start every flop unknown and need no such hold.
+  initial begin
+    force dut.u_mesh_reset.meta_assert_n = 1'b0;
+    force dut.u_mesh_reset.assert_n = 1'b0;
+    wait (rst_n === 1'b0);
+    repeat (2) @(posedge clk);
+    #1;
+    release dut.u_mesh_reset.meta_assert_n;
+    release dut.u_mesh_reset.assert_n;
+  end
+
+  initial begin
+    force dut.u_ring_reset.meta_assert_n = 1'b0;
+    force dut.u_ring_reset.assert_n = 1'b0;
+    wait (ring_rst_n === 1'b0);
+    repeat (2) @(posedge ring_clk);
+    #1;
+    release dut.u_ring_reset.meta_assert_n;
+    release dut.u_ring_reset.assert_n;
+  end
+`endif
+
   always @(posedge clk)
     if (rst_n === 1'b0)
       mesh_edges_in_reset++;

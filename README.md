@@ -45,7 +45,7 @@ Closed: the base's sign-off at both levels (runs R14 and R15), the partition's 1
 Open:
 - The 1.2 GHz revision of the top (`signoff/pending` row `eco_top`): the ECO left one end, the guard's verdict path with the retry-credit room, short by less than 0.05 ps on its own extraction, with every cell on it already SLVT. Useful skew or cloning would reach it and is not in the script. Its sign-off run, flat timing of the ECO hierarchy and the release run were not made in this round.
 - `make signoff` has not been run as one command from a clean clone in this round. Each of its steps was run on the layouts of run R14.
-- The planted case `reset_rx_credit_valid` of `make reset-sim-bad` no longer fails. The simulator takes `if (!rst_n)` with an unknown reset as false in the two cycles before the reset synchronizer's plain stages settle, so a flop whose reset is removed loads a known 0 from its logic and the four-state check sees nothing. The case stays in as a listed miss; the other two planted cases fail as planted.
+- The planted case `reset_rx_credit_valid` of `make reset-sim-bad` had stopped failing: the simulator takes `if (!rst_n)` with an unknown reset as false in the two cycles before the reset synchronizer's plain stages settle, so a flop whose reset is removed loaded a known 0 from its logic. The RTL runs now hold those two plain stages at their reset value until two edges have passed under reset (the netlist runs still start every flop unknown), and all three planted cases fail as planted again.
 
 Known weaknesses:
 - At placement with ideal clocks, neither level meets 833.3 ps after the retry credits joined the long-path fixes (partition -1.7 ps in its decision stage, top -10.3 ps in the coalescer's bank compare and -2.0 ps in the guard's verdict), against +1.1 ps and +17.8 ps with the long-path fixes alone (run R12). The same logic moved by up to 30 ps between placements. The ECO recovers it by threshold swaps and sizing.
