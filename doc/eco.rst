@@ -24,7 +24,7 @@ Limits
      - 8,573
      - 23,195
    * - fixed
-     - macros, pins, outline, power grid, scan chains, clock tree
+     - macros, pins, outline, power grid, scan chains; the clock tree, but for a buffer that the useful-skew pass puts ahead of a register's clock pin
      -
      -
    * - hold
@@ -70,6 +70,9 @@ A round stops at once when every end meets setup with 6 ps to spare and meets ho
    * - repeaters
      - a wire of over 25 ps between a driver and a load over 40 um apart gets a ``BUFx4_ASAP7_75t_SL`` a quarter, half or three quarters of the way, driving that load alone
      - the total negative slack falls, judged with every wire estimated from the placement
+   * - useful skew
+     - a register that ends a failing path whose capture clock arrives over 30 ps before its launch clock gets one ``BUFx2_ASAP7_75t_SL`` ahead of its clock pin
+     - the end gains over 1 ps, every path that the register launches still meets setup with the margin, and each of its data inputs keeps 8 ps of hold slack (beyond the clock's 8 ps of hold uncertainty) at both corners in both modes, judged with every wire estimated from the placement
    * - hold
      - the repair's delay cells at ends that miss hold in either mode
      - always
@@ -81,7 +84,9 @@ The 6 ps margin allows for the round's own extraction of the wires of resized an
 
 The final step takes the round that ends best: hold met in both modes first, then the worst and the total setup slack, the earliest of equals. A round that made things worse is so dropped.
 
-Not in the script: cloning, layer assignment of the buses between the partitions and the top, and useful skew. No class of run R13 called for them, as the table below shows. A later base that needs one adds it as a pass with its own reason, and useful skew also needs the clock tree taken off the ``[frozen]`` list, with a written reason.
+Useful skew is used for one reason only: the clock tree is frozen, so an imbalance of the base's tree that makes a capture register's clock arrive early cannot be rebalanced, and a register whose own launched paths and data inputs have room can take a later clock instead. The pass runs after the threshold, sizing and repeater passes, so that it serves only ends that those could not close. The ``[frozen]`` clock tree comparison of the top's ECO configuration lists the added buffers, by name, under ``except``.
+
+Not in the script: cloning and layer assignment of the buses between the partitions and the top. No class of runs R13, R16 or R17 called for them.
 
 Checks of the result
 --------------------
@@ -223,5 +228,7 @@ What bounded each round was the difference between the parasitics that a round w
 The closed base
 ---------------
 
-Run R16 ran the stage on the base closed in run R14. At 833.3 ps on the base's sign-off parasitics the partition kept +2.5 ps and the top missed by 18.6 ps at two ends, both from a partition's ``wb_tagres`` output into the merge's victim-read register. The partition's rounds resized 129 cells and its revision passed sign-off (setup +6.3 ps, hold +6.5 ps). The top's rounds resized 49 cells and left one end, the guard's verdict path, less than 0.05 ps short on its own extraction, with every cell on it already SLVT. That end needs useful skew or cloning, which the script does not have, and the top's ECO configuration has not been run on it.
+Run R16 ran the stage on the base closed in run R14. At 833.3 ps on the base's sign-off parasitics the partition kept +2.5 ps and the top missed by 18.6 ps at two ends, both from a partition's ``wb_tagres`` output into the merge's victim-read register. The partition's rounds resized 129 cells and its revision passed sign-off (setup +6.3 ps, hold +6.5 ps). The top's rounds resized 49 cells and left one end, the guard's verdict path, less than 0.05 ps short on its own extraction, with every cell on it already SLVT. That end needed useful skew or cloning, which the script did not then have.
+
+Run R17 added the useful-skew pass and ran ``make eco`` again. The partition's rounds gave the same database as in R16, byte for byte, since none of its ends reached the pass. In the top's first round, after 15 threshold swaps, two registers of the request decoder (``dec_retry`` and ``dec_hold``) still ended paths from the guard's re-entry slots whose capture clock came 45 ps before the launch clock. Each took a ``BUFx2_ASAP7_75t_SL`` ahead of its clock pin: on estimated wires ``dec_retry`` went from -11.0 to +2.7 ps with its launched paths at +203.4 ps and 9.9 ps of hold at its scan input, and ``dec_hold`` from -12.4 to 0.0 ps with +43.5 ps and 23.3 ps. The second round swapped 33 more cells to SLVT, and the top ended at +7.8 ps of setup and 9.9 ps of hold in both modes on its own extraction, with 50 cells touched (2 added, 48 resized; 2.5% of the limit).
 

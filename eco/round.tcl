@@ -304,6 +304,92 @@ proc buffer_pass {} {
     return $added
 }
 
+# Useful skew: an end that still misses after the passes above, whose capture clock arrives over 30 ps ahead of
+# its launch clock, gets one small buffer ahead of its register's clock pin. The reason is the tree's imbalance,
+# which the frozen clock tree keeps: the ECO may not rebuild or rebalance it, and the register's paths elsewhere
+# have the room that this end lacks. The buffer stays only if the end gains, every path that the register launches
+# still meets setup with the margin, and each of its data inputs keeps 8 ps of hold slack, beyond the clock's 8 ps of
+# hold uncertainty, at both corners in both modes. Each try is judged with all wires estimated from the placement, as for repeaters.
+set skew_buffer BUFx2_ASAP7_75t_SL
+set skew_hold_aim 8.0
+proc path_slack {args} {
+    set path_end [lindex [sta::find_timing_paths {*}$args -endpoint_path_count 1 -group_path_count 1] 0]
+    if {$path_end eq ""} {
+        return 1e9
+    }
+    expr {[$path_end slack] * 1e12}
+}
+
+proc register_hold {register} {
+    set least 1e9
+    foreach iterm [$register getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$register getName]/[[$iterm getMTerm] getName]]
+        foreach value {0 1} {
+            set_case_analysis $value [get_ports scan_en]
+            foreach corner {fast slow} {
+                set least [expr {min($least, [path_slack -path_delay min -scenes $corner -to $pin])}]
+            }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    return $least
+}
+
+proc skew_pass {} {
+    set added 0
+    set units [$::block getDbUnitsPerMicron]
+    set ends {}
+    foreach path_end [failing_ends] {
+        set profile [path_profile $path_end]
+        if {[dict get $profile skew] ne "" && [dict get $profile skew] < $::skew_cause
+                && [pin_kind [$path_end endpoint]] eq "register"} {
+            lappend ends [get_full_name [$path_end endpoint]]
+        }
+    }
+    if {[llength $ends] == 0} {
+        return 0
+    }
+    estimate_parasitics -placement
+    foreach end $ends {
+        if {[room] <= 0} {
+            break
+        }
+        set register [sta::sta_to_db_inst [[get_pins $end] instance]]
+        set clock_pin ""
+        foreach iterm [$register getITerms] {
+            if {[$iterm isClocked]} {
+                set clock_pin [$register getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        set clock_net [[$register findITerm [lindex [split $clock_pin /] end]] getNet]
+        if {$clock_pin eq "" || [string match eco_skew* [[[$clock_net getFirstOutput] getInst] getName]]} {
+            continue
+        }
+        set before [path_slack -path_delay max -scenes slow -to [get_pins $end]]
+        lassign [$register getLocation] x y
+        set buffer [get_full_name [insert_buffer -buffer_cell $::skew_buffer -load_pins [list $clock_pin] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name eco_skew -net_name eco_clock]]
+        estimate_parasitics -placement
+        set after [path_slack -path_delay max -scenes slow -to [get_pins $end]]
+        set launched [path_slack -path_delay max -scenes slow -from [get_pins $clock_pin]]
+        set hold [register_hold $register]
+        puts [format "%s: skew buffer at %s: end %.1f to %.1f ps, launched paths %.1f ps, hold at its inputs %.1f ps" \
+            $::step $clock_pin $before $after $launched $hold]
+        if {$after > $before + 1.0 && $launched >= $::setup_margin && $hold >= $::skew_hold_aim} {
+            touch [$::block findInst $buffer] added
+            incr added
+        } else {
+            remove_buffers [list $buffer]
+            estimate_parasitics -placement
+        }
+    }
+    return $added
+}
+
 # Hold: ends that miss hold in either mode get delay cells from the repair, the shift mode's with scan_en held at 1.
 proc hold_pass {} {
     set before [llength [dict keys [touched_cells]]]
@@ -345,7 +431,7 @@ proc read_figures {file} {
 }
 
 # the passes, cheapest first, each only while ends still miss
-set counts {swapped 0 sized 0 buffered 0 hold 0}
+set counts {swapped 0 sized 0 buffered 0 skewed 0 hold 0}
 set stop ""
 if {[llength [failing_ends]] == 0 && [hold_met]} {
     set stop "every end meets setup with the margin, and hold"
@@ -364,6 +450,9 @@ if {$stop eq ""} {
     }
     if {[llength [failing_ends]]} {
         dict set counts buffered [buffer_pass]
+    }
+    if {[llength [failing_ends]]} {
+        dict set counts skewed [skew_pass]
     }
     if {![hold_met]} {
         dict set counts hold [hold_pass]

@@ -120,10 +120,13 @@ reason = "DAT header fields that the block ignores: QoS, TgtID, SrcID, TxnID bit
 
 # The ECO starts from the base's final database, given as the DEF that it writes, since the sign-off command
 # reads no database of the layout tool's. Only sizes, thresholds, buffers and cloned gates may change, and the
-# clock tree, ports, pins and outline stay.
+# clock tree, ports, pins and outline stay, but for the useful-skew buffers of the ECO's rounds (eco/round.tcl,
+# doc/eco.rst) and the two registers that they clock.
 [frozen]
 start = "build/juliaca/final/juliaca.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["eco_skew*", "u_req_decode.dec_hold*", "u_req_decode.dec_retry*"]
+reason = "useful skew: the base's tree clocks the request decoder's dec_retry and dec_hold registers 45 ps before the guard's re-entry slots that launch their worst paths; the frozen tree cannot be rebalanced, so each takes one BUFx2 ahead of its clock pin, which its launched paths and the hold of its inputs allow"
 
 # the bench's workload at the ECO period, so that power and drop are those of 1.2 GHz
 [power]
