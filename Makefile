@@ -230,7 +230,7 @@ SCAN_SIM     := $(BUILD)/scan_sim
 SCAN_NETLISTS := $(BUILD)/tag_bank/pnr/tag_bank_placed.v $(BUILD)/juliaca/pnr/juliaca_placed.v
 SCAN_INPUTS  := $(SCAN_NETLISTS) $(BUILD)/tag_bank/reports/scan_chains.rpt $(BUILD)/juliaca/reports/scan_chains.rpt
 SCAN_CASES   := $(wildcard tests/cases/scan_*.expected)
-scan_run = tests/scan/prepare.sh $(SCAN_SIM)/$(1) $(SCAN_INPUTS) $(SCAN_SIM)/cells.v $(2) && \
+scan_run = tests/scan/prepare.sh $(SCAN_SIM)/$(1) $(if $(3),$(3),$(SCAN_INPUTS)) $(SCAN_SIM)/cells.v $(2) && \
 	{ $(call simulate,scan_tb,$(SCAN_SIM)/$(1)/files.f,+lengths=$(SCAN_SIM)/$(1)/lengths.txt,$(SCAN_SIM)/$(1)/run.log); \
 	  echo $$? > $(SCAN_SIM)/$(1)/status; } && tests/verdict.sh "scan shift" $(SCAN_SIM)/$(1)/run.log $(SCAN_SIM)/$(1)/status $(2)
 
@@ -240,9 +240,16 @@ $(SCAN_SIM)/cells.v: $(TYPICAL_LIBS)
 	@mkdir -p $(SCAN_SIM)
 	yosys -q -l $(SCAN_SIM)/cells.log -p "$(foreach lib,$(TYPICAL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-.PHONY: scan-sim scan-sim-bad
+.PHONY: scan-sim scan-sim-bad scan-sim-eco
 scan-sim: $(SCAN_INPUTS) $(SCAN_SIM)/cells.v
 	@$(call scan_run,placed,)
+
+# the same on the routed netlists of the 1.2 GHz revision, whose chains are the base's; it rebuilds no layout
+SCAN_ECO_INPUTS := $(BUILD)/eco/tag_bank/final/tag_bank.v $(BUILD)/eco/juliaca/final/juliaca.v \
+	$(BUILD)/tag_bank/reports/scan_chains.rpt $(BUILD)/juliaca/reports/scan_chains.rpt
+scan-sim-eco: $(SCAN_SIM)/cells.v
+	@for file in $(SCAN_ECO_INPUTS); do test -s $$file || { echo "scan-sim-eco: $$file is missing"; exit 1; }; done
+	@$(call scan_run,eco,,$(SCAN_ECO_INPUTS))
 
 scan-sim-bad: $(SCAN_INPUTS) $(SCAN_SIM)/cells.v
 	@test -n "$(SCAN_CASES)" || { echo "scan-sim-bad: no cases in tests/cases"; exit 1; }
@@ -270,7 +277,7 @@ reset-sim-bad: $(RTL_SOURCES) $(SCAN_NETLISTS) $(SCAN_SIM)/cells.v
 
 # flat timing of the routed top with the partition's netlist and parasitics in each of its four copies, one session
 # a corner, and the same check on a case that must fail; both read the final files that exist and rebuild nothing
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-eco
 flat-timing:
 	@mkdir -p $(BUILD)/flat_timing
 	@status=0; for corner in slow fast; do \
@@ -280,6 +287,17 @@ flat-timing:
 
 flat-timing-bad:
 	@CHECK_RUN="$(check_run)" scripts/check_cases.sh flat_timing
+
+# the same on the 1.2 GHz revision: the ECO top with the ECO partition in its four copies, at 833.3 ps
+flat-timing-eco:
+	@mkdir -p $(BUILD)/flat_timing_eco
+	@status=0; for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_REPORTS=$(BUILD)/flat_timing_eco/$$corner CLK_PERIOD=833.3 \
+	  FLAT_TOP_NETLIST=$(BUILD)/eco/juliaca/final/juliaca.v FLAT_TOP_SPEF=$(BUILD)/eco/juliaca/final/juliaca.spef \
+	  FLAT_BANK_NETLIST=$(BUILD)/eco/tag_bank/final/tag_bank.v FLAT_BANK_SPEF=$(BUILD)/eco/tag_bank/final/tag_bank.spef \
+	  $(check_run) scripts/flat_timing.tcl > $(BUILD)/flat_timing_eco/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |^    |^flat timing' $(BUILD)/flat_timing_eco/$$corner.log; \
+	done; exit $$status
 
 # clock tree budgets of the plan on each level's final database at the slow corner; the top takes the partition's
 # insertion delay from the partition's run just before

@@ -1,62 +1,103 @@
 #!/bin/bash
-# rebuilds every level to GDS, runs the sign-off command on each level and the project's own checks,
-# keeps going after a failure and prints the tally
+# Rebuilds every level to GDS, runs the sign-off command on each level of both revisions and the project's own
+# checks, keeps going after a failure and prints the tally.
+#
+# After the layouts, three chains run side by side:
+#   sign-off   tag_bank, then juliaca, then juliaca_eco (one top level at a time, since each takes much memory;
+#              a top's levels check reads its partition's run, so juliaca_eco also waits for tag_bank_eco)
+#   ECO        make eco, the own checks of the ECO layouts (scan shift, flat timing, power grid), then tag_bank_eco
+#   own        the project's own checks, each with its planted faults
+# SIGNOFF_FLAGS adds options to every sign-off run: the release run gives "--release --record".
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff-run
-passed=0
-failed=0
-failures=()
+out=build/signoff-run
+rm -rf "$out"
+mkdir -p "$out"
+flags=${SIGNOFF_FLAGS:-}
+start_all=$SECONDS
 
+# one step: its log, and a result line in out/NAME.result
 step() {
   local name="$1"
   shift
-  local log="build/signoff-run/${name}.log"
+  local log="$out/${name}.log"
   local start=$SECONDS
-  echo "== ${name}: $*"
+  echo "== ${name} started at $(date -u +%H:%M): $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "pass $((SECONDS - start))" >"$out/${name}.result"
+    echo "   ${name}: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    echo "FAIL $((SECONDS - start))" >"$out/${name}.result"
+    echo "   ${name}: FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   | /'
   fi
 }
 
-# layouts and views
+# waits until another chain has finished a step
+await() {
+  while [ ! -e "$out/$1.result" ]; do
+    sleep 20
+  done
+}
+
+sign() {
+  local name=$1
+  local cores=$2
+  # shellcheck disable=SC2086
+  step "signoff-${name}" signoff run "signoff/${name}.toml" -j "$cores" $flags
+}
+
+chain_signoff() {
+  sign tag_bank 6
+  sign juliaca 8
+  await signoff-tag_bank_eco
+  sign juliaca_eco 8
+}
+
+chain_eco() {
+  step eco make eco
+  step scan-sim-eco make scan-sim-eco
+  step flat-timing-eco make flat-timing-eco
+  step check-eco-grid make check-eco-grid
+  step check-eco-grid-bad make check-eco-grid-bad
+  sign tag_bank_eco 6
+}
+
+chain_own() {
+  local check
+  for check in equivalence scan-sim scan-sim-bad reset-sim reset-sim-netlist reset-sim-bad flat-timing flat-timing-bad \
+      check-clocks check-clocks-bad check-resets check-resets-bad retry-credit check-floorplan check-floorplan-bad unit; do
+    step "$check" make "$check"
+  done
+}
+
+# layouts and views first: everything else reads them
 step handoff make handoff
+chain_signoff &
+chain_eco &
+chain_own &
+wait
 
-# the sign-off command, the partition first because the top's levels check reads its run
-step signoff-tag_bank signoff run signoff/tag_bank.toml -j 4
-step signoff-juliaca signoff run signoff/juliaca.toml -j 4
-
-# the 1.2 GHz revision, made by timing ECO on the base's routed databases, and its sign-off
-step eco make eco
-step signoff-tag_bank_eco signoff run signoff/tag_bank_eco.toml -j 4
-step signoff-juliaca_eco signoff run signoff/juliaca_eco.toml -j 4
-step check-eco-grid make check-eco-grid
-step check-eco-grid-bad make check-eco-grid-bad
-
-# the project's own checks, each with its planted faults
-step equivalence make equivalence
-step scan-sim make scan-sim
-step scan-sim-bad make scan-sim-bad
-step reset-sim make reset-sim
-step reset-sim-netlist make reset-sim-netlist
-step reset-sim-bad make reset-sim-bad
-step flat-timing make flat-timing
-step flat-timing-bad make flat-timing-bad
-step check-clocks make check-clocks
-step check-clocks-bad make check-clocks-bad
-step check-resets make check-resets
-step check-resets-bad make check-resets-bad
-step retry-credit make retry-credit
-step check-floorplan make check-floorplan
-step check-floorplan-bad make check-floorplan-bad
-step unit make unit
-
+# the tally, in a fixed order
+steps=(handoff signoff-tag_bank signoff-juliaca eco signoff-tag_bank_eco signoff-juliaca_eco scan-sim-eco
+  flat-timing-eco check-eco-grid check-eco-grid-bad equivalence scan-sim scan-sim-bad reset-sim reset-sim-netlist reset-sim-bad flat-timing
+  flat-timing-bad check-clocks check-clocks-bad check-resets check-resets-bad retry-credit check-floorplan
+  check-floorplan-bad unit)
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+  seconds="?"
+  if [ -e "$out/${name}.result" ] && read -r verdict seconds <"$out/${name}.result" && [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+    printf '%-22s pass %6s s\n' "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-22s FAIL %6s s\n' "$name" "$seconds"
+  fi
+done
+echo "total time $((SECONDS - start_all)) s"
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
