@@ -145,13 +145,14 @@ top-synth: $(TOP_NETLIST)
 top-place: $(call stage_odb,juliaca,detail_place) $(BUILD)/juliaca/reports/timing_869.6.rpt \
 	$(BUILD)/juliaca/reports/timing_833.3.rpt $(BUILD)/juliaca/reports/juliaca_placed.png
 
-# the routed levels and their hand-off views
-.PHONY: bank-route bank-final top-route top-final handoff
+# the routed levels and their hand-off views: the base alone, or both revisions
+.PHONY: bank-route bank-final top-route top-final handoff-base handoff
 bank-route: $(call stage_odb,tag_bank,route_repair)
 bank-final: $(call FINAL_FILES,tag_bank) $(BUILD)/tag_bank/final/tag_bank.gds
 top-route: $(call stage_odb,juliaca,route_repair)
 top-final: $(call FINAL_FILES,juliaca) $(BUILD)/juliaca/final/juliaca.gds
-handoff: bank-final bank-views top-final $(TOP_VIEWS)
+handoff-base: bank-final bank-views top-final $(TOP_VIEWS)
+handoff: handoff-base eco
 
 # pictures of the routed levels from their DEFs, with cell and macro outlines but no wires, and each hardened block
 # drawn from its own DEF: $(1) level, $(2) width in pixels, $(3) macro LEFs, $(4) DEFs of hardened blocks
@@ -363,6 +364,7 @@ ECO_PERIOD  := 833.3
 ECO_ROUNDS  := 1 2 3 4
 ECO_SCRIPTS := eco/session.tcl eco/classes.tcl flow/common.tcl
 ECO_VIEWS   := $(addprefix $(ECO)/tag_bank/views/,tag_bank.lef tag_bank_ss.lib tag_bank_ff.lib tag_bank_tt.lib)
+ECO_TOP_VIEWS := $(addprefix $(ECO)/juliaca/views/,juliaca.lef juliaca_ss.lib juliaca_ff.lib juliaca_tt.lib)
 eco_round_odb = $(if $(filter 0,$(2)),$(BUILD)/$(1)/final/$(1).odb,$(ECO)/$(1)/round$(2).odb)
 eco_round_spefs = $(if $(filter 0,$(2)),slow $(BUILD)/signoff/$(1).base_slack/parasitics/SS.spef \
 	fast $(BUILD)/signoff/$(1).base_slack/parasitics/FF.spef,slow $(ECO)/$(1)/round$(2).spef fast $(ECO)/$(1)/round$(2).spef)
@@ -438,23 +440,25 @@ $(ECO)/$(1)/final/$(1).gds: $(ECO)/$(1)/final/$(1).def flow/stream.py $(2) FORCE
 	    $(call stream,$(ECO)/$(1)/final/$(1).def,$$@,$(1),$(ECO)/$(1)/final/asap7.lyt,$(TECH_LEF) $(CELL_LEFS) $(3),$(GDS_FILES),$(2),$(ECO)/$(1)/logs/stream.log) ))
 endef
 
-# the ECO partition's views, each corner in a session of its own; the abstract must equal the base's
+# the ECO levels' views, each corner in a session of its own; each abstract must equal the base's. $(1) view,
+# $(2) level, $(3) inputs of the level's timing (the ECO partition's views at the top)
 define eco_view_rule
-$(1): $(ECO)/tag_bank/final/tag_bank.odb $(ECO)/tag_bank/final/tag_bank.spef eco/views.tcl $(ECO_SCRIPTS) \
-		flow/tag_bank.cfg.tcl constraints/tag_bank.sdc constraints/tag_bank_views.sdc FORCE
-	$$(call when_changed,$$@,$(ECO)/tag_bank/final/tag_bank.odb $(ECO)/tag_bank/final/tag_bank.spef eco/views.tcl $(ECO_SCRIPTS) \
-	  flow/tag_bank.cfg.tcl constraints/tag_bank.sdc constraints/tag_bank_views.sdc,$(notdir $(1)) $(ECO_PERIOD),\
-	  ( export $(call eco_env,tag_bank) VIEW=$(notdir $(1)) && \
-	    $(call layout,eco/views.tcl,$(ECO)/tag_bank/logs/view_$(notdir $(1)).log) ))
+$(1): $(ECO)/$(2)/final/$(2).odb $(ECO)/$(2)/final/$(2).spef eco/views.tcl $(ECO_SCRIPTS) \
+		flow/$(2).cfg.tcl constraints/$(2).sdc constraints/$(2)_views.sdc $(3) FORCE
+	$$(call when_changed,$$@,$(ECO)/$(2)/final/$(2).odb $(ECO)/$(2)/final/$(2).spef eco/views.tcl $(ECO_SCRIPTS) \
+	  flow/$(2).cfg.tcl constraints/$(2).sdc constraints/$(2)_views.sdc $(3),$(notdir $(1)) $(ECO_PERIOD),\
+	  ( export $(call eco_env,$(2)) VIEW=$(notdir $(1)) && \
+	    $(call layout,eco/views.tcl,$(ECO)/$(2)/logs/view_$(notdir $(1)).log) ))
 endef
 
 $(eval $(call eco_rule,tag_bank,))
 $(foreach k,$(ECO_ROUNDS),$(eval $(call eco_round_rule,tag_bank,$(k),)))
 $(eval $(call eco_final_rule,tag_bank,,$(LEF_DIR)/fakeram_256x128.lef))
-$(foreach view,$(ECO_VIEWS),$(eval $(call eco_view_rule,$(view))))
+$(foreach view,$(ECO_VIEWS),$(eval $(call eco_view_rule,$(view),tag_bank,)))
 $(eval $(call eco_rule,juliaca,$(ECO_VIEWS)))
 $(foreach k,$(ECO_ROUNDS),$(eval $(call eco_round_rule,juliaca,$(k),$(ECO_VIEWS))))
 $(eval $(call eco_final_rule,juliaca,$(ECO)/tag_bank/final/tag_bank.gds,$(LEF_DIR)/fakeram7_64x256.lef $(ECO)/tag_bank/views/tag_bank.lef))
+$(foreach view,$(ECO_TOP_VIEWS),$(eval $(call eco_view_rule,$(view),juliaca,$(ECO_VIEWS))))
 
 # the ECO record of each level, generated into eco/ and committed
 define eco_record_rule
@@ -468,7 +472,8 @@ $(foreach level,tag_bank juliaca,$(eval $(call eco_record_rule,$(level))))
 eco-bank: $(call ECO_FINAL,tag_bank) $(ECO)/tag_bank/final/tag_bank.gds $(ECO_VIEWS) eco/tag_bank_touched.txt
 	cmp $(BUILD)/tag_bank/views/tag_bank.lef $(ECO)/tag_bank/views/tag_bank.lef
 	@LEVEL=tag_bank tclsh scripts/check_eco_grid.tcl
-eco-top: eco-bank $(call ECO_FINAL,juliaca) $(ECO)/juliaca/final/juliaca.gds eco/juliaca_touched.txt
+eco-top: eco-bank $(call ECO_FINAL,juliaca) $(ECO)/juliaca/final/juliaca.gds $(ECO_TOP_VIEWS) $(TOP_VIEWS) eco/juliaca_touched.txt
+	cmp $(BUILD)/juliaca/views/juliaca.lef $(ECO)/juliaca/views/juliaca.lef
 	@LEVEL=juliaca tclsh scripts/check_eco_grid.tcl
 eco: eco-bank eco-top
 

@@ -6,7 +6,7 @@ Juliaca-CMO is delivered as one hard block, ``juliaca``, for each of the 64 home
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the base revision from the routed databases, and ``make eco`` those of the 1.2 GHz revision under ``build/eco/``, with the same names.
+``make handoff`` builds the views of both revisions from the routed databases: those of the base under ``build/`` (``make handoff-base`` alone) and those of the 1.2 GHz revision under ``build/eco/`` (``make eco`` alone), with the same names, the 1.2 GHz revision's timing models at 833.3 ps. Both revisions have the same abstracts: ``make eco`` compares each level's LEF with the base's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ Hand-off views
      - routed Verilog netlist with the scan chains stitched
      - ``build/juliaca/final/juliaca.v``
    * - SPEF
-     - extracted parasitics of the block's own nets
+     - extracted parasitics of the block's own nets; the kit gives one set of extraction rules, so one SPEF serves every corner
      - ``build/juliaca/final/juliaca.spef``
    * - SDC
      - constraints of the ``func`` and ``shift`` modes, chosen by the Tcl variable ``MODE``

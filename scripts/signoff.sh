@@ -5,7 +5,7 @@
 # After the layouts, three chains run side by side:
 #   sign-off   tag_bank, then juliaca, then juliaca_eco (one top level at a time, since each takes much memory;
 #              a top's levels check reads its partition's run, so juliaca_eco also waits for tag_bank_eco)
-#   ECO        make eco, the own checks of the ECO layouts (scan shift, flat timing, power grid), then tag_bank_eco
+#   ECO        make eco (the 1.2 GHz revision's layouts and views), the own checks of the ECO layouts (scan shift, flat timing, power grid), then tag_bank_eco
 #   own        the project's own checks, each with its planted faults
 # SIGNOFF_FLAGS adds options to every sign-off run: the release run gives "--release --record".
 set -u
@@ -71,15 +71,15 @@ chain_own() {
   done
 }
 
-# layouts and views first: everything else reads them
-step handoff make handoff
+# the base's layouts and views first: everything else reads them (make handoff is this and make eco)
+step handoff-base make handoff-base
 chain_signoff &
 chain_eco &
 chain_own &
 wait
 
 # the tally, in a fixed order
-steps=(handoff signoff-tag_bank signoff-juliaca eco signoff-tag_bank_eco signoff-juliaca_eco scan-sim-eco
+steps=(handoff-base signoff-tag_bank signoff-juliaca eco signoff-tag_bank_eco signoff-juliaca_eco scan-sim-eco
   flat-timing-eco check-eco-grid check-eco-grid-bad equivalence scan-sim scan-sim-bad reset-sim reset-sim-netlist reset-sim-bad flat-timing
   flat-timing-bad check-clocks check-clocks-bad check-resets check-resets-bad retry-credit check-floorplan
   check-floorplan-bad unit)

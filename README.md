@@ -65,7 +65,7 @@ The test command is `make ci` (which `.ci/run` calls). It runs the sign-off comm
 |---|---|
 | `make bank-place`, `make top-place` | synthesis through detailed placement of one level, with reports at 869.6 and 833.3 ps and a picture |
 | `make bank-views` | the partition's abstract and timing views for the top |
-| `make bank-final`, `make top-final`, `make handoff` | clock tree, routing, GDS, abstracts and timing views (SS, TT, FF) of both levels |
+| `make bank-final`, `make top-final`, `make handoff` | clock tree, routing, GDS, abstracts and timing views (SS, TT, FF) of both levels; `make handoff` builds the base (`make handoff-base`) and the 1.2 GHz revision (`make eco`) |
 | `make eco` | the 1.2 GHz revision: timing ECO of both routed levels, with GDS, views and the ECO record |
 | `make pictures` | pictures of both routed levels |
 | `make equivalence` | the stitched partition against its RTL |
