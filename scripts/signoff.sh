@@ -7,13 +7,16 @@
 #              a top's levels check reads its partition's run, so juliaca_eco also waits for tag_bank_eco)
 #   ECO        make eco (the 1.2 GHz revision's layouts and views), the own checks of the ECO layouts (scan shift, flat timing, power grid), then tag_bank_eco
 #   own        the project's own checks, each with its planted faults
-# SIGNOFF_FLAGS adds options to every sign-off run: the release run gives "--release --record".
+# SIGNOFF_FLAGS adds options to every sign-off run (the release run gives --release), and SIGNOFF_CONFIGS names
+# the configurations to run, all four by default. A release run compares its figures with runs/signoff.csv, so a
+# configuration without a recorded row needs a run with --record first.
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff-run
 rm -rf "$out"
 mkdir -p "$out"
 flags=${SIGNOFF_FLAGS:-}
+configs=${SIGNOFF_CONFIGS:-tag_bank juliaca tag_bank_eco juliaca_eco}
 start_all=$SECONDS
 
 # one step: its log, and a result line in out/NAME.result
@@ -43,6 +46,11 @@ await() {
 sign() {
   local name=$1
   local cores=$2
+  if [[ " $configs " != *" $name "* ]]; then
+    echo "skipped" >"$out/signoff-${name}.result"
+    echo "   signoff-${name}: skipped, not in SIGNOFF_CONFIGS"
+    return
+  fi
   # shellcheck disable=SC2086
   step "signoff-${name}" signoff run "signoff/${name}.toml" -j "$cores" $flags
 }
@@ -85,12 +93,18 @@ steps=(handoff-base signoff-tag_bank signoff-juliaca eco signoff-tag_bank_eco si
   check-floorplan-bad unit)
 passed=0
 failed=0
+skipped=0
 failures=()
 for name in "${steps[@]}"; do
   seconds="?"
-  if [ -e "$out/${name}.result" ] && read -r verdict seconds <"$out/${name}.result" && [ "$verdict" = pass ]; then
+  verdict=""
+  [ -e "$out/${name}.result" ] && read -r verdict seconds <"$out/${name}.result"
+  if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
     printf '%-22s pass %6s s\n' "$name" "$seconds"
+  elif [ "$verdict" = skipped ]; then
+    skipped=$((skipped + 1))
+    printf '%-22s skipped\n' "$name"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -99,5 +113,6 @@ for name in "${steps[@]}"; do
 done
 echo "total time $((SECONDS - start_all)) s"
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
+[ "$skipped" -gt 0 ] && echo "${skipped} sign-off runs skipped (SIGNOFF_CONFIGS: ${configs})"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
