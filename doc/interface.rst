@@ -272,7 +272,7 @@ Each cause of a bank RETRY clears: an outstanding line completes, and a way with
 Tag result
 ----------
 
-``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, lowest tracker entry first. After 16 cycles a SNOOPS_DONE passes request results of other banks, never one of its own bank. Its grant comes from its own bank and reaches the merge before any of its snoops is sent, so a SNOOPS_DONE never leaves before the grant with its DBID. Its tracker entry completes only after it has left (Snoops and data), so no later result with the same DBID leaves ahead of it. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue. CREDIT results wait behind request results and SNOOPS_DONE results and are taken ahead of victim reads. After 16 cycles in the merge a CREDIT leaves ahead of request results of every bank. When more than one result has waited 16 cycles, the SNOOPS_DONE leaves first, then the CREDIT, then the victim read. A request that is sent back to the guard takes its place in the decision order and holds the output for one cycle in which ``tagres_valid`` is low.
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, lowest tracker entry first. After 16 cycles a SNOOPS_DONE passes request results of other banks, never one of its own bank. Its grant comes from its own bank and reaches the merge before any of its snoops is sent, so a SNOOPS_DONE never leaves before the grant with its DBID. Its tracker entry completes only after it has left (Snoops and data), so no later result with the same DBID leaves ahead of it. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue. They are taken from the banks in turn. After a victim read of bank ``b`` has left, the next one is taken from the first of banks ``b`` + 1, ``b`` + 2, ``b`` + 3 and ``b`` (modulo 4) whose writeback queue holds one, and after a mesh reset the turn starts at bank 0. Once a victim read heads its bank's queue, at most one victim read of each other bank leaves ahead of it. Its way stays out of allocation until it leaves, so this bound also limits how long a sweep that fills the queues of several banks can hold the ways of one bank. CREDIT results wait behind request results and SNOOPS_DONE results and are taken ahead of victim reads. After 16 cycles in the merge a CREDIT leaves ahead of request results of every bank. When more than one result has waited 16 cycles, the SNOOPS_DONE leaves first, then the CREDIT, then the victim read. A request that is sent back to the guard takes its place in the decision order and holds the output for one cycle in which ``tagres_valid`` is low.
 
 ========= ===== ===================================================================
 field     bits  meaning
