@@ -65,7 +65,10 @@
       "+test=dr_order",
       "+test=hazards",
       "+test=retry_credit",
-      "+test=retry_rounds +then=retry_bank"
+      "+test=retry_rounds +then=retry_bank",
+      "+test=victim_order",
+      "+test=range_mark",
+      "+test=ecc_codes"
     ],
     "instance": "dut.u_bank0"
   },
