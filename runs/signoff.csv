@@ -14,6 +14,22 @@ juliaca,setup_slack_ns,0.017862
 juliaca,synth_cells,50247
 juliaca,timed_endpoints,52376
 juliaca,wire_length_um,1.09146e+06
+juliaca_eco,bench_req_latency_cycles,8
+juliaca_eco,bench_sweep_probes_per_kcycle,3997
+juliaca_eco,cell_area_um2,9832.43
+juliaca_eco,core_area_um2,34032.6
+juliaca_eco,die_area_um2,142699
+juliaca_eco,eco_cells_pct,0.0754444
+juliaca_eco,excepted_endpoints,5446
+juliaca_eco,exceptions,10
+juliaca_eco,hold_slack_ns,0.008643
+juliaca_eco,max_delays_ns,14.8333
+juliaca_eco,period_ns,0.8333
+juliaca_eco,power_mw,240.256
+juliaca_eco,setup_slack_ns,0.018415
+juliaca_eco,synth_cells,50247
+juliaca_eco,timed_endpoints,52376
+juliaca_eco,wire_length_um,1.09144e+06
 tag_bank,bench_req_latency_cycles,8
 tag_bank,bench_sweep_probes_per_kcycle,3997
 tag_bank,cell_area_um2,3688.57
