@@ -230,5 +230,5 @@ The closed base
 
 Run R16 ran the stage on the base closed in run R14. At 833.3 ps on the base's sign-off parasitics the partition kept +2.5 ps and the top missed by 18.6 ps at two ends, both from a partition's ``wb_tagres`` output into the merge's victim-read register. The partition's rounds resized 129 cells and its revision passed sign-off (setup +6.3 ps, hold +6.5 ps). The top's rounds resized 49 cells and left one end, the guard's verdict path, less than 0.05 ps short on its own extraction, with every cell on it already SLVT. That end needed useful skew or cloning, which the script did not then have.
 
-Run R17 added the useful-skew pass and ran ``make eco`` again. The partition's rounds gave the same database as in R16, byte for byte, since none of its ends reached the pass. In the top's first round, after 15 threshold swaps, two registers of the request decoder (``dec_retry`` and ``dec_hold``) still ended paths from the guard's re-entry slots whose capture clock came 45 ps before the launch clock. Each took a ``BUFx2_ASAP7_75t_SL`` ahead of its clock pin: on estimated wires ``dec_retry`` went from -11.0 to +2.7 ps with its launched paths at +203.4 ps and 9.9 ps of hold at its scan input, and ``dec_hold`` from -12.4 to 0.0 ps with +43.5 ps and 23.3 ps. The second round swapped 33 more cells to SLVT, and the top ended at +7.8 ps of setup and 9.9 ps of hold in both modes on its own extraction, with 50 cells touched (2 added, 48 resized; 2.5% of the limit).
+Run R17 added the useful-skew pass and ran ``make eco`` again. The partition's rounds gave the same database as in R16, byte for byte, since none of its ends reached the pass. In the top's first round, after 15 threshold swaps, two registers of the request decoder (``dec_retry`` and ``dec_hold``) still ended paths from the guard's re-entry slots whose capture clock came 45 ps before the launch clock. Each took a ``BUFx2_ASAP7_75t_SL`` ahead of its clock pin: on estimated wires ``dec_retry`` went from -11.0 to +2.7 ps with its launched paths at +203.4 ps and 9.9 ps of hold at its scan input, and ``dec_hold`` from -12.4 to 0.0 ps with +43.5 ps and 23.3 ps. The second round swapped 33 more cells to SLVT, and the top ended at +7.8 ps of setup and 9.9 ps of hold in both modes on its own extraction, with 50 cells touched (2 added, 48 resized; 2.5% of the limit). Its sign-off (run R18) passed with setup +18.4 ps and hold +8.6 ps, the frozen clock tree allowing exactly the four changes of the pass, and flat timing of the ECO hierarchy read setup +5.8 ps at SS and hold +7.0 ps at FF (``make flat-timing-eco``).
 

@@ -704,7 +704,7 @@ The 1.2 GHz revision is an ECO of the signed-off 1.15 GHz database. The frozen R
 Planned and measured
 --------------------
 
-The figures below are from the routed levels of run R14 (layouts of commit 2621fd0, RTL of commit 67b85cb), from the sign-off command's whole runs on them (R14 for the partition, R15 for the top), from the ECO of run R16, and from the project's own checks on the same layouts. Timing through the SRAMs, power and drop rest on the SRAMs' typical-only views and are estimates.
+The figures below are from the routed levels of run R14 (layouts of commit 2621fd0, RTL of commit 67b85cb), from the sign-off command's whole runs on them (R14 for the partition, R15 for the top), from the ECO of runs R16 and R17 and its sign-off (R16 for the partition, R18 for the top), and from the project's own checks on the same layouts. The release run R19 rebuilt the same layouts from a clean clone and gave the same figures. Timing through the SRAMs, power and drop rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -757,4 +757,10 @@ The figures below are from the routed levels of run R14 (layouts of commit 2621f
      - setup +6.3 ps, hold +6.5 ps, 129 cells resized (0.53%), sign-off R16
    * - 1.2 GHz revision, top
      - 833.3 ps within 3% of cells
-     - -18.6 ps on the base, -0.0 ps at one end after 49 cells resized (0.07%), own extraction, R16
+     - setup +18.4 ps, hold +8.6 ps, 2 cells added and 48 resized (0.075%), sign-off R18; -18.6 ps on the base
+   * - flat timing across the hierarchy at 833.3 ps
+     - met
+     - setup +5.8 ps (SS), hold +7.0 ps (FF), R17
+   * - power of the block at 1.2 GHz
+     - none
+     - 240.3 mW on the bench's workload at TT, drop 1.76%, R18 (estimates)
