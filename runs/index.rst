@@ -35,6 +35,7 @@ R15   juliaca  2621fd0       sign-off     +17.9 (0)      -18.6 (-25.9)  +8.6   1
 R16   tag_bank 2621fd0       ECO          \-             +6.3 (0)       +6.5   \-       0     23,310           52.5%
 R16   juliaca  2621fd0       ECO          \-             -0.0 (-0.0)    +9.9   \-       0     57,722           80%
 R17   juliaca  0401157       ECO          \-             +7.8 (0)       +9.9   \-       0     57,724           80%
+R18   juliaca  0401157       sign-off     \-             +18.4 (0)      +8.6   \-       0     57,724           80%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -59,3 +60,4 @@ Records
    r15_signoff_juliaca
    r16_eco_closed_base
    r17_eco_useful_skew
+   r18_signoff_juliaca_eco
