@@ -58,17 +58,14 @@
       "+test=smoke",
       "+test=mesh_reset",
       "+test=ring_reset",
-      "+test=ranges4",
-      "+test=credits",
+      "+test=ranges4 +then=range_mark",
+      "+test=credits +then=ecc_codes",
       "+test=ecc",
       "+test=dr_data",
-      "+test=dr_order",
+      "+test=dr_order +then=victim_order",
       "+test=hazards",
       "+test=retry_credit",
-      "+test=retry_rounds +then=retry_bank",
-      "+test=victim_order",
-      "+test=range_mark",
-      "+test=ecc_codes"
+      "+test=retry_rounds +then=retry_bank"
     ],
     "instance": "dut.u_bank0"
   },
