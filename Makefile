@@ -339,6 +339,14 @@ unit:
 	tests/east/run.sh
 	tests/top/run.sh
 
+# Equivalence proofs of the mutants that every bench run survives, at the ports of their cut, and the same flow
+# on planted cases that must come out different. Each proof runs on one core.
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	tests/mutants/prove.py --out $(BUILD)/mutant_proofs
+mutant-proofs-bad:
+	tests/mutants/prove.py --bad --out $(BUILD)/mutant_proofs_bad
+
 # The bench's run of retried requests and their credits alone, also one of the sign-off bench's runs. It passes
 # only on BENCH PASS with no BENCH FAIL.
 .PHONY: retry-credit
