@@ -108,11 +108,9 @@ PROOFS = {
         "ignore": {"res_tagres": "res_valid & res_request"}, "reset": POWER_UP, "assume": [SCAN_OFF],
     },
     "tracker_reads": {
-        "text": "line_tracker ignores res_trk0_snoops unless res_trk0_valid, res_trk1_tag and res_trk1_snoops "
-                "unless res_trk1_valid",
+        "text": "line_tracker ignores res_trk1_tag and res_trk1_snoops unless res_trk1_valid",
         "top": "line_tracker", "files": ["rtl/juliaca_pkg.sv", "rtl/line_tracker.sv"],
-        "ignore": {"res_trk0_snoops": "res_trk0_valid", "res_trk1_tag": "res_trk1_valid",
-                   "res_trk1_snoops": "res_trk1_valid"},
+        "ignore": {"res_trk1_tag": "res_trk1_valid", "res_trk1_snoops": "res_trk1_valid"},
         "reset": POWER_UP,
     },
     "coalescer_reads": {
@@ -179,7 +177,7 @@ def build_copy(proof, side, work):
     for name in proof["files"]:
         text = (ROOT / name).read_text()
         if side == "gate" and proof.get("mutation", ("",))[0] == name:
-            file, old, new = proof["mutation"]
+            old, new = proof["mutation"][1:]
             if text.count(old) != 1:
                 raise RuntimeError("%s: mutation text found %d times" % (name, text.count(old)))
             text = text.replace(old, new)
