@@ -74,7 +74,8 @@ chain_eco() {
 chain_own() {
   local check
   for check in equivalence scan-sim scan-sim-bad reset-sim reset-sim-netlist reset-sim-bad flat-timing flat-timing-bad \
-      check-clocks check-clocks-bad check-resets check-resets-bad retry-credit check-floorplan check-floorplan-bad unit; do
+      check-clocks check-clocks-bad check-resets check-resets-bad retry-credit check-floorplan check-floorplan-bad unit \
+      mutant-proofs mutant-proofs-bad; do
     step "$check" make "$check"
   done
 }
@@ -90,7 +91,7 @@ wait
 steps=(handoff-base signoff-tag_bank signoff-juliaca eco signoff-tag_bank_eco signoff-juliaca_eco scan-sim-eco
   flat-timing-eco check-eco-grid check-eco-grid-bad equivalence scan-sim scan-sim-bad reset-sim reset-sim-netlist reset-sim-bad flat-timing
   flat-timing-bad check-clocks check-clocks-bad check-resets check-resets-bad retry-credit check-floorplan
-  check-floorplan-bad unit)
+  check-floorplan-bad unit mutant-proofs mutant-proofs-bad)
 passed=0
 failed=0
 skipped=0
