@@ -68,7 +68,8 @@
       "+test=retry_rounds +then=retry_bank",
       "+test=victim_order",
       "+test=range_mark",
-      "+test=ecc_codes"
+      "+test=ecc_codes",
+      "+test=range_late_entry"
     ],
     "instance": "dut.u_bank0"
   },
