@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=smoke",
       "+test=mesh_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +then=range_late_entry",
       "+test=ranges4 +then=range_mark",
       "+test=credits +then=ecc_codes",
       "+test=ecc",
