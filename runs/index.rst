@@ -36,6 +36,10 @@ R16   tag_bank 2621fd0       ECO          \-             +6.3 (0)       +6.5   \
 R16   juliaca  2621fd0       ECO          \-             -0.0 (-0.0)    +9.9   \-       0     57,722           80%
 R17   juliaca  0401157       ECO          \-             +7.8 (0)       +9.9   \-       0     57,724           80%
 R18   juliaca  0401157       sign-off     \-             +18.4 (0)      +8.6   \-       0     57,724           80%
+R19   tag_bank 91171eb       release      +10.5 (0)      \-             +11.6  \-       0     23,310           52.0%
+R19   juliaca  91171eb       release      +17.9 (0)      \-             +8.6   \-       0     57,722           80%
+R19   tag_bank 91171eb       release ECO  \-             +6.3 (0)       +6.5   \-       0     23,310           52.5%
+R19   juliaca  b4c0923       release ECO  \-             +18.4 (0)      +8.6   \-       0     57,724           80%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -61,3 +65,5 @@ Records
    r16_eco_closed_base
    r17_eco_useful_skew
    r18_signoff_juliaca_eco
+   r19_release
+   r20_mutant_survivors
