@@ -165,5 +165,7 @@ Known weaknesses
 * The SRAMs have typical timing views only, so every figure that depends on them, timing, power and drop, is an estimate.
 * The four-state reset simulation of the RTL holds the reset synchronizers' two plain stages at their reset value until two edges have passed under reset, since the simulator takes ``if (!rst_n)`` with an unknown reset as false. The synchronizers' own start from unknown is therefore exercised by the netlist runs only.
 * Under continuous guard RETRYs that name its bank, a SNOOPS_DONE can wait in the merge without bound, and its tracker entry with it. This case was not analysed.
+* A range may be reported done a cycle's worth of decisions later than the interface specification's rule gives: read from the RTL (not simulated), the line tracker also marks entries written by a decision one cycle after the range's last probes. Software that polls RANGE_STATUS sees only a later done, never an early one.
+* The 1.2 GHz revision keeps less hold slack than the base: 6.5 ps in the partition alone and 7.0 ps flat at FF, beyond the 8 ps hold uncertainty (base 11.6 and 9.9 ps).
 * The protocol models do not cover the round-robin order of credits, the limit of 15 owed credits, PCrdReturn or a mesh reset with credits outstanding. The testbench does.
 

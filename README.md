@@ -47,12 +47,13 @@ The top is far above its first estimate of 17,000 cells, mainly in the coalescin
 
 Closed: sign-off of both levels of both revisions (release run R19 and run R18), the retry credits (review case DR-22 and its review DR-24 to DR-34, with the protocol models extended and the bench runs `retry_credit`, `retry_rounds` and `retry_bank` among the sign-off runs), the tracker fault DR-35, the long paths of runs R01 and R02 (run R12), the top's static drop with M9 fingers under each bump (run R11), the 1.2 GHz ECO of both levels within its limits (runs R16 and R17, the top with two useful-skew buffers), the hand-off views of both revisions (`make handoff`), `make signoff` from a clean clone, and the project's own checks listed below, each with its planted-fault cases. `signoff/pending` is empty.
 
-Open:
-- Mutant survivors of the release's draw, answered after release 1.0 (bench and proofs only; no design file changed). Four new bench scenarios catch the catchable ones, each run after an existing scenario in the same simulation, since the sign-off command allows 12 bench runs: `victim_order` the merge's round-robin pick (`result_merge.sv:359`, with a sentence added to the interface specification on the order of victim reads), `ecc_codes` a lost bit of the code word that a rewrite writes into SRAM 3 (`bank_check.sv:248`), and `range_mark` and `range_late_entry` a tracker entry's range mark (`line_tracker.sv:177`, which marks entry 7 when a back-invalidation writes it in the marking cycle). Partial sign-off runs (`--only design,bench,mutants`) of the bench before `range_late_entry` gave partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20. With `range_late_entry` in the bench, the top's draw in the CI run of commit 43aa659 left only the two proved survivors below (29 of 30, 19 of 20). The other three survivors, a snoop-filter way choice that only an uncorrectable way 8 changes (`bank_decide.sv:206`), a clock gate's enable held on (`clock_gate.sv:8`) and a lost reset of bank 3's probe-queue valid flag (`tag_bank.sv:194`), are proved equivalent at the partition's ports by `make mutant-proofs` (Yosys and ABC, about 27 minutes; `make mutant-proofs-bad` finds all six planted cases different in about 38 minutes). Two of these proofs compare some outputs only while their valid is high, and four further proofs show that the top's readers ignore those outputs otherwise. The clock-gate and valid4 proofs start from the first cycle in reset, not from power-up; the two power-up cycles before the reset synchronizer settles are argued, not proved.
+Open: no sign-off item. A whole sign-off run with the bench as it stands after 1.0 was not made; the partial runs and the CI run named below stand for it.
+
+Mutant survivors of the release's draw were answered after release 1.0 (bench and proofs only; no design file changed). Four new bench scenarios catch the catchable ones, each run after an existing scenario in the same simulation, since the sign-off command allows 12 bench runs: `victim_order` the merge's round-robin pick (`result_merge.sv:359`, with a sentence added to the interface specification on the order of victim reads), `ecc_codes` a lost bit of the code word that a rewrite writes into SRAM 3 (`bank_check.sv:248`), and `range_mark` and `range_late_entry` a tracker entry's range mark (`line_tracker.sv:177`, which marks entry 7 when a back-invalidation writes it in the marking cycle). Partial sign-off runs (`--only design,bench,mutants`) of the bench before `range_late_entry` gave partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20. With `range_late_entry` in the bench, the top's draw in the CI run of commit 43aa659 left only the two proved survivors below (29 of 30, 19 of 20). The other three survivors, a snoop-filter way choice that only an uncorrectable way 8 changes (`bank_decide.sv:206`), a clock gate's enable held on (`clock_gate.sv:8`) and a lost reset of bank 3's probe-queue valid flag (`tag_bank.sv:194`), are proved equivalent at the partition's ports by `make mutant-proofs` (Yosys and ABC, about 27 minutes; `make mutant-proofs-bad` finds all six planted cases different in about 38 minutes). Two of these proofs compare some outputs only while their valid is high, and four further proofs show that the top's readers ignore those outputs otherwise. The clock-gate and valid4 proofs start from the first cycle in reset, not from power-up; the two power-up cycles before the reset synchronizer settles are argued, not proved.
 
 Known weaknesses:
 - At placement with ideal clocks, neither level meets 833.3 ps after the retry credits joined the long-path fixes (partition -1.7 ps in its decision stage, top -10.3 ps in the coalescer's bank compare and -2.0 ps in the guard's verdict), against +1.1 ps and +17.8 ps with the long-path fixes alone (run R12). The ECO recovers it by threshold swaps, sizing and, at the top, useful skew on two registers of the request decoder (run R17).
-- The partition's 1.2 GHz revision has 6.5 ps of hold at FF alone and the flat 1.2 GHz hierarchy 7.0 ps, both beyond the 8 ps hold uncertainty; the base had 11.6 and 9.9 ps.
+- The partition's 1.2 GHz revision keeps 6.5 ps of hold slack at FF alone and the flat 1.2 GHz hierarchy 7.0 ps, on top of the 8 ps hold uncertainty; the base kept 11.6 and 9.9 ps.
 - Under continuous guard RETRYs that name its bank, a SNOOPS_DONE can wait in the merge without bound. This was not analysed.
 - Read from the RTL and not simulated: the line tracker marks entries for a range in the cycle two cycles after the last probe's result register, so entries written by a decision one cycle after the last probes are marked too, and a range can be done later than the interface specification's rule (entries then outstanding) gives. Showing it at the ports needs two entries freed in one cycle. The run `range_late_entry` reaches its window only through the exact latency of CompAck and snoop responses in the bench.
 - The protocol models leave out the round-robin order of credits, the owed-count limit, PCrdReturn and a mesh reset with credits outstanding; the bench covers them.
