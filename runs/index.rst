@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. R13 is a trial of the timing ECO on the pre-closure base, timed at 833.3 ps only. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
+Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. R13 is a trial of the timing ECO on the pre-closure base, timed at 833.3 ps only. ECO rows (R16, R17) give the rounds' own extraction, and sign-off and release rows (R18, R19) the sign-off command's. R19 is the release run of 1.0, from a clean clone. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
 
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 run   level    source        stage        WNS 869.6 ps   WNS 833.3 ps   hold   overflow DRC   cells            utilization
