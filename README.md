@@ -60,7 +60,7 @@ Known weaknesses:
 - The SRAMs have typical timing views only, so timing, power and drop figures through them are estimates.
 - The four-state reset simulation of the RTL holds the reset synchronizers' two plain stages at their reset value until two edges have passed under reset, because the simulator takes `if (!rst_n)` with an unknown reset as false; the synchronizers' start from unknown is exercised by the netlist runs only.
 
-CI passed on a clean clone of commit 43aa659 (`9 passed, 0 failed`, 11 minutes 39 seconds); the later commits change only documents and run records.
+CI passed on clean clones of commit 43aa659 (`9 passed, 0 failed`, 11 minutes 39 seconds) and of commit c4880e7 (`9 passed, 0 failed`, 10 minutes 34 seconds); the later commits change only this file.
 
 ## Building and testing
 
