@@ -232,3 +232,55 @@ Faults found later, while bench runs were traced cycle by cycle, are listed in t
      - The COMP of a clean or invalidate request with ``wait`` set names its tracker entry in DBID, and no CompAck holds that entry. The tracker freed it in the cycle after the merge took its SNOOPS_DONE, which can then wait in the merge for 16 cycles or more behind request results of its own bank. The bank gave the entry to a new request, whose result with ``wait`` set left ``tagres`` ahead of the old SNOOPS_DONE, so the response side would answer the new request before its own snoops. In ``test=ranges4`` with seed 1 entry 14's SNOOPS_DONE was taken in cycle 2607, the entry was freed in 2608, the new COMP with DBID 14 left in 2616 and the old SNOOPS_DONE in 2625. A grant with DBIDvalid 1 could take the DBID in the same way (cycle 3860 of that run).
      - An entry that owes a SNOOPS_DONE completes only when the merge no longer holds that SNOOPS_DONE, so its free pulse to the bank and the guard follows the cycle in which the result is on ``tagres``. The merge gives its held flag to the tracker, which keeps the number of the entry that it handed over. The other ids that a result names were checked. A buffer line named in a VICTIM_READ or a result's ``line`` holds victim data, which the data banks send only after that result, and the line is freed only after its memory write. A DBID with DBIDvalid 1 is freed only after its CompAck, which follows the result. A CREDIT is queued only after its RETRY has left, and its reservation ends only on a resend or PCrdReturn, which follow the PCrdGrant.
      - Bench run ``test=ranges4`` with seeds 1, 6, 11 and 12 before the fix, by the bench's checks of a waiting result on an entry that already holds one and of a SNOOPS_DONE that matches no waiting grant, which the fixed design passes. On the fixed design with the bench that answers CREDIT results, these four seeds pass (``BENCH PASS``). A bench check that no result names a DBID before the SNOOPS_DONE of its previous use has left is pending. The tracker's and the merge's unit benches check the later completion and the held flag.
+
+Review of the result merge fix (release 1.1)
+--------------------------------------------
+
+After release 1.0, a case worked by reasoning showed that a SNOOPS_DONE or victim read could wait in the merge without bound (DR-36). The fix was designed as a change of the merge's forced-result rule, and the design was given, with the requirements and the specification, to a reviewer who had no part in it. The reviewer worked the listed cases through the RTL and through scratch unit benches of the tracker and the merge, and found that the fix left SNOOPS_DONE liveness open (DR-37). The design was revised to a round-robin choice in the tracker, and the revision was reviewed again in the same way, by another reviewer, with 20 scratch runs of 200,000 cycles. The covering runs are those of the 1.1 bench and unit test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-36
+     - serious
+     - Many requesters contend for one line inside an active clean or invalidate range with the held buffer full, so every cycle an allocating request with AllowRetry 1 gets a guard RETRY whose result names one bank. A SNOOPS_DONE or victim read of that bank that has waited 16 cycles may pass request results of other banks only, and one of its bank is always in the merge, so it never leaves. If its tracker entry is marked for the range, the range is never done and the guard keeps retrying, for as long as the traffic lasts.
+     - A SNOOPS_DONE, CREDIT or victim read that has waited 16 cycles leaves ahead of request results of every bank. A request result leaves within 10 cycles of reaching the merge, so the orders that the own-bank rule protected still hold (Tag result).
+     - Bench run ``test=result_starve`` (fails on release 1.0, run R21). Pipeline model, merge part (liveness of every waiting result). Unit test ``make unit-fix``.
+   * - DR-37
+     - serious
+     - With the bank term removed but the tracker still offering the lowest waiting entry first, the merge takes one SNOOPS_DONE every 18 cycles while request traffic keeps them forced. Three low entries that owe SNOOPS_DONEs again and again hold off entry 31 without bound: in a scratch bench of the tracker and the merge, entry 31 was still owed after 19,954 cycles. Requesters that pass lines of banks 0 to 2 back and forth with ReadUnique, beside a RETRY flood in a range whose marked entry is in bank 3, keep the range active.
+     - The tracker offers SNOOPS_DONE results in turn, from the entry after the one taken last. The pointer is the existing register that holds the number of the SNOOPS_DONE in the merge, which gains a reset to entry 31, so no register is added. A SNOOPS_DONE is on ``tagres`` at most 576 cycles after its entry starts to wait.
+     - Unit test ``make unit-fix`` (the starvation case and the 576-cycle bound; fails on release 1.0). Bench run ``test=result_starve``.
+   * - DR-38
+     - low
+     - The fix's argument for the 10-cycle drain bound left out a forced victim read of another bank, which gives 11 slots. The bound holds for another reason: 8 results in the merge need a forced send in the cycle before, so at most two forced sends remain. Scratch runs measured at most 7 cycles with the RTL's stamp reuse, and 9 with a faster one.
+     - The specification states the bound (10 cycles from the merge's arrival register to ``tagres``), and the design note the corrected argument.
+     - Unit test ``make unit-fix`` (request results under continuous forcing).
+   * - DR-39
+     - low
+     - The argument that a SNOOPS_DONE never passes its grant named only SNOOPS_DONEs that follow snoops. A clean or invalidate request whose only wait is its own victim's memory write sends no snoop.
+     - No change: the victim data comes from the data banks only after the grant is on ``tagres``, so the memory write, and the SNOOPS_DONE, follow the grant.
+     - The bench's check that every SNOOPS_DONE follows a grant with its DBID (every run).
+   * - DR-40
+     - low
+     - The specification said that the entries outstanding when the last probes are decided are marked for a range. The RTL marks, in the third cycle after that decision, the entries and lines of decisions up to one cycle after it that are still outstanding. The rule was never early, but it was not the one written.
+     - The specification states the rule that the RTL keeps (Range operations).
+     - Bench run ``test=range_mark_rule``, which checks both directions.
+   * - DR-41
+     - low
+     - The round-robin rule read as "the first waiting entry after the one taken last" is wrong for an entry that starts to wait in the take cycle itself: the take uses the choice of the cycle before, so that entry waits a full round (17,611 of 652,168 takes in the scratch runs).
+     - The specification names the cycle: the waiting set of the cycle before the take.
+     - Unit test ``make unit-fix`` (its reference reads the waiting set one cycle before the take).
+   * - DR-42
+     - low
+     - The new choice does not leave out the entry being taken, and is right only because the merge takes no SNOOPS_DONE in the cycle after a take. A merge changed to refill in its send cycle would give duplicate SNOOPS_DONEs (3,419 in 20,000 cycles of a scratch variant). No failing case exists in the design.
+     - A comment at the merge's take says so, and the unit test asserts that every take names a waiting entry.
+     - Unit test ``make unit-fix`` (``done_take`` implies ``done_pending[done_entry]``).
+
+Cases worked with no fault found: the FIFO never holds more than 8 results, including guard and bank RETRYs, bounces and re-entries, and no bank is held by the merge; with two or three results forced in one cycle they leave within 17, 18 and 19 cycles of being taken, which the scratch runs reached exactly; a mesh reset clears every valid bit, counter and pointer of the merge, and the pointer's new reset changes no reader; AllowRetry 0 requests and the held buffer's owed entries are untouched by the fix; a victim read's older results for its way are on ``tagres`` at least 9 cycles before it can leave; victim reads at the head of a bank's queue leave within about 80 cycles under any traffic.

@@ -272,7 +272,15 @@ Each cause of a bank RETRY clears: an outstanding line completes, and a way with
 Tag result
 ----------
 
-``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle, ahead of any victim read that is waiting. A victim read waits while request results are ready. Once the merge has taken a victim read as its next one and it has waited 16 cycles, it leaves ahead of request results of other banks, never ahead of one from its own bank, so that it never passes a result for its way that was decided before it. SNOOPS_DONE results wait behind request results and are taken ahead of victim reads, lowest tracker entry first. After 16 cycles a SNOOPS_DONE passes request results of other banks, never one of its own bank. Its grant comes from its own bank and reaches the merge before any of its snoops is sent, so a SNOOPS_DONE never leaves before the grant with its DBID. Its tracker entry completes only after it has left (Snoops and data), so no later result with the same DBID leaves ahead of it. Victim reads of several banks are taken one at a time, so under continuous request traffic a victim read can wait longer than 16 cycles in its bank's queue. They are taken from the banks in turn. After a victim read of bank ``b`` has left, the next one is taken from the first of banks ``b`` + 1, ``b`` + 2, ``b`` + 3 and ``b`` (modulo 4) whose writeback queue holds one, and after a mesh reset the turn starts at bank 0. Once a victim read heads its bank's queue, at most one victim read of each other bank leaves ahead of it. Its way stays out of allocation until it leaves, so this bound also limits how long a sweep that fills the queues of several banks can hold the ways of one bank. CREDIT results wait behind request results and SNOOPS_DONE results and are taken ahead of victim reads. After 16 cycles in the merge a CREDIT leaves ahead of request results of every bank. When more than one result has waited 16 cycles, the SNOOPS_DONE leaves first, then the CREDIT, then the victim read. A request that is sent back to the guard takes its place in the decision order and holds the output for one cycle in which ``tagres_valid`` is low.
+``tagres_valid`` is high for one cycle with ``tagres_data`` (64 bits). There is no back-pressure. Request results leave in the order in which the requests were decided across banks, the older first when two are decided in one cycle. A request that is sent back to the guard takes its place in the decision order and holds the output for one cycle in which ``tagres_valid`` is low. At most 8 requests are between the decode stage and their tag result, and a request result is on ``tagres`` at most 10 cycles after it reaches the merge, which is two cycles after its decision.
+
+The merge holds one SNOOPS_DONE, one CREDIT and one victim read at a time. They wait while request results are ready and, when none is, leave in that order of kinds. Once one of them has waited 16 cycles in the merge, it leaves ahead of request results of every bank. When more than one has waited 16 cycles, the SNOOPS_DONE leaves first, then the CREDIT, then the victim read. Whatever the request traffic, a SNOOPS_DONE is therefore on ``tagres`` at most 17 cycles after the first cycle in which the merge holds it, a CREDIT at most 18 and a victim read at most 19. The merge holds a result from the cycle after it takes it.
+
+SNOOPS_DONE results are taken from the tracker in turn. The merge takes that of the first tracker entry after the entry taken last, counting up and from entry 31 round to entry 0, among the entries that were waiting in the cycle before it takes one, and after a mesh reset the search starts at entry 0. An entry that starts to wait in the cycle of a take is therefore passed over by that take. At most 31 other SNOOPS_DONE results leave ahead of a waiting one, each taken at most 18 cycles after the one before, so a SNOOPS_DONE is on ``tagres`` at most 576 cycles after the first cycle in which its entry waits for it. Counted at the ports, that is at most 580 cycles after the last snoop response of its entry arrives on ``rxrsp``, where that response carries no data and no memory write is awaited. Victim reads are taken from the banks in turn. After a victim read of bank ``b`` has left, the next one is taken from the first of banks ``b`` + 1, ``b`` + 2, ``b`` + 3 and ``b`` (modulo 4) whose writeback queue holds one, and after a mesh reset the turn starts at bank 0. Once a victim read heads its bank's queue, at most one victim read of each other bank leaves ahead of it. Its way stays out of allocation until it leaves, so this bound also limits how long a sweep that fills the queues of several banks can hold the ways of one bank.
+
+A result that leaves ahead of request results keeps the orders that the data banks and the response side rely on. A SNOOPS_DONE's grant comes from its own bank and reaches the merge before any of its snoops is sent, which is more than 10 cycles before the SNOOPS_DONE can leave ahead of it, so a SNOOPS_DONE never leaves before the grant with its DBID. Its tracker entry completes only after it has left (Snoops and data), so no later result with the same DBID leaves ahead of it. A request result for a victim's way that was decided before the victim reaches the merge no later than the cycle after the victim read enters its bank's queue, and leaves before the victim read has waited 16 cycles, so a victim read never passes a result for its way that was decided before it.
+
+Release 1.0 differs in two points. A victim read or SNOOPS_DONE that had waited 16 cycles left ahead of request results of other banks only, and the tracker offered the lowest waiting entry first. Under request results of one bank in every cycle, such as guard RETRYs of requests to one line in an active range, a SNOOPS_DONE or victim read of that bank could then wait without bound, and the range with it (run record R21).
 
 ========= ===== ===================================================================
 field     bits  meaning
