@@ -1,12 +1,12 @@
 Protocol models
 ===============
 
-The message protocol of the home node and the pipeline of one tag bank are model-checked with Rumur, an explicit-state checker for the Murphi language. There are two models. ``model/messages.m`` holds two caching requesters, the home node and memory, exchanging CHI messages. ``model/pipeline.m`` holds one tag bank clocked cycle by cycle, with its tables and queues, the merge and the data banks. Both follow the Juliaca-CMO interface specification (sections Directory, Requests, Victims, Outstanding lines, Grants that wait for snoops, Tag result, Snoops and data, Coalescing buffer, Range operations and Bank pipeline) in its version without forwarding snoops. Runs 3 to 5 of the message model and the kept slot of the pipeline model check the retry credits proposed for design review case DR-22, which the specification does not yet hold.
+The message protocol of the home node and the pipeline of one tag bank are model-checked with Rumur, an explicit-state checker for the Murphi language. There are three models. ``model/messages.m`` holds two caching requesters, the home node and memory, exchanging CHI messages. ``model/pipeline.m`` holds one tag bank clocked cycle by cycle, with its tables and queues, the merge and the data banks. ``model/merge.m`` holds the top's result merge with the sources that feed it, in release 1.1 and, for comparison, release 1.0. The merge model follows the section Tag result of the Juliaca-CMO interface specification and the merge's RTL. The other two follow the specification (sections Directory, Requests, Victims, Outstanding lines, Grants that wait for snoops, Tag result, Snoops and data, Coalescing buffer, Range operations and Bank pipeline) in its version without forwarding snoops. Runs 3 to 5 of the message model and the kept slot of the pipeline model check the retry credits proposed for design review case DR-22, which the specification does not yet hold.
 
 Running the models
 ------------------
 
-``make model`` runs ``make -C model model``. It needs the Debian package ``rumur`` and a C compiler, and installs nothing. Each model is translated to C with ``rumur --threads 4``, compiled with ``cc -O2 -mcx16`` and run. The generated checker takes no options, so the thread count is fixed when the C is generated. Outputs go to ``build/model``. A run fails when it reports an error or a deadlock, when it does not print ``No error found``, or when it takes more than 300 seconds.
+``make model`` runs ``make -C model model``. It needs the Debian package ``rumur`` and a C compiler, and installs nothing. Each model is translated to C with ``rumur --threads 4``, compiled with ``cc -O2 -mcx16`` and run. The generated checker takes no options, so the thread count is fixed when the C is generated. Outputs go to ``build/model``. A run fails when it reports an error or a deadlock, when it does not print ``No error found``, or when it takes more than 300 seconds. The run ``merge-1.0`` is the exception: it checks release 1.0 of the merge, and fails unless it ends within the limit and reports a liveness violation and no other error (see Merge model).
 
 The message model is run six times, with its constant ``RUN`` set to 0 to 5 (``messages-0`` to ``messages-5``). The figures below are from one ``make model`` on the project machine (15 cores, four threads used), while other jobs kept its load average between 26 and 40. The whole target took 1,102 seconds, of which about 230 seconds were translation and compilation. Runs 0 to 2 explore the same states as before the retry credits were added, and their times grew with the load (62, 60 and 118 seconds on a quieter machine).
 
@@ -22,7 +22,17 @@ messages-5    4,917,496   17,946,222     223      run 3 with two held entries
 pipeline      797,269     2,551,939      10       one bank, two lines of one set, one kept slot
 ============= =========== ============== ======== ==============================================
 
-``make model-faults`` checks that the models can fail. It sets each rule constant of the table below to ``false`` in turn, in the run named, and fails unless that run then reports a violation. One ``make model-faults`` took 751 seconds at a load average between 31 and 38, and every entry failed. The message given is the first violation reported. With four threads that can change from one run to the next: ``GUARD_OUTSTANDING`` has also failed with ``SnpMakeInvalid reached a dirty holder``, ``ONE_WRITE_PER_LINE`` with ``memory stale when the range is done``, ``VICTIM_AFTER_OWN_BANK`` with ``victim read returns another line's data`` and ``WAKE_IF_SEEN`` with ``bounced request waits for no completion``.
+The runs below are from a later ``make model``, after the merge model was added and the pipeline model took the victim read rule of release 1.1, at a load average between 6 and 11. The whole target took 875 seconds and passed, ``merge-1.0`` with its two expected liveness violations. The message model runs explored the states of the table above. Most of a merge run's time is Rumur's final liveness pass, which uses one thread.
+
+============= =========== ============== ======== ==============================================
+run           states      rules fired    time (s) content
+============= =========== ============== ======== ==============================================
+pipeline      803,482     2,575,471      5        as above, forced victim read of release 1.1
+merge         539,709     4,185,663      87       release 1.1 merge, two banks, free or flood mode
+merge-1.0     726,663     6,039,867      122      release 1.0 merge, liveness violation expected
+============= =========== ============== ======== ==============================================
+
+``make model-faults`` checks that the models can fail. It sets each rule constant of the table below to ``false`` in turn, in the run named, and fails unless that run then reports a violation. One ``make model-faults`` took 751 seconds at a load average between 31 and 38, and every entry failed. After the merge model was added and the pipeline model changed, the pipeline and merge entries were run again (``FAULTS`` naming those eleven, 120 seconds), and every one failed. The message model entries were not run again, because the message model did not change. The message given is the first violation reported. With four threads that can change from one run to the next: ``GUARD_OUTSTANDING`` has also failed with ``SnpMakeInvalid reached a dirty holder``, ``ONE_WRITE_PER_LINE`` with ``memory stale when the range is done``, ``VICTIM_AFTER_OWN_BANK`` with ``victim read returns another line's data`` and ``WAKE_IF_SEEN`` with ``bounced request waits for no completion``.
 
 =================================== ============ ============================================ =========================================================
 constant set false                  run          rule switched off                            violation reported
@@ -42,12 +52,15 @@ constant set false                  run          rule switched off              
 ``REWRITE_STALL``                   pipeline     no issue in the rewrite cycle                decision made on words that miss an earlier operation
 ``HOLD_VICTIM_WAY``                 pipeline     no allocation of a way with a victim read    victim read returns another line's data
 ``OUTSTANDING_RETRY``               pipeline     bank retry on its own outstanding lines      FILL_MEM returns stale data
-``VICTIM_AFTER_OWN_BANK``           pipeline     forced victim read passes other banks only   victim read of a way that holds no data
+``VICTIM_AFTER_OWN_BANK``           pipeline     forced victim read passes later results only victim read of a way that holds no data
 ``KEEP_SLOT_UNTIL_DECIDED``         messages-3   kept slot and bounce for AllowRetry 0        RETRY of a request sent with AllowRetry 0
 ``ROOM_LESS_RESERVED``              messages-3   room for a hold less reserved entries        held entries and reservations fit the buffer
 ``RECORD_CLEARS_BEFORE_COMPARE``    pipeline     record clears before the compare             compare can match a completion the guard saw
 ``WAKE_IF_SEEN``                    pipeline     no wait after a completion since the pass    no deadlock
 ``WAKE_IN_REPORT_CYCLE``            pipeline     completion in the report cycle counts (F8)   bounced request waits for no completion
+``WAIT_EXCEEDS_DRAIN``              merge        forced wait longer than the drain bound      victim read ahead of an older result of its bank
+``SNOOPS_AFTER_GRANT``              merge        snoops only after the grant is in the merge  SNOOPS_DONE ahead of its grant
+``RELEASE_1_1``                     merge        forced results pass every bank (release 1.1) SNOOPS_DONE leaves within its bound
 =================================== ============ ============================================ =========================================================
 
 ``RECORD_CLEARS_BEFORE_COMPARE`` set false adds two registers to the path by which completions reach the bank's record. One added register still passes, because the margin is one cycle (see Pipeline model).
@@ -128,7 +141,7 @@ Left out
 - ReadClean is not modelled (it is decided as ReadShared). MakeInvalid and the single-line CMOs are not sent by requesters. ReadUnique is not sent from SC.
 - Requests on ``LineY`` in runs 1 and 2 do not leave copies behind, and in those runs ``LineX`` is not read shared, cleaned unique or evicted. The SnpShared of a ReadShared is therefore checked in run 0 only.
 - Error correction, the ERROR tag result and link credits are not modelled. Memory bursts are single lines.
-- The response side and the data banks are modelled only as far as the ordering of tag results, the wait for SNOOPS_DONE and the reading of memory. The place of SNOOPS_DONE among other tag results in the merge is not modelled.
+- The response side and the data banks are modelled only as far as the ordering of tag results, the wait for SNOOPS_DONE and the reading of memory. The place of SNOOPS_DONE among other tag results in the merge is not modelled here. The merge model covers it.
 - RETRY and CREDIT results take no time in the merge, and a bank decision reaches the guard in the same step, so the wait flag of a bounced request is always set and the completions seen while it is in the bank play no part. The pipeline model covers them.
 - The design keeps an owed count for each requester and gives credits round robin over the requesters, where the model keeps a list in the order of the RETRY results. With two requesters the two can serve them in different orders, and the round-robin order is not modelled. Owed counts that reach their limit of 15 are not modelled either. Only run 5 has two held entries, and no run has a kept entry among several other held requests.
 - PCrdReturn, a requester that does not send its retried request again, a request with AllowRetry 0 sent without a credit and the mesh reset of the list and R are not modelled.
@@ -144,7 +157,7 @@ The model is one tag bank, clocked one edge per step, with its four stages: issu
 
 The set has two LLC ways with tag, state (I, SC, SD) and a held flag. One abstract requester sends ReadShared and ReadUnique on a line it does not hold and WriteBackFull on a line it holds, at most one operation a cycle, and the range sends one CleanInvalid probe of ``LineX``. A ReadUnique miss takes an LLC way as held, in place of an SF way. A requester that is granted a line unique writes it at once, so memory and the LLC copy become stale until the line comes back.
 
-The decision follows the request tables for these operations, including own victim reads in the tag result and snoops for held victims, and retries a request whose line is in the bank's outstanding-line record at the check stage. A way with a victim read in the writeback queue is not chosen for allocation. Request results go through the merge to the data banks at edge 8. In any cycle the merge may instead give its output to an older result of another bank. A victim read that has waited its 16 cycles passes only results of other banks, and every result in this model's merge comes from its own bank, so with the rule in force a victim read leaves only when the merge holds no request result. The data banks apply tag results in the order given. Snoops are answered with the holder's data only when no grant of the line waits for its CompAck, CompAck follows the grant, and the memory's Comp follows the data.
+The decision follows the request tables for these operations, including own victim reads in the tag result and snoops for held victims, and retries a request whose line is in the bank's outstanding-line record at the check stage. A way with a victim read in the writeback queue is not chosen for allocation. Request results go through the merge to the data banks at edge 8. In any cycle the merge may instead give its output to an older result of another bank. A victim read that has waited its 16 cycles passes request results of every bank (release 1.1), but by then every result of its bank decided before it has left the merge, as the merge model checks. Here the victim read may therefore leave ahead of the results that entered the merge after it was queued, or when the merge holds no request result. The data banks apply tag results in the order given. Snoops are answered with the holder's data only when no grant of the line waits for its CompAck, CompAck follows the grant, and the memory's Comp follows the data.
 
 Kept slot
 ~~~~~~~~~
@@ -196,6 +209,68 @@ Left out
 - Only the request sent with AllowRetry 0 goes through the guard. Ranges, other held entries, the retry list and the reservations are not in this model, and the message model checks them. WriteBackFull is not sent with AllowRetry 0.
 - The bounce for want of a way cannot occur, because the one probe queues at most one victim read and one of the two ways can always be chosen. Run 4 of the message model reaches it. That such a bounce is always followed by a completion (the blocking victim read's buffer line is freed only after the victim read has left the queue, so after the compare) is not checked at this level.
 - The bank port passes one request a cycle and keeps the resent request while the input queue is full or takes an operation from the requester in the same cycle. Its credit count and queue depth are not modelled.
+
+Merge model
+-----------
+
+Contents
+~~~~~~~~
+
+The model is the top's result merge (``result_merge``), clocked one edge per step, with the sources that feed it. It is kept apart from the pipeline model because it needs a second bank, the guard's RETRY path and the SNOOPS_DONE and CREDIT sources, none of which the one-bank model has, and the two state spaces would multiply. The constant ``RELEASE_1_1`` selects the forced conditions of release 1.1, or with ``false`` those of release 1.0, in which a forced SNOOPS_DONE or victim read waits while a request result of its own bank is in the arrival registers or the buffer.
+
+Request results come from bank 0's result path and from the guard's RETRY path, whose results carry bank 0 or bank 1. A bank result reaches its arrival register two cycles after its decision. From the arrival registers, results are bypassed when the buffer is empty or written into the ordered buffer, and two arrivals of one cycle can take either order. A request counts against the outstanding bound from its decision through the cycle in which it leaves, which stands for the retire report that decode waits for. In any cycle bank 0 decides a request result, a grant with wait or a probe's victim read, or nothing, and bank 1 decides victim reads only. A victim read enters its bank's writeback queue, and the merge takes it from the queue heads in turn, two cycles after its decision at the earliest. Its queue entry is freed when it is sent.
+
+The SNOOPS_DONE register can be filled with a result whose grant left long before, or with the SNOOPS_DONE of the one grant that the model follows, two cycles after that grant reached its arrival register at the earliest. All SNOOPS_DONE results belong to tracker entries of bank 0. The CREDIT register can be filled in any cycle in which it is empty. The three registers count their wait, and the output choice is that of the RTL: forced SNOOPS_DONE, forced CREDIT, forced victim read, request results, then the three unforced.
+
+The environment starts in one of two modes. In the free mode it chooses every decision and offer in each cycle. In the flood mode the guard also sends a RETRY result of bank 0 in every cycle that the outstanding bound allows, for ever, which stands for requesters retried continuously on a hot line of bank 0.
+
+==================================== ====== =====
+size                                 design model
+==================================== ====== =====
+requests between stamp and retire    8      3
+forced wait (cycles)                 16     5
+banks                                4      2
+request result sources               5      2
+writeback queue entries per bank     8      1
+==================================== ====== =====
+
+The design needs eight outstanding requests because the bank pipeline lies between decode and the decision. The model counts a request only from its decision, and three is then the smallest bound at which one bank's results reach the merge in every cycle. A request result leaves at most four cycles after its arrival (two results ahead of it and two forced results), and the forced wait of five exceeds that, as 16 exceeds the design's ten. The ordering rules below rest on this relation. With a forced wait of two, the model breaks both of them (a run with a raised error limit reported both assertions), and ``make model-faults`` shows the first.
+
+Properties
+~~~~~~~~~~
+
+================================================ ==========================================================
+check                                            meaning
+================================================ ==========================================================
+victim read ahead of an older result of its bank a victim read never leaves while a request result of its bank decided before it is still in the merge; every such result is taken to be for the victim's way
+SNOOPS_DONE ahead of its grant                   the followed SNOOPS_DONE never leaves while its grant is in a bank result register, an arrival register or the buffer
+SNOOPS_DONE leaves within its bound              its wait count never exceeds 5, so it leaves at most 6 cycles after the merge took it (17 in the design)
+CREDIT leaves within its bound                   its wait count never exceeds 6 (18 cycles in the design)
+victim read leaves within its bound              its wait count never exceeds 7 (19 cycles in the design)
+waiting SNOOPS_DONE leaves                       liveness: from every reachable state, a state with the SNOOPS_DONE register empty is reachable
+waiting CREDIT leaves                            liveness: the same for the CREDIT register
+waiting victim reads leave                       liveness: the same for the victim read register and both writeback queues together
+================================================ ==========================================================
+
+Each register is empty for at least one cycle after its result is sent, so an empty register means that the result that waited in it has left. Rumur's ``liveness`` property holds when a state that satisfies it is reachable from every reachable state. Rumur has no fairness constraints, and one path is enough, so the property shows that no reachable state traps a waiting result, but not that every run lets it leave. With free arrivals it would always hold, because the environment can stop sending. The flood mode removes that escape, and the liveness properties are checked in both modes. The bound checks are stronger for the merge itself: they hold on every path, whatever the arrivals, and limit the wait of each register. Fair arrivals are still needed upstream of the merge, where the line tracker offers the lowest waiting entry first, and that part is not modelled.
+
+Release 1.0
+~~~~~~~~~~~
+
+The run ``merge-1.0`` sets ``RELEASE_1_1`` and ``CHECK_BOUNDS`` to ``false``. The bound checks are left out there, because Rumur checks invariants while it explores and liveness only afterwards, and the bound checks would fail first. ``make model`` expects this run to report ``waiting SNOOPS_DONE leaves`` or ``waiting victim reads leave`` as violated, and fails if it does not, or if it reports anything else. The violation is reached in the flood mode. A victim read of bank 0 and a SNOOPS_DONE of a bank 0 entry reach their forced wait while a RETRY result of bank 0 is in the arrival register in every cycle, so ``bank_pending[0]`` never falls and neither result can leave. CREDIT is not violated, because its forced condition never had a bank term. With only ``RELEASE_1_1`` false, the shortest trace is that of ``make model-faults``, in which the SNOOPS_DONE register is filled in the first cycle of the flood and the SNOOPS_DONE still waits six cycles later, one cycle past its force point.
+
+Scenario: keep one RETRY result of bank ``b`` on ``tagres`` in every cycle (many requesters sending allocating requests with AllowRetry 1 to a hot line of bank ``b`` inside an active CleanInvalid range, with the held buffer full). Meanwhile let the merge take a SNOOPS_DONE of a tracker entry of bank ``b`` and a VICTIM_READ of bank ``b``. Check that the SNOOPS_DONE is on ``tagres`` at most 18 cycles after ``done_take`` (17 cycles in the merge, then the output register), and the VICTIM_READ at most 20 cycles after the merge took it from its queue head, while the RETRY results go on. Release 1.0 sends neither until the RETRY results stop.
+
+Left out
+~~~~~~~~
+
+- Banks 2 and 3, and bank 1's own result path. Bank 1's request results come only through the RETRY path.
+- One grant with wait is followed at a time. Other SNOOPS_DONE results are taken to follow grants that have left.
+- The line tracker's choice among waiting entries, the guard's choice among owed credits and the liveness of results not yet offered to the merge.
+- Writeback queues of one entry. A victim read's queue entry is freed when it is sent, where the bank pops it a cycle later and the merge passes over it by its buffer line meanwhile.
+- Sequence stamps and their wrap, bounces (retired but never on ``tagres``), the retire report to the guard, data fields, ERROR results and the mesh reset.
+- The order of a CREDIT after its RETRY result is not checked.
+- A RETRY result enters its arrival register in the cycle after the guard decides it. The guard's and decode's own stages are not modelled.
 
 Decisions
 ---------
@@ -295,7 +370,7 @@ Scenario: R0 ReadShared X and hold its CompAck. R1 ReadShared X and then R2 Read
 F7 Victim read ahead of an older result for its way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A victim read waits at most 16 cycles. When other banks kept the merge busy, a request result decided before the probe, such as a WB_WRITE into the same way, could still be waiting when the 16 cycles ended. The victim read then reached the data banks first and read the way before the write. In the trace, R0's ReadUnique X is granted in way 1 and its WriteBackFull X gives WB_WRITE of way 1, which waits in the merge. A CleanInvalid probe of X then queues a VICTIM_READ of way 1, which leaves first and reads a way that does not yet hold X's data. The first proposal let the victim read pass only results decided after it. The specification lets a forced victim read pass only results of other banks, which needs no age compare in the merge.
+A victim read waits at most 16 cycles. When other banks kept the merge busy, a request result decided before the probe, such as a WB_WRITE into the same way, could still be waiting when the 16 cycles ended. The victim read then reached the data banks first and read the way before the write. In the trace, R0's ReadUnique X is granted in way 1 and its WriteBackFull X gives WB_WRITE of way 1, which waits in the merge. A CleanInvalid probe of X then queues a VICTIM_READ of way 1, which leaves first and reads a way that does not yet hold X's data. The first proposal let the victim read pass only results decided after it. The specification lets a forced victim read pass only results of other banks, which needs no age compare in the merge. Release 1.1 lets it pass results of every bank, and the rule then rests on the forced wait exceeding the time a request result can spend in the merge (see Merge model).
 
 Scenario: in one bank, R0 ReadUnique X and WriteBackFull X (WB_WRITE of way w). Keep the other three banks sending request results for more than 16 cycles while a CleanInvalid probe of X queues a VICTIM_READ of way w. Check on ``tagres`` that the WB_WRITE of way w comes before the VICTIM_READ of way w, that the VICTIM_READ does leave ahead of later results of the other banks, and that memory holds R0's data.
 

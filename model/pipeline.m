@@ -109,6 +109,8 @@ var
   -- merge and data banks
   merge: array[0..MERGE_DEPTH-1] of TagResult;
   mergeCount: 0..MERGE_DEPTH;
+  -- ghost: results at the merge's head that were decided before the queued victim read
+  older: 0..MERGE_DEPTH;
   llc: array[WayIndex] of Content;
   memory: array[Address] of boolean;
 
@@ -551,6 +553,7 @@ begin
   snoopCount := 0;
   undefine merge;
   mergeCount := 0;
+  older := 0;
   for a: Address do
     trackers[a] := 0;
     grants[a] := 0;
@@ -587,13 +590,13 @@ end;
 -- one clock edge: every register takes its next value from the current state
 
 -- the merge may give the cycle to an older result of another bank, or to a victim read that has
--- waited its 16 cycles, which passes only results of other banks, so never one in this merge; the
--- decode stage may wait for bank space or a sequence stamp
+-- waited its 16 cycles; by then every result of its bank decided before it has left (merge model),
+-- so it passes only later ones; the decode stage may wait for bank space or a sequence stamp
 ruleset victimFirst: boolean; otherBank: boolean; stall: boolean do
   rule "clock"
     !(victimFirst & otherBank)
     & (!victimFirst | (mergeCount > 0 & writebackCount > 0 & mergeCount < MERGE_DEPTH
-                       & !VICTIM_AFTER_OWN_BANK))
+                       & (older = 0 | !VICTIM_AFTER_OWN_BANK)))
     & (!otherBank | mergeCount < MERGE_DEPTH)
     & (!stall | reentryValid | arrival)
   ==>
@@ -691,9 +694,13 @@ ruleset victimFirst: boolean; otherBank: boolean; stall: boolean do
     elsif mergeCount > 0 & !victimFirst then
       Apply(merge[0]);
       PopMerge();
+      if older > 0 then
+        older := older - 1;
+      end;
     elsif writebackCount > 0 then
       Apply(writebackQueue[0]);
       PopWriteback();
+      older := 0;
     end;
 
     -- edge 7: rewrite, queue writes, merge input, outstanding record
@@ -714,6 +721,7 @@ ruleset victimFirst: boolean; otherBank: boolean; stall: boolean do
           writebackQueue[writebackCount].operation := ProbeCleanInvalid;
           writebackQueue[writebackCount].noRetry := false;
           writebackCount := writebackCount + 1;
+          older := mergeCount;
         end;
       else
         assert mergeCount < MERGE_DEPTH "merge input overflow";
