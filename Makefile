@@ -340,6 +340,19 @@ unit:
 	tests/east/run.sh
 	tests/top/run.sh
 
+# the SNOOPS_DONE order and the merge's bounds of release 1.1 on its patched RTL, and on 1.0's RTL, where the
+# testbench must fail
+.PHONY: unit-fix unit-fix-bad
+unit-fix: fix-src
+	tests/fix/run.sh $(FIX_SRC)/rtl $(BUILD)/tests/fix
+unit-fix-bad:
+	@mkdir -p $(BUILD)/tests
+	@tests/fix/run.sh $(RTL_DIR) $(BUILD)/tests/fix_bad > $(BUILD)/tests/fix_bad.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) tb_fix' $(BUILD)/tests/fix_bad.log; \
+	  if [ $$status -ne 0 ] && grep -qE '^FAIL tb_fix [a-z_]+ ' $(BUILD)/tests/fix_bad.log; then \
+	    echo "unit-fix-bad: fails on 1.0's RTL, as it must"; \
+	  else echo "unit-fix-bad: did not fail on 1.0's RTL"; exit 1; fi
+
 # Equivalence proofs of the mutants that every bench run survives, at the ports of their cut, and the same flow
 # on planted cases that must come out different. Each proof runs on one core.
 .PHONY: mutant-proofs mutant-proofs-bad
@@ -490,3 +503,194 @@ check-eco-grid:
 	@status=0; for level in tag_bank juliaca; do LEVEL=$$level tclsh scripts/check_eco_grid.tcl || status=1; done; exit $$status
 check-eco-grid-bad:
 	@CHECK_RUN=tclsh scripts/check_cases.sh check_eco_grid
+
+# Release 1.1: a functional ECO of the result merge on both routed revisions of 1.0, everything under build/fix.
+# The RTL and bench change is eco/fix.patch, applied to a copy; the netlist change is eco/fix.tcl on each
+# revision's final database, at the nets that eco/fix_cut.py finds in its netlist. 1.0's files stay as they are.
+FIX        := $(BUILD)/fix
+FIX_SRC    := $(FIX)/src
+FIX_PATCH  := eco/fix.patch
+FIX_INPUTS := $(RTL_SOURCES) tb/juliaca_tb.sv tb/juliaca_ref.sv tb/files.f design.json $(FIX_PATCH) eco/fix_design.py
+FIX_LIBS   := $(TYPICAL_LIBS)
+FIX_CONE_REGISTERS := u_line_tracker.done_entry u_line_tracker.held_entry
+
+$(FIX)/design.json: $(FIX_INPUTS) FORCE
+	$(call when_changed,$@,$(FIX_INPUTS),,\
+	  ( rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC) && cp -r rtl tb design.json $(FIX_SRC)/ && \
+	    patch -p1 --no-backup-if-mismatch -d $(FIX_SRC) < $(FIX_PATCH) > $(FIX)/patch.log && \
+	    python3 eco/fix_design.py $(FIX_SRC) $(FIX_SRC)/design.json $@ ))
+
+# the patched RTL synthesized, as the sign-off command's reference for equivalence
+FIX_NETLIST := $(FIX)/synth/juliaca.v
+$(FIX_NETLIST): $(FIX)/design.json constraints/juliaca.sdc tools/synth.tcl tools/tools.mk $(BANK_VIEWS) FORCE
+	$(call when_changed,$@,$(FIX_INPUTS) constraints/juliaca.sdc tools/synth.tcl tools/tools.mk $(BANK_VIEWS),juliaca $(TOP_SETTINGS) $(DONT_USE) $(SYNTH_PERIOD),\
+	  ( rm -rf $(FIX)/synth/stages && export SYNTH_TOP=juliaca SYNTH_OUT=$(FIX)/synth RTL_DIR=$(FIX_SRC)/rtl \
+	      SYNTH_FILES="$(FIX_SRC)/rtl/juliaca_pkg.sv $(FIX_SRC)/rtl/juliaca.sv" SYNTH_SDC=constraints/juliaca.sdc \
+	      SYNTH_PERIOD=$(SYNTH_PERIOD) SYNTH_DONT_USE="$(DONT_USE)" $(TOP_SETTINGS) && \
+	    $(call synthesize,$(FIX)/synth) ))
+
+# $(1) revision (base or eco), $(2) its 1.0 final folder, $(3) its partition views, $(4) its period, $(5) its
+# partition's GDS. The fix is step 0; the timing rounds of eco/round.tcl follow it, each timed on its own extraction,
+# and the best round gives the final files, counted against the 1.15 GHz base's cells.
+fix_env = LEVEL=juliaca ECO_DIR=$(FIX)/$(1) ECO_VIEWS=$(2) CLK_PERIOD=$(3)
+fix_odb = $(if $(filter 0,$(2)),$(FIX)/$(1)/fixed.odb,$(FIX)/$(1)/round$(2).odb)
+fix_spefs = $(if $(filter 0,$(2)),slow $(FIX)/$(1)/fixed.spef fast $(FIX)/$(1)/fixed.spef,slow $(FIX)/$(1)/round$(2).spef fast $(FIX)/$(1)/round$(2).spef)
+fix_step = $(if $(filter 0,$(1)),fixed,round$(1))
+fix_history = $(foreach k,0 $(filter-out $(1),$(wordlist 1,$(1),$(ECO_ROUNDS))),$(FIX)/$(2)/figures_$(call fix_step,$(k)).tsv)
+FIX_SCRIPTS := eco/round.tcl eco/measure.tcl eco/final.tcl $(ECO_SCRIPTS) flow/juliaca.cfg.tcl constraints/juliaca.sdc
+
+# the 1.15 GHz base's placed cells, against which both revisions' rounds count
+$(FIX)/base_cells.tsv: $(BUILD)/juliaca/final/juliaca.odb eco/cells.tcl eco/session.tcl FORCE
+	$(call when_changed,$@,$(BUILD)/juliaca/final/juliaca.odb eco/cells.tcl eco/session.tcl,,\
+	  ( mkdir -p $(FIX)/logs && export LEVEL=juliaca ECO_DIR=$(FIX) ECO_VIEWS=$(BUILD)/tag_bank/views \
+	      ECO_ODB=$(BUILD)/juliaca/final/juliaca.odb ECO_CELLS=$@ && \
+	    $(call layout,eco/cells.tcl,$(FIX)/logs/cells.log) ))
+
+define fix_rule
+$(FIX)/$(1)/edits.tsv: $(2)/juliaca.v eco/fix_cut.py FORCE
+	$$(call when_changed,$$@,$(2)/juliaca.v eco/fix_cut.py,,\
+	  ( mkdir -p $(FIX)/$(1) && python3 eco/fix_cut.py find $(2)/juliaca.v $(FIX_LIBS) --out $$@ > $(FIX)/$(1)/cut.log 2>&1 ))
+
+# the tracker's changed registers, whose D cones are copied from the patched RTL's netlist
+$(FIX)/$(1)/cone.tsv: $(2)/juliaca.v $(FIX_NETLIST) eco/fix_cut.py FORCE
+	$$(call when_changed,$$@,$(2)/juliaca.v $(FIX_NETLIST) eco/fix_cut.py,$(FIX_CONE_REGISTERS),\
+	  ( mkdir -p $(FIX)/$(1) && python3 eco/fix_cut.py cone $(2)/juliaca.v $(FIX_LIBS) --synth $(FIX_NETLIST) \
+	      --registers $(FIX_CONE_REGISTERS) --out $$@ > $(FIX)/$(1)/cone.log 2>&1 ))
+
+$(FIX)/$(1)/fixed.odb: $(2)/juliaca.odb $(FIX)/$(1)/edits.tsv $(FIX)/$(1)/cone.tsv eco/fix.tcl eco/session.tcl \
+		flow/common.tcl flow/juliaca.cfg.tcl constraints/juliaca.sdc $(3)/tag_bank.lef FORCE
+	$$(call when_changed,$$@,$(2)/juliaca.odb $(FIX)/$(1)/edits.tsv $(FIX)/$(1)/cone.tsv eco/fix.tcl eco/session.tcl \
+	  flow/common.tcl flow/juliaca.cfg.tcl constraints/juliaca.sdc $(3)/tag_bank.lef,$(4),\
+	  ( mkdir -p $(FIX)/$(1)/logs $(FIX)/$(1)/reports && \
+	    export $(call fix_env,$(1),$(3),$(4)) ECO_ODB=$(2)/juliaca.odb \
+	      FIX_EDITS=$(FIX)/$(1)/edits.tsv FIX_CONE=$(FIX)/$(1)/cone.tsv && \
+	    $(call layout,eco/fix.tcl,$(FIX)/$(1)/logs/fix.log) && ! $(call layout_log_faults,$(FIX)/$(1)/logs/fix.log) ))
+
+$(FIX)/$(1)/fixed.spef: $(FIX)/$(1)/fixed.odb
+	@test -s $$@
+
+$(FIX)/$(1)/figures_fixed.tsv: $(FIX)/$(1)/fixed.odb $(FIX)/$(1)/fixed.spef $(FIX_SCRIPTS) $(3)/tag_bank_ss.lib FORCE
+	$$(call when_changed,$$@,$(FIX)/$(1)/fixed.odb $(FIX)/$(1)/fixed.spef $(FIX_SCRIPTS) $(3)/tag_bank_ss.lib,$(4),\
+	  ( export $(call fix_env,$(1),$(3),$(4)) ECO_STEP=fixed ECO_ODB=$(FIX)/$(1)/fixed.odb \
+	      ECO_SPEFS="$(call fix_spefs,$(1),0)" && \
+	    $(call layout,eco/measure.tcl,$(FIX)/$(1)/logs/measure_fixed.log) ))
+
+$(FIX)/$(1)/final/juliaca.odb: $(foreach k,$(ECO_ROUNDS),$(FIX)/$(1)/round$(k).odb $(FIX)/$(1)/figures_round$(k).tsv) $(FIX_SCRIPTS) FORCE
+	$$(call when_changed,$$@,$(foreach k,$(ECO_ROUNDS),$(FIX)/$(1)/round$(k).odb $(FIX)/$(1)/figures_round$(k).tsv) $(FIX_SCRIPTS),$(4),\
+	  ( export $(call fix_env,$(1),$(3),$(4)) ECO_ROUNDS="$(ECO_ROUNDS)" && \
+	    $(call layout,eco/final.tcl,$(FIX)/$(1)/logs/final.log) ))
+
+$(addprefix $(FIX)/$(1)/final/juliaca,.def .v .sdc .spef): $(FIX)/$(1)/final/juliaca.odb
+	@test -s $$@
+
+$(FIX)/$(1)/check.txt: $(FIX)/$(1)/final/juliaca.v eco/fix_cut.py FORCE
+	$$(call when_changed,$$@,$(FIX)/$(1)/final/juliaca.v eco/fix_cut.py,,\
+	  ( python3 eco/fix_cut.py check $(FIX)/$(1)/final/juliaca.v $(FIX_LIBS) > $$@.log 2>&1 && mv $$@.log $$@ ))
+
+$(FIX)/$(1)/final/juliaca.gds: $(FIX)/$(1)/final/juliaca.def flow/stream.py $(5) FORCE
+	$$(call when_changed,$$@,$(FIX)/$(1)/final/juliaca.def flow/stream.py $(5),$(GDS_FILES),\
+	  ( cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(FIX)/$(1)/final/asap7.lyt && \
+	    $(call stream,$(FIX)/$(1)/final/juliaca.def,$$@,juliaca,$(FIX)/$(1)/final/asap7.lyt,$(TECH_LEF) $(CELL_LEFS) \
+	      $(LEF_DIR)/fakeram7_64x256.lef $(3)/tag_bank.lef,$(GDS_FILES),$(5),$(FIX)/$(1)/logs/stream.log) ))
+
+$(FIX)/$(1)/views/juliaca.lef $(FIX)/$(1)/views/juliaca_ss.lib $(FIX)/$(1)/views/juliaca_ff.lib $(FIX)/$(1)/views/juliaca_tt.lib: \
+		$(FIX)/$(1)/views/%: $(FIX)/$(1)/final/juliaca.odb $(FIX)/$(1)/final/juliaca.spef eco/views.tcl $(ECO_SCRIPTS) \
+		flow/juliaca.cfg.tcl constraints/juliaca.sdc constraints/juliaca_views.sdc FORCE
+	$$(call when_changed,$$@,$(FIX)/$(1)/final/juliaca.odb $(FIX)/$(1)/final/juliaca.spef eco/views.tcl $(ECO_SCRIPTS) \
+	  flow/juliaca.cfg.tcl constraints/juliaca.sdc constraints/juliaca_views.sdc,$$* $(4),\
+	  ( export $(call fix_env,$(1),$(3),$(4)) VIEW=$$* && \
+	    $(call layout,eco/views.tcl,$(FIX)/$(1)/logs/view_$$*.log) ))
+
+.PHONY: fix-$(1)
+fix-$(1): $(FIX)/$(1)/final/juliaca.gds $(FIX)/$(1)/check.txt eco/juliaca_fix_$(1).txt \
+		$(addprefix $(FIX)/$(1)/views/,juliaca.lef juliaca_ss.lib juliaca_ff.lib juliaca_tt.lib)
+	cmp $(BUILD)/juliaca/views/juliaca.lef $(FIX)/$(1)/views/juliaca.lef
+endef
+
+# timing round $(4) of revision $(1) and its measure on its own extraction: $(2) partition views, $(3) period
+define fix_round_rule
+$(FIX)/$(1)/round$(4).odb: $(call fix_odb,$(1),$(shell expr $(4) - 1)) $(call fix_history,$(4),$(1)) $(FIX)/base_cells.tsv \
+		$(FIX_SCRIPTS) $(2)/tag_bank_ss.lib FORCE
+	$$(call when_changed,$$@,$(call fix_odb,$(1),$(shell expr $(4) - 1)) $(call fix_history,$(4),$(1)) \
+	  $(filter %.spef,$(call fix_spefs,$(1),$(shell expr $(4) - 1))) $(FIX)/base_cells.tsv $(FIX_SCRIPTS) $(2)/tag_bank_ss.lib,$(3),\
+	  ( export $(call fix_env,$(1),$(2),$(3)) ECO_STEP=round$(4) ECO_ODB=$(call fix_odb,$(1),$(shell expr $(4) - 1)) \
+	      ECO_SPEFS="$(call fix_spefs,$(1),$(shell expr $(4) - 1))" ECO_CELLS=$(FIX)/base_cells.tsv \
+	      ECO_OUT=$(FIX)/$(1)/round$(4) ECO_HISTORY="$(call fix_history,$(4),$(1))" && \
+	    $(call layout,eco/round.tcl,$(FIX)/$(1)/logs/round$(4).log) && \
+	    ! $(call layout_log_faults,$(FIX)/$(1)/logs/round$(4).log) ))
+
+$(FIX)/$(1)/round$(4).spef: $(FIX)/$(1)/round$(4).odb
+	@test -s $$@
+
+$(FIX)/$(1)/figures_round$(4).tsv: $(FIX)/$(1)/round$(4).odb $(FIX)/$(1)/round$(4).spef $(FIX_SCRIPTS) $(2)/tag_bank_ss.lib FORCE
+	$$(call when_changed,$$@,$(FIX)/$(1)/round$(4).odb $(FIX)/$(1)/round$(4).spef $(FIX_SCRIPTS) $(2)/tag_bank_ss.lib,$(3),\
+	  ( export $(call fix_env,$(1),$(2),$(3)) ECO_STEP=round$(4) ECO_ODB=$(FIX)/$(1)/round$(4).odb \
+	      ECO_SPEFS="$(call fix_spefs,$(1),$(4))" && \
+	    $(call layout,eco/measure.tcl,$(FIX)/$(1)/logs/measure_round$(4).log) ))
+endef
+
+$(eval $(call fix_rule,base,$(BUILD)/juliaca/final,$(BUILD)/tag_bank/views,869.6,$(BUILD)/tag_bank/final/tag_bank.gds))
+$(eval $(call fix_rule,eco,$(ECO)/juliaca/final,$(ECO)/tag_bank/views,833.3,$(ECO)/tag_bank/final/tag_bank.gds))
+$(foreach k,$(ECO_ROUNDS),$(eval $(call fix_round_rule,base,$(BUILD)/tag_bank/views,869.6,$(k))))
+$(foreach k,$(ECO_ROUNDS),$(eval $(call fix_round_rule,eco,$(ECO)/tag_bank/views,833.3,$(k))))
+
+.PHONY: fix fix-src
+fix-src: $(FIX)/design.json
+fix: fix-src $(FIX_NETLIST) fix-base fix-eco
+
+# the ECO record of each revision, generated into eco/ and committed
+eco/juliaca_fix_base.txt: $(BUILD)/juliaca/final/juliaca.def $(FIX)/base/final/juliaca.def $(FIX)/base/figures_round$(ECO_LAST).tsv \
+		eco/fix_record.py eco/record.py
+	PYTHONPATH=eco python3 eco/fix_record.py base $(BUILD)/juliaca/final/juliaca.def $(FIX)/base/final/juliaca.def \
+	  $(BUILD)/juliaca/final/juliaca.def $(FIX)/base
+eco/juliaca_fix_eco.txt: $(ECO)/juliaca/final/juliaca.def $(FIX)/eco/final/juliaca.def $(FIX)/eco/figures_round$(ECO_LAST).tsv \
+		$(BUILD)/juliaca/final/juliaca.def eco/fix_record.py eco/record.py
+	PYTHONPATH=eco python3 eco/fix_record.py eco $(ECO)/juliaca/final/juliaca.def $(FIX)/eco/final/juliaca.def \
+	  $(BUILD)/juliaca/final/juliaca.def $(FIX)/eco
+
+# Own checks of release 1.1's layouts, which read the final files that exist and rebuild nothing: flat timing of
+# each revision at both corners, scan shift through the 24 chains, the power grid against 1.0's, and four-state
+# reset of the patched RTL and of the changed netlists. $(1) revision, $(2) partition folder, $(3) period
+FIX_REVISIONS := base:$(BUILD)/tag_bank:869.6 eco:$(ECO)/tag_bank:833.3
+.PHONY: flat-timing-fix scan-sim-fix check-fix-grid reset-sim-fix
+flat-timing-fix:
+	@status=0; for entry in $(FIX_REVISIONS); do \
+	  IFS=: read revision bank period <<< "$$entry"; \
+	  mkdir -p $(BUILD)/flat_timing_fix/$$revision; \
+	  for corner in slow fast; do \
+	    FLAT_CORNER=$$corner FLAT_REPORTS=$(BUILD)/flat_timing_fix/$$revision/$$corner CLK_PERIOD=$$period \
+	    FLAT_TOP_NETLIST=$(FIX)/$$revision/final/juliaca.v FLAT_TOP_SPEF=$(FIX)/$$revision/final/juliaca.spef \
+	    FLAT_BANK_NETLIST=$$bank/final/tag_bank.v FLAT_BANK_SPEF=$$bank/final/tag_bank.spef \
+	    $(check_run) scripts/flat_timing.tcl > $(BUILD)/flat_timing_fix/$$revision/$$corner.log 2>&1 || status=1; \
+	    echo "$$revision, $$period ps:"; grep -E '^(PASS|FAIL) |^    |^flat timing' $(BUILD)/flat_timing_fix/$$revision/$$corner.log; \
+	  done; \
+	done; exit $$status
+
+scan-sim-fix: $(SCAN_SIM)/cells.v
+	@status=0; for entry in $(FIX_REVISIONS); do \
+	  IFS=: read revision bank period <<< "$$entry"; \
+	  inputs="$$bank/final/tag_bank.v $(FIX)/$$revision/final/juliaca.v $(BUILD)/tag_bank/reports/scan_chains.rpt $(BUILD)/juliaca/reports/scan_chains.rpt"; \
+	  for file in $$inputs; do test -s $$file || { echo "scan-sim-fix: $$file is missing"; exit 1; }; done; \
+	  $(call scan_run,fix_$$revision,,$$inputs) || status=1; \
+	done; exit $$status
+
+check-fix-grid:
+	@status=0; for revision in base eco; do \
+	  LEVEL=juliaca ECO_GRID_DEF=$(FIX)/$$revision/final/juliaca.def tclsh scripts/check_eco_grid.tcl || status=1; \
+	done; exit $$status
+
+reset_fix_run = tests/reset/prepare.sh $(RESET_SIM)/$(1) $(2) $(3) $(4) $(SCAN_SIM)/cells.v && \
+	{ $(call simulate,reset_tb,$(RESET_SIM)/$(1)/files.f,,$(RESET_SIM)/$(1)/run.log); \
+	  echo $$? > $(RESET_SIM)/$(1)/status; } && tests/verdict.sh reset $(RESET_SIM)/$(1)/run.log $(RESET_SIM)/$(1)/status
+reset-sim-fix: $(FIX)/design.json $(SCAN_SIM)/cells.v
+	@RESET_RTL=$(FIX_SRC)/rtl $(call reset_fix_run,fix_rtl,rtl,$(BUILD)/tag_bank/final/tag_bank.v,$(FIX)/base/final/juliaca.v)
+	@$(call reset_fix_run,fix_base,netlist,$(BUILD)/tag_bank/final/tag_bank.v,$(FIX)/base/final/juliaca.v)
+	@$(call reset_fix_run,fix_eco,netlist,$(ECO)/tag_bank/final/tag_bank.v,$(FIX)/eco/final/juliaca.v)
+
+# the fix's own netlist check on 1.0's base netlist, where it must fail
+.PHONY: fix-check-bad
+fix-check-bad:
+	@python3 eco/fix_cut.py check $(BUILD)/juliaca/final/juliaca.v $(FIX_LIBS) > $(FIX)/check_bad.log 2>&1; status=$$?; \
+	  grep -E '^fix_cut: (FAIL|PASS)' $(FIX)/check_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q '^fix_cut: FAIL$$' $(FIX)/check_bad.log; then echo "fix-check-bad: fails on 1.0's netlist, as it must"; \
+	  else echo "fix-check-bad: did not fail on 1.0's netlist"; exit 1; fi

@@ -232,3 +232,56 @@ Run R16 ran the stage on the base closed in run R14. At 833.3 ps on the base's s
 
 Run R17 added the useful-skew pass and ran ``make eco`` again. The partition's rounds gave the same database as in R16, byte for byte, since none of its ends reached the pass. In the top's first round, after 15 threshold swaps, two registers of the request decoder (``dec_retry`` and ``dec_hold``) still ended paths from the guard's re-entry slots whose capture clock came 45 ps before the launch clock. Each took a ``BUFx2_ASAP7_75t_SL`` ahead of its clock pin: on estimated wires ``dec_retry`` went from -11.0 to +2.7 ps with its launched paths at +203.4 ps and 9.9 ps of hold at its scan input, and ``dec_hold`` from -12.4 to 0.0 ps with +43.5 ps and 23.3 ps. The second round swapped 33 more cells to SLVT, and the top ended at +7.8 ps of setup and 9.9 ps of hold in both modes on its own extraction, with 50 cells touched (2 added, 48 resized; 2.5% of the limit). Its sign-off (run R18) passed with setup +18.4 ps and hold +8.6 ps, the frozen clock tree allowing exactly the four changes of the pass, and flat timing of the ECO hierarchy read setup +5.8 ps at SS and hold +7.0 ps at FF (``make flat-timing-eco``).
 
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the logic of both revisions: a SNOOPS_DONE or victim read that has waited 16 cycles in the result merge leaves ahead of request results of every bank, and the line tracker offers SNOOPS_DONE results in turn (interface specification, Tag result; design review, DR-36 and DR-37). The RTL of release 1.0 stays as it is, so that ``make`` still builds both 1.0 revisions. The change is ``eco/fix.patch``, which ``make fix-src`` applies to a copy of ``rtl/``, ``tb/`` and ``design.json`` in ``build/fix/src/``. The netlist change is a scripted stage on each revision's final database: the 1.15 GHz base's (``build/juliaca/final/juliaca.odb``) and the 1.2 GHz revision's after its timing ECO (``build/eco/juliaca/final/juliaca.odb``). The top is not synthesized again, and the partition is not touched, since both changed modules lie in the top.
+
+The stage finds what it changes by query and simulation, not by name, since the layout's gate and net names are synthesis's own:
+
+#. ``eco/fix_cut.py find`` simulates the revision's netlist on random register states, with the cells' functions from Liberty, and lists the nets whose values equal the merge's two old forced conditions, written out from the RTL's register names (valid, wait counter bit 4, and the pending results of the named bank). Each such net that is not only an inverter of another is driven anew by one gate from the valid register and bit 4 of its wait counter.
+#. ``eco/fix_cut.py cone`` copies the fan-in cones of the tracker's changed registers (``done_entry``, the next SNOOPS_DONE, and ``held_entry``, the pointer) from the patched RTL's synthesized netlist, gate for gate, down to registers, which keep their RTL names, and to the cells that the RTL instantiates by name (the reset synchronizer's bypass), which the layout holds under the same names. The copies take the LVT flavour, which the specification leaves free, in place of RVT.
+#. ``eco/fix.tcl`` makes the edits on the database: the new gates, the copied cells and their nets, and the changed registers' D pins. Each copied cell starts at the mean place of the cells that it connects to. Cells that no longer drive a load are removed, from the replaced drivers backwards (the old conditions' cone, with the pending-bank logic, and the old choice of the next SNOOPS_DONE). The fill is removed, every other cell is locked, the new cells are legalized, the nets whose pins changed are routed again (incremental global route, then detailed route), and the rows are filled again.
+#. The timing rounds of ``eco/round.tcl`` follow, as in the timing ECO, at the revision's period and counted against the 1.15 GHz base's cells, and the best round gives the final files, the GDS and the top's views.
+
+No register is added. The pointer of the round robin is the register that already held the number of the SNOOPS_DONE in the merge, and its D logic gains a reset. The merge's eight FIFO flags (``entry_full``) lose their only reader with the pending-bank logic. They stay in the layout, in their scan chains, since the chains are fixed, and the equivalence check compares the functional mode, where they drive nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - on its 1.0 database
+     - against the base, as sign-off counts
+     - setup after the edits, own extraction
+     - final, own extraction
+   * - 1.15 GHz, 869.6 ps
+     - 208 added, 95 removed
+     - 208 (0.31% of 66,274)
+     - +18.7 ps
+     - setup +18.6 ps, hold +8.7 ps
+   * - 1.2 GHz, 833.3 ps
+     - 208 added, 95 removed
+     - 257 (0.39%), with the timing ECO's 2 buffers and 47 of its sizes (one sized cell was removed)
+     - +7.8 ps
+     - setup +7.8 ps, hold +8.7 ps
+
+No end failed after the edits in either revision, and the timing rounds found nothing to do. The figures come from the records ``eco/juliaca_fix_base.txt`` and ``eco/juliaca_fix_eco.txt``, written by ``eco/fix_record.py`` (make fix) and committed, which list each instance added, removed, resized or moved by name and kind, the threshold mix before and after, and each step's timing.
+
+Four builds came first (run record R22). A rotating search over the 32 entries gave a cone of 372 cells, and its incremental route left 1,548 violations. A search by mask gave 156 cells and routed clean, but missed setup by 160 ps at 869.6 ps: the copy read the late ``done_take`` through the old logic and an inverter of the layout with 16 loads, and kept synthesis's RVT cells. The design then took the choice from the waiting flags alone (DR-42), and the copy read registers directly in the LVT flavour. Two more builds met timing but failed the sign-off command's equivalence on bits of the next entry, because the copy had stopped at nets of the layout that random simulation found equal to nets of the synthesized cone. Simulation cannot show two nets equal, so the copy now takes every gate down to registers.
+
+Checks of the fix, besides those of the timing ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - how
+   * - the changed logic
+     - ``eco/fix_cut.py check`` (``make fix``) on each final netlist: the forced conditions are the valid register and wait bit 4 alone, no register input or output port depends on ``entry_full``, and the next SNOOPS_DONE entry is the first waiting entry after ``held_entry`` for every pointer with no, one or two waiting entries and 64 random sets (18,976 cases). It samples and proves nothing; the sign-off command's equivalence does. ``make fix-check-bad`` runs it on 1.0's netlist, where it must fail.
+   * - equivalence
+     - the sign-off command's ``equiv`` against the patched RTL's synthesized netlist (``build/fix/synth/juliaca.v``), and ``rtl`` against the patched copy
+   * - ports, pins, pin order, outline, clock tree
+     - ``[frozen]`` of ``signoff/juliaca_fix.toml`` and ``signoff/juliaca_eco_fix.toml``, both against the 1.15 GHz base's final DEF, so that the 1.2 GHz revision counts its timing ECO and the fix together; logic and placement are not kept, since the fix changes the netlist and removes cells
+   * - power grid, scan, flat timing, reset
+     - ``make check-fix-grid``, ``make scan-sim-fix``, ``make flat-timing-fix`` and ``make reset-sim-fix``, on both revisions
