@@ -24,6 +24,13 @@ step install scripts/install_packages.sh
 step function signoff run signoff/juliaca.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/ci/juliaca-function &
 
+# the same on release 1.1's patched copy of the RTL and bench
+fix_function() {
+  make fix-src && signoff run signoff/juliaca_fix.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/ci/juliaca-fix-function
+}
+step fix-function fix_function &
+
 # the partition through global placement and scan stitching, and what reads its stitched netlist
 step bank-flow make ci-flow
 step equivalence make equivalence &
@@ -41,7 +48,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in install function bank-flow equivalence bank-early bank-place floorplan-check floorplan-check-fails \
+for name in install function fix-function bank-flow equivalence bank-early bank-place floorplan-check floorplan-check-fails \
     top-early; do
   read -r verdict _ 2>/dev/null < "build/ci/results/${name}" || verdict=missing
   if [ "$verdict" = pass ]; then

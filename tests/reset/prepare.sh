@@ -1,6 +1,7 @@
 #!/bin/bash
-# Sets up one reset run in OUT: the file list of the RTL or of the placed netlists, or of a copy of them with the
-# edit that CASE names. A case gives its sources (rtl or netlist), the edit, and for the RTL the file it edits.
+# Sets up one reset run in OUT: the file list of the RTL (RESET_RTL names another copy of it) or of the placed
+# netlists, or of a copy of them with the edit that CASE names. A case gives its sources (rtl or netlist), the
+# edit, and for the RTL the file it edits.
 # usage: prepare.sh OUT SOURCES BANK.v TOP.v CELLS.v [CASE.expected]
 set -eu
 out=$1
@@ -19,7 +20,7 @@ fi
 
 case $sources in
 rtl)
-  rtl=rtl
+  rtl=${RESET_RTL:-rtl}
   if [ -n "$case" ]; then
     file=$(awk '$1 == "file" { print $2 }' "$case")
     rtl=$out/rtl
