@@ -1,7 +1,7 @@
 Juliaca-CMO integration notes
 =============================
 
-Juliaca-CMO is delivered as one hard block, ``juliaca``, for each of the 64 home nodes of the mesh. It is 448.2 x 318.4 um in ASAP7 and contains four instances of the hardened partition ``tag_bank`` and 26 SRAMs. Two revisions are delivered. The base is signed off at 1.15 GHz, and the 1.2 GHz revision is a timing ECO of the base database with the same outline, pins, macros, power grid and scan chains. A chip floorplan made for one revision therefore takes the other unchanged, and only the timing views, the netlist, the parasitics and the GDS differ.
+Juliaca-CMO is delivered as one hard block, ``juliaca``, for each of the 64 home nodes of the mesh. It is 448.2 x 318.4 um in ASAP7 and contains four instances of the hardened partition ``tag_bank`` and 26 SRAMs. Two revisions are delivered. The base is signed off at 1.15 GHz, and the 1.2 GHz revision is a timing ECO of the base database with the same outline, pins, macros, power grid and scan chains. A chip floorplan made for one revision therefore takes the other unchanged, and only the timing views, the netlist, the parasitics and the GDS differ. Release 1.1 changes the logic of both revisions by a functional ECO (Release 1.1, below), with the same outline, pins, macros, power grid and scan chains again.
 
 Hand-off views
 --------------
@@ -159,13 +159,24 @@ The memory controller must answer each burst with exactly one Comp on ``rxrsp`` 
 
 Requesters must send only lines that hash to this node. The formats and rules behind these items are in the interface specification (CHI links, Tag result, Snoops and data).
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of both routed revisions of 1.0, made in the top only: the partition is unchanged. ``make fix`` builds its views, with the same names, under ``build/fix/base/`` (1.15 GHz) and ``build/fix/eco/`` (1.2 GHz): ``final/juliaca.gds``, ``final/juliaca.v``, ``final/juliaca.spef`` and ``views/``, whose abstract equals 1.0's byte for byte. The partition views are 1.0's (``build/tag_bank/`` and ``build/eco/tag_bank/``).
+
+Nothing changes at the pins: ports, pin shapes and order, outline, macros, power grid and scan chains are 1.0's, and the sign-off command's ``[frozen]`` comparison holds them to the 1.15 GHz base. A chip floorplan, power plan and scan stitching made for 1.0 take 1.1 unchanged. What changes:
+
+* The order of tag results. A SNOOPS_DONE, CREDIT or victim read that has waited 16 cycles in the merge now leaves ahead of request results of every bank, and SNOOPS_DONE results leave in turn over the tracker entries instead of lowest entry first. Neighbours that follow the interface specification's Tag result section, which gives the orders that hold (a SNOOPS_DONE after its grant, a victim read after older results for its way), see no difference. A neighbour that relied on 1.0's own-bank order or on the lowest-entry order must not.
+* The bounds. Every SNOOPS_DONE, CREDIT and victim read now leaves within a bound whatever the request traffic (Tag result), so a range no longer waits on a hot line's RETRYs (design review DR-36).
+* The netlist, parasitics and timing views. 208 cells were added and 95 removed in each revision (``eco/juliaca_fix_base.txt``, ``eco/juliaca_fix_eco.txt``); the timing figures are in the README.
+* Test. The logic behind the scan chains changed, so the chip's test patterns must be generated again from 1.1's netlist. Eight flops of the merge (``u_result_merge.entry_full[*]``) have no functional reader in 1.1. They stay in their chains, since the chains are fixed, and shift as before.
+
 Known weaknesses
 ----------------
 
 * The SRAMs have typical timing views only, so every figure that depends on them, timing, power and drop, is an estimate.
 * The four-state reset simulation of the RTL holds the reset synchronizers' two plain stages at their reset value until two edges have passed under reset, since the simulator takes ``if (!rst_n)`` with an unknown reset as false. The synchronizers' own start from unknown is therefore exercised by the netlist runs only.
-* Under continuous guard RETRYs that name its bank, a SNOOPS_DONE can wait in the merge without bound, and its tracker entry with it. This case was not analysed.
-* A range may be reported done a cycle's worth of decisions later than the interface specification's rule gives: read from the RTL (not simulated), the line tracker also marks entries written by a decision one cycle after the range's last probes. Software that polls RANGE_STATUS sees only a later done, never an early one.
+* Release 1.0 only: under continuous guard RETRYs that name its bank, a SNOOPS_DONE or victim read can wait in the merge without bound, and a range with it (run record R21). Release 1.1 removes it.
 * The 1.2 GHz revision keeps less hold slack than the base: 6.5 ps in the partition alone and 7.0 ps flat at FF, beyond the 8 ps hold uncertainty (base 11.6 and 9.9 ps).
 * The protocol models do not cover the round-robin order of credits, the limit of 15 owed credits, PCrdReturn or a mesh reset with credits outstanding. The testbench does.
 

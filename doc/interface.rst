@@ -343,7 +343,7 @@ The range becomes active in the guard in the cycle after the write. Its first pr
 
 A probe has the range's operation and acts on its line as the single-line request of that operation from no requester (no holder is spared), except that a victim read goes into the bank's writeback queue and leaves later as a VICTIM_READ tag result. A probe has no tag result of its own. A bank holds a way that has a victim read waiting in its queue out of allocation. A probe is not held on an outstanding line. It updates the directory when it is decided, and its snoop of a requester whose grant waits for a CompAck is sent only after that CompAck, by the snoop issue rule above, so the requester is snooped only once it holds the line.
 
-When the last probes of all four banks are decided, every tracker entry and buffer line then outstanding is marked for the range. The range is done when all its marked entries have completed. ``PROGRESS`` counts the probes decided, empty ones included.
+Let L be the cycle in which the last of the four banks decides its last probe of the range. A tracker entry or buffer line is marked for the range when it was taken by an operation decided in cycle L + 1 or earlier and is still outstanding in cycle L + 4. Entries and lines taken by operations decided in cycle L + 2 or later are not marked. The range is done two cycles after the cycle in which its last marked entry or line completes, and no earlier than cycle L + 5. Every probe of the range, and every request that passed the guard before the range became active, is decided by cycle L, so every line that they made outstanding is written to memory before the range is done. (Release 1.0's text marked the entries outstanding in cycle L. The RTL has always kept the rule given here, which marks a few more and so is never early.) ``PROGRESS`` counts the probes decided, empty ones included.
 
 Probe and request pairs. Allocating requests in an active range are held by the guard, so they never meet a probe of that range. A probe and a non-allocating request on one line are applied in the order in which the bank issues them, which the ports do not show. Either order is allowed, and the outcome is that of the two single-line operations applied in that order.
 
