@@ -251,12 +251,12 @@ After release 1.0, a case worked by reasoning showed that a SNOOPS_DONE or victi
      - serious
      - Many requesters contend for one line inside an active clean or invalidate range with the held buffer full, so every cycle an allocating request with AllowRetry 1 gets a guard RETRY whose result names one bank. A SNOOPS_DONE or victim read of that bank that has waited 16 cycles may pass request results of other banks only, and one of its bank is always in the merge, so it never leaves. If its tracker entry is marked for the range, the range is never done and the guard keeps retrying, for as long as the traffic lasts.
      - A SNOOPS_DONE, CREDIT or victim read that has waited 16 cycles leaves ahead of request results of every bank. A request result leaves within 10 cycles of reaching the merge, so the orders that the own-bank rule protected still hold (Tag result).
-     - Bench run ``test=result_starve`` (fails on release 1.0, run R21). Pipeline model, merge part (liveness of every waiting result). Unit test ``make unit-fix``.
+     - Bench run ``test=hazards +then=result_starve`` of the 1.1 bench (fails on release 1.0, run R21). Merge model (liveness of every waiting result; run ``merge-1.0`` fails). Unit test ``make unit-fix``.
    * - DR-37
      - serious
      - With the bank term removed but the tracker still offering the lowest waiting entry first, the merge takes one SNOOPS_DONE every 18 cycles while request traffic keeps them forced. Three low entries that owe SNOOPS_DONEs again and again hold off entry 31 without bound: in a scratch bench of the tracker and the merge, entry 31 was still owed after 19,954 cycles. Requesters that pass lines of banks 0 to 2 back and forth with ReadUnique, beside a RETRY flood in a range whose marked entry is in bank 3, keep the range active.
      - The tracker offers SNOOPS_DONE results in turn, from the entry after the one taken last. The pointer is the existing register that holds the number of the SNOOPS_DONE in the merge, which gains a reset to entry 31, so no register is added. A SNOOPS_DONE is on ``tagres`` at most 576 cycles after its entry starts to wait.
-     - Unit test ``make unit-fix`` (the starvation case and the 576-cycle bound; fails on release 1.0). Bench run ``test=result_starve``.
+     - Unit test ``make unit-fix`` (the starvation case and the 576-cycle bound; fails on release 1.0). Bench run ``test=hazards +then=result_starve``.
    * - DR-38
      - low
      - The fix's argument for the 10-cycle drain bound left out a forced victim read of another bank, which gives 11 slots. The bound holds for another reason: 8 results in the merge need a forced send in the cycle before, so at most two forced sends remain. Scratch runs measured at most 7 cycles with the RTL's stamp reuse, and 9 with a faster one.
@@ -271,7 +271,7 @@ After release 1.0, a case worked by reasoning showed that a SNOOPS_DONE or victi
      - low
      - The specification said that the entries outstanding when the last probes are decided are marked for a range. The RTL marks, in the third cycle after that decision, the entries and lines of decisions up to one cycle after it that are still outstanding. The rule was never early, but it was not the one written.
      - The specification states the rule that the RTL keeps (Range operations).
-     - Bench run ``test=range_mark_rule``, which checks both directions.
+     - Bench run ``test=ecc +then=range_mark_edge`` of the 1.1 bench: a read decided in the cycle after the last probe holds the range's done, and one decided a cycle later does not.
    * - DR-41
      - low
      - The round-robin rule read as "the first waiting entry after the one taken last" is wrong for an entry that starts to wait in the take cycle itself: the take uses the choice of the cycle before, so that entry waits a full round (17,611 of 652,168 takes in the scratch runs).

@@ -177,24 +177,26 @@ diff -ruN a/tb/juliaca_ref.sv b/tb/juliaca_ref.sv
 diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 --- a/tb/juliaca_tb.sv
 +++ b/tb/juliaca_tb.sv
-@@ -36,6 +36,16 @@
+@@ -36,6 +36,18 @@
    localparam int CREDITS_OWED_W      = 8;
    localparam int RETURN_KEY_BASE = 1 << 20;
    localparam int CREDIT_STAGES = 2;
-+  localparam int MARK_RELEASE = 30;
++  // A range's held read is answered 12 cycles after the CompAck that completes the range's last marked entry, when
++  // nothing contends (range_mark_edge)
++  localparam int MARK_RELEASE = 12;
 +
 +  // Uncontended waits of the quiet case of result_starve: a SNOOPS_DONE leaves 7 cycles after the snoop answer that
-+  // completes its snoops, a CREDIT 10 cycles after the CompAck that lets a held read pass, and a VICTIM_READ 1
-+  // cycle before its probe's snoop. The merge sends each in the cycle after it takes it when nothing contends,
-+  // and at most 17 cycles after (SNOOPS_DONE), 18 (CREDIT) and 19 (VICTIM_READ), so the bounds are these waits
-+  // plus 16, 17 and 18 cycles.
++  // completes its snoops, a CREDIT 10 cycles after the CompAck that lets a held read pass and free its entry, and a
++  // VICTIM_READ 1 cycle before its probe's snoop. With nothing to contend, the merge sends each in the cycle after
++  // it takes it, and whatever the traffic, at most 17 cycles after (SNOOPS_DONE), 18 (CREDIT) and 19
++  // (VICTIM_READ), so the bounds are these waits plus 16, 17 and 18 cycles.
 +  localparam int DONE_READY = 7;
-+  localparam int CREDIT_READY = 1000;
++  localparam int CREDIT_READY = 10;
 +  localparam int VICTIM_AFTER_SNOOP = -1;
  
    typedef struct {
      int  state;
-@@ -367,6 +377,29 @@
+@@ -367,6 +379,29 @@
  
    range_t   ranges [int];
  
@@ -224,7 +226,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
    // steps for the server process
    typedef struct {
      int          kind;
-@@ -690,6 +723,8 @@
+@@ -690,6 +725,8 @@
      owed[src]--;
      reserved++;
      owed_change();
@@ -233,7 +235,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
      last_credit_index = src;
      credit_times.push_back(cyc - 1);
      if (credit_times.size() > CREDIT_STAGES)
-@@ -994,6 +1029,19 @@
+@@ -994,6 +1031,19 @@
      if (verbose)
        note($sformatf("tag result %h for request %0d from %0d to %h sent in cycle %0d", r, q.opcode, src, a, q.sent));
  
@@ -253,7 +255,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
      // an AllowRetry 0 request without a reservation, when the test expects no room for it, is answered with
      // ERROR and changes nothing
      if (kind == TR_ERROR && !q.allow_retry && !q.credit && q.error_ok) begin
-@@ -1311,6 +1359,8 @@
+@@ -1311,6 +1361,8 @@
      entry_data[e].delete();
      held_grants.delete(e);
      deliveries.push_back(g);
@@ -262,7 +264,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
    endfunction
  
    // a victim read of a probe
-@@ -1327,6 +1377,9 @@
+@@ -1327,6 +1379,9 @@
      victim_reads_seen++;
      if (verbose)
        note($sformatf("VICTIM_READ %h of bank %0d set %0d way %0d", r, bank, set, w));
@@ -272,7 +274,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
      obs.kind = EFF_VICTIM;
      obs.way = w;
      obs.target = -1;
-@@ -1445,6 +1498,8 @@
+@@ -1445,6 +1500,8 @@
      probe_snoop_last = cyc - 1;
  
      fact_open(a, F_SNOOP, int'(txnid) * 16 + target, cyc - 1);
@@ -281,7 +283,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
  
      // the holder answers, or waits for the test when the snoop's tracker entry is held
      l = line_state(target, a);
-@@ -1550,6 +1605,8 @@
+@@ -1550,6 +1607,8 @@
        return;
      end
      entry_snoops[e][found].answered = cyc;
@@ -290,7 +292,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
      a = entry_snoops[e][found].addr;
      line_answer_time[a] = cyc;
      void'(fact_close(a, F_SNOOP, int'(txnid) * 16 + target));
-@@ -2001,6 +2058,7 @@
+@@ -2001,6 +2060,7 @@
        deliveries.delete(0);
        deliver(g.key, g.result, g.version);
      end
@@ -298,7 +300,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
      if (cyc % 256 == 0) begin
        fact_prune();
        sent_keys_prune();
-@@ -2046,6 +2104,7 @@
+@@ -2046,6 +2106,7 @@
      end
      memory_comp_due();
      traffic_step();
@@ -306,7 +308,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
  
      // drive the receive links
      flit = '{'0, '0, '0};
-@@ -5219,6 +5278,532 @@
+@@ -5219,6 +5280,543 @@
        code_words(b, 90 + b);
    endtask
  
@@ -411,7 +413,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +    return result_waits[k].ready + result_waits[k].bound;
 +  endfunction
 +
-+  // waits until the watched results in mask (bit k for result k) have left or are late, 200 cycles at most
++  // waits until the watched results in mask (bit k for result k) have left, 200 cycles at most
 +  task automatic result_settle(logic [2:0] mask);
 +    longint t;
 +    bit open;
@@ -420,18 +422,19 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +      @(negedge clk);
 +      open = 1'b0;
 +      for (int k = 0; k < 3; k++)
-+        if (mask[k] && result_waits[k].left < 0 && !result_waits[k].late)
++        if (mask[k] && result_waits[k].left < 0)
 +          open = 1'b1;
 +    end while (open && cyc < t + 200);
 +  endtask
 +
-+  // Range n (CleanInvalid) covers 16 lines of bank b read by the test and a dirty LLC line v with a sharer. Eight
-+  // reads of x, the hottest of them, fill the held buffer; none of them re-enters before the range is done, so
-+  // none takes a slot at the guard. Bank b's tracker is full, so its probes wait until four of its grants
-+  // complete. ReadUnique y of
-+  // bank b, decided before the range, keeps its SNOOPS_DONE until the test answers its snoop, after the last
-+  // probes, so its entry is marked for the range. With stream set, reads of the range's lines of bank b arrive
-+  // one per cycle from then on, and the guard gives each a RETRY that names bank b.
++  // Range n (CleanInvalid) covers 16 lines of bank b read by the test, and a dirty LLC line v with a sharer in
++  // its last group. Seven reads of x, the first of those lines, and one read of z, outside the range and held on
++  // z's open CompAck, fill the held buffer. Bank b's tracker is full, so its probes wait until four of its grants
++  // complete. ReadUnique y of bank b, decided before the range, keeps its SNOOPS_DONE until the test answers its
++  // snoop, after the probe of v, so that its entry is marked for the range. With stream set, reads of the
++  // range's lines of bank b arrive one per cycle from then on, and the guard gives each a RETRY that names bank b.
++  // Every entry or buffer line that completes lets the read of z re-enter, which takes the slot of one read at the
++  // guard, so the probes' snoops wait for the test and v is probed last, well after the grants have completed.
 +  task automatic starve_case(int n, bit stream, int bank, int bounds [3], output int waits [3],
 +                             output longint release_wait);
 +    logic [25:0] tag;
@@ -440,9 +443,10 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +    logic [47:0] fillers [6];
 +    logic [47:0] v;
 +    logic [47:0] y;
++    logic [47:0] z;
 +    logic [63:0] r;
 +    logic [31:0] value;
-+    int xkeys [8];
++    int xkeys [7];
 +    int key;
 +    int done_entry;
 +    bit got;
@@ -450,32 +454,37 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +    longint last_release;
 +    longint deadline;
 +    longint released;
-+    longint s0;
++    string during;
 +    release_wait = -1;
++    during = "";
++    if (stream)
++      during = ", while reads of its bank arrive each cycle";
 +    tag = 26'h1100 + 26'(16 * n);
 +    sets = 8 + 24 * n;
-+    v = page_line(tag, sets, bank);
 +    for (int k = 0; k < 16; k++)
-+      pool[k] = page_line(tag, sets + 1 + k, bank);
++      pool[k] = page_line(tag, sets + k, bank);
++    v = page_line(tag, sets + 16, bank);
 +    y = page_line(tag + 26'(1), sets, bank);
++    z = page_line(tag + 26'(3), sets, (bank + 1) % 4);
 +    for (int i = 0; i < 6; i++)
 +      fillers[i] = page_line(tag + 26'(2), sets + i, bank);
 +    result_waits_clear();
 +
-+    // v dirty in the LLC and shared, y held unique by 11
++    // v dirty in the LLC and shared, y in the LLC and shared by 11
 +    make_llc_dirty(13, v);
 +    expect_kind(14, OP_READSHARED, v, TR_DATA_LLC, "second reader of a dirty LLC line");
-+    expect_kind(11, OP_READUNIQUE, y, TR_DATA_MEM, "first ReadUnique of y");
++    expect_kind(11, OP_READSHARED, y, TR_FILL_MEM, "first read of y");
 +    settle();
 +
-+    // 12 takes y; the snoop of 11 waits for the test
++    // 12 takes y unique; the SnpMakeInvalid of 11 reserves no buffer line, whose release would let z re-enter, and
++    // its answer waits for the test
 +    for (int i = 0; i < 8; i++)
 +      snoop_hold[8 * bank + i] = 1'b1;
 +    key = issue(12, OP_READUNIQUE, y);
 +    wait_result(key, 300, got);
 +    done_entry = got ? int'(reqs[key].result[TR_DBID_LO +: 5]) : -1;
-+    if (!got || reqs[key].result[3:0] != TR_DATA_MEM || !reqs[key].result[TR_WAIT_LO])
-+      fail($sformatf("bench: ReadUnique of %h from 12 gave %s, expected DATA_MEM with wait", y,
++    if (!got || reqs[key].result[3:0] != TR_DATA_LLC || !reqs[key].result[TR_WAIT_LO])
++      fail($sformatf("bench: ReadUnique of %h from 12 gave %s, expected DATA_LLC with wait", y,
 +                     got ? $sformatf("%h", reqs[key].result) : "no result"));
 +    for (int i = 0; i < 8; i++)
 +      if (8 * bank + i != done_entry) begin
@@ -483,7 +492,9 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +        snoop_release(8 * bank + i);
 +      end
 +
-+    // six lines of bank b granted, their CompAcks held
++    // z and six lines of bank b granted, their CompAcks held
++    compack_hold[z] = 1'b1;
++    expect_kind(9, OP_READSHARED, z, TR_FILL_MEM, "read of z");
 +    for (int i = 0; i < 6; i++) begin
 +      compack_hold[fillers[i]] = 1'b1;
 +      expect_kind(i, OP_READSHARED, fillers[i], TR_FILL_MEM, "read that keeps a tracker entry of the bank");
@@ -491,10 +502,11 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +    cycles(30);
 +
 +    range_start(n, 2'd2, page_base(tag, sets, 0), page_limit(tag, sets + 16, 3));
-+    for (int i = 0; i < 8; i++)
++    void'(issue(10, OP_READSHARED, z));
++    for (int i = 0; i < 7; i++)
 +      xkeys[i] = issue(i, OP_READSHARED, pool[0]);
 +    cycles(40);
-+    expect_held(8, 0, 0, $sformatf("range %0d with eight reads of x held", n));
++    expect_held(8, 0, 0, $sformatf("range %0d with seven reads of x and one of z held", n));
 +    watch_done_entry = done_entry;
 +    watch_victim = 1'b1;
 +    watch_victim_line = v;
@@ -515,7 +527,6 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +      cycles(10);
 +    end else
 +      expect_retry(issue(8, OP_READSHARED, pool[0]), "read of x with the held buffer full");
-+    s0 = cyc;
 +
 +    // four grants complete, so bank b decides its probes; their snoops wait for the test
 +    for (int i = 0; i < 8; i++)
@@ -531,23 +542,34 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +    snoop_release(done_entry);
 +    result_settle(3'b101);
 +
-+    // then the probe's snoop is answered and the last grants complete
++    // z completes: its read re-enters and frees a held-buffer entry, which goes to a CREDIT
++    t = cyc;
++    watch_credit = 1'b1;
++    compack_release(z);
++    while (!(compack_time.exists(z) && compack_time[z] > t) && cyc < t + 50)
++      @(negedge clk);
++    if (compack_time.exists(z) && compack_time[z] > t)
++      result_waits[1].ready = compack_time[z];
++    else
++      fail("bench: the CompAck of z was not sent");
++    result_settle(3'b010);
++
++    // then the probes' snoops are answered and the last grants complete
 +    for (int i = 0; i < 8; i++) begin
 +      snoop_hold.delete(8 * bank + i);
 +      snoop_release(8 * bank + i);
 +    end
-+    watch_credit = 1'b1;
 +    for (int i = 4; i < 6; i++)
 +      compack_release(fillers[i]);
 +    last_release = cyc;
 +
-+    // the range is done while the reads go on: the reads of x leave the held buffer
-+    // Its last marked entries complete by: the CompAcks released last, sent within 3 cycles; y's entry, whose
-+    // CompAck follows its SNOOPS_DONE within 8 cycles and the link's 2; v's buffer line, whose data follows its
-+    // VICTIM_READ within 6 cycles, waits 16 cycles for its burst, and is written and completed by the memory 12
-+    // cycles later, with 11 cycles for the links (45). The held read is then answered within MARK_RELEASE, and
-+    // may wait 10 cycles more behind the reads in the merge.
-+    deadline = last_release + 5;
++    // The range is done while the reads go on: the reads of x leave the held buffer. Its last marked entries
++    // complete by: the answers and CompAcks released last, sent within 3 cycles; y's entry, whose CompAck follows
++    // its SNOOPS_DONE within 8 cycles and the link's 2; v's buffer line, whose data follows its VICTIM_READ within
++    // 6 cycles, waits 16 cycles for its burst, and is written and completed by the memory 12 cycles later, with
++    // 11 cycles for the links (45). The held read is then answered within MARK_RELEASE, and may wait 10 cycles
++    // more behind the reads in the merge.
++    deadline = last_release + 3;
 +    if (result_end(0) + 10 > deadline)
 +      deadline = result_end(0) + 10;
 +    if (result_end(2) + 45 > deadline)
@@ -560,25 +582,20 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +        if (reqs[xkeys[i]].done && reqs[xkeys[i]].result[3:0] != TR_RETRY && released < 0)
 +          released = reqs[xkeys[i]].result_time;
 +    end
-+
-+    // the first held read that passes frees its entry, which goes to a CREDIT: it is ready by that read's tag result
-+    if (released >= 0) begin
-+      result_waits[1].ready = released;
-+      result_settle(3'b010);
++    if (stream && released >= 0 && starve_dry >= 0 && starve_dry <= released) begin
++      fail($sformatf("range %0d: done only once the requesters had run out of reads in cycle %0d", n, starve_dry));
++      during = ", after the reads stopped";
 +    end
-+    if (stream && starve_dry >= 0)
-+      fail($sformatf("bench: range %0d: the requesters ran out of reads in cycle %0d, before the range was seen done", n,
-+                     starve_dry));
 +    if (released < 0)
 +      fail($sformatf("range %0d: no held read of x released by cycle %0d, %0d cycles after the last of its marked entries could complete%s",
-+                     n, cyc - 1, cyc - 1 - last_release, stream ? ", while reads of its bank arrive each cycle" : ""));
++                     n, cyc - 1, cyc - 1 - last_release, during));
 +    else begin
 +      release_wait = released - last_release;
-+      note($sformatf("range %0d: first held read of x answered in cycle %0d, %0d cycles after the last CompAck release%s",
-+                     n, released, released - last_release, stream ? ", with reads arriving each cycle" : ""));
++      note($sformatf("range %0d: first held read of x answered in cycle %0d, %0d cycles after the last release%s", n,
++                     released, released - last_release, during));
 +      reg_read(7'(8'h15 + 8 * n), value);
 +      if (value[1:0] != 2'b10)
-+        fail($sformatf("range %0d reads status %b after its held reads were released", n, value[1:0]));
++        fail($sformatf("range %0d reads status %b after its held reads were released%s", n, value[1:0], during));
 +    end
 +    tagres_trace_on = 1'b0;
 +    if (verbose || result_waits[0].late || result_waits[1].late || result_waits[2].late) begin
@@ -588,15 +605,12 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +        note($sformatf("  %0d: %s", tagres_trace_from + i,
 +                       tagres_trace.substr(i, i + 99 < tagres_trace.len() ? i + 99 : tagres_trace.len() - 1)));
 +    end
-+    for (int k = 0; k < 3; k++)
-+      waits[k] = result_wait_of(k);
-+    note($sformatf("range %0d%s: %0d reads issued", n, stream ? " with reads each cycle" : " quiet", starve_issued));
++    note($sformatf("range %0d: %0d reads issued", n, starve_issued));
 +
 +    // and once the reads stop
 +    if (stream) begin
-+      while (cyc < s0 + 400)
-+        @(negedge clk);
 +      starve_on = 1'b0;
++      cycles(10);
 +    end
 +    range_wait(n);
 +    settle();
@@ -624,9 +638,8 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +    longint release_quiet;
 +    longint release_stream;
 +    wait_link_up();
-+    bounds = '{DONE_READY + 16, 1000, VICTIM_AFTER_SNOOP + 18};
++    bounds = '{DONE_READY + 16, CREDIT_READY + 17, VICTIM_AFTER_SNOOP + 18};
 +    starve_case(0, 1'b0, 2, bounds, quiet, release_quiet);
-+    bounds[1] = quiet[1] + 17;
 +    if (quiet[0] > DONE_READY || quiet[1] > CREDIT_READY || quiet[2] > VICTIM_AFTER_SNOOP)
 +      fail($sformatf("bench: uncontended waits %0d %0d %0d exceed the %0d %0d %0d that the bounds are built on",
 +                     quiet[0], quiet[1], quiet[2], DONE_READY, CREDIT_READY, VICTIM_AFTER_SNOOP));
@@ -811,10 +824,10 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
 +                         n, release_latency, MARK_RELEASE));
 +        note($sformatf("range %0d: held read answered in cycle %0d, %0d cycles after the CompAck of the entry decided in L + 1",
 +                       n, reqs[held_key].result_time, release_latency));
++        reg_read(7'(8'h15 + 8 * n), value);
++        if (value[1:0] != 2'b10)
++          fail($sformatf("range %0d reads status %b, not done, after its held read was answered", n, value[1:0]));
 +      end
-+      reg_read(7'(8'h15 + 8 * n), value);
-+      if (value[1:0] != 2'b10)
-+        fail($sformatf("range %0d reads status %b, not done, after its held read was answered", n, value[1:0]));
 +    end
 +    foreach (lines[j])
 +      if (decided[j] >= 2 && !compack_parked.exists(lines[j]))
@@ -839,7 +852,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
    task automatic finish_run();
      final_checks();
      note($sformatf("requests %0d, retries %0d, snoops %0d, waiting grants %0d, SNOOPS_DONE %0d, victim reads %0d",
-@@ -5396,6 +5981,26 @@
+@@ -5396,6 +5994,26 @@
    end
  
    initial begin
@@ -866,7 +879,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
      int seed;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -5423,6 +6028,12 @@
+@@ -5423,6 +6041,12 @@
      errors = 0;
      watchdog_cycles = 400000;
      traffic_on = 0;
@@ -879,7 +892,7 @@ diff -ruN a/tb/juliaca_tb.sv b/tb/juliaca_tb.sv
      traffic_rate = 100;
      traffic_sources = 16;
      traffic_cmo = 1;
-@@ -5508,12 +6119,12 @@
+@@ -5508,12 +6132,12 @@
      endcase
      if (!(test_name inside {"workload", "smoke", "mesh_reset", "ring_reset", "ranges4", "credits", "ecc", "dr_data",
                              "dr_order", "hazards", "retry_credit", "retry_rounds", "retry_bank", "victim_order",
