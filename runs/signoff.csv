@@ -30,6 +30,22 @@ juliaca_eco,setup_slack_ns,0.018415
 juliaca_eco,synth_cells,50247
 juliaca_eco,timed_endpoints,52376
 juliaca_eco,wire_length_um,1.09144e+06
+juliaca_fix,bench_req_latency_cycles,8
+juliaca_fix,bench_sweep_probes_per_kcycle,3997
+juliaca_fix,cell_area_um2,9840.77
+juliaca_fix,core_area_um2,34032.6
+juliaca_fix,die_area_um2,142699
+juliaca_fix,eco_cells_pct,0.313849
+juliaca_fix,excepted_endpoints,5456
+juliaca_fix,exceptions,10
+juliaca_fix,hold_slack_ns,0.007958
+juliaca_fix,max_delays_ns,14.8696
+juliaca_fix,period_ns,0.8696
+juliaca_fix,power_mw,234.918
+juliaca_fix,setup_slack_ns,0.017859
+juliaca_fix,synth_cells,50200
+juliaca_fix,timed_endpoints,52376
+juliaca_fix,wire_length_um,1.09273e+06
 tag_bank,bench_req_latency_cycles,8
 tag_bank,bench_sweep_probes_per_kcycle,3997
 tag_bank,cell_area_um2,3688.57
