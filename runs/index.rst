@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. R13 is a trial of the timing ECO on the pre-closure base, timed at 833.3 ps only. ECO rows (R16, R17) give the rounds' own extraction, and sign-off and release rows (R18, R19) the sign-off command's. R19 is the release run of 1.0, from a clean clone. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
+Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. R13 is a trial of the timing ECO on the pre-closure base, timed at 833.3 ps only. ECO rows (R16, R17) give the rounds' own extraction, and sign-off and release rows (R18, R19) the sign-off command's. R19 is the release run of 1.0, from a clean clone. R22 rows are release 1.1's functional ECO of each revision's top on the round's own extraction (fix: the 1.15 GHz base; fix ECO: the 1.2 GHz revision), and R23 rows its sign-off runs. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
 
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 run   level    source        stage        WNS 869.6 ps   WNS 833.3 ps   hold   overflow DRC   cells            utilization
@@ -40,6 +40,9 @@ R19   tag_bank 91171eb       release      +10.5 (0)      \-             +11.6  \
 R19   juliaca  91171eb       release      +17.9 (0)      \-             +8.6   \-       0     57,722           80%
 R19   tag_bank 91171eb       release ECO  \-             +6.3 (0)       +6.5   \-       0     23,310           52.5%
 R19   juliaca  b4c0923       release ECO  \-             +18.4 (0)      +8.6   \-       0     57,724           80%
+R22   juliaca  dd6b274       fix          +18.6 (0)      \-             +8.7   \-       0     57,835           80%
+R22   juliaca  dd6b274       fix ECO      \-             +7.8 (0)       +8.7   \-       0     57,837           80%
+R23   juliaca  495d1a0       sign-off fix +17.9 (0)      \-             +8.0   \-       0     57,835           80%
 ===== ======== ============= ============ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -67,3 +70,6 @@ Records
    r18_signoff_juliaca_eco
    r19_release
    r20_mutant_survivors
+   r21_result_starve
+   r22_functional_eco
+   r23_signoff_fix

@@ -3,6 +3,7 @@
 set -eu
 need=()
 command -v rumur >/dev/null || need+=(rumur)
+command -v patch >/dev/null || need+=(patch)
 if [ ${#need[@]} -gt 0 ]; then
   apt-get update -qq
   DEBIAN_FRONTEND=noninteractive apt-get install -y -qq "${need[@]}"
