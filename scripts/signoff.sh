@@ -83,7 +83,7 @@ chain_fix() {
   await eco
   step fix-eco make fix-eco
   local check
-  for check in fix-check-bad scan-sim-fix flat-timing-fix check-fix-grid reset-sim-fix; do
+  for check in fix-check-bad scan-sim-fix flat-timing-fix check-fix-grid reset-sim-fix unit-fix unit-fix-bad; do
     step "$check" make "$check"
   done
 }
@@ -108,7 +108,7 @@ wait
 # the tally, in a fixed order
 steps=(handoff-base signoff-tag_bank eco signoff-tag_bank_eco fix-base fix-eco signoff-juliaca_fix signoff-juliaca_eco_fix
   signoff-juliaca signoff-juliaca_eco scan-sim-eco flat-timing-eco check-eco-grid check-eco-grid-bad scan-sim-fix
-  fix-check-bad flat-timing-fix check-fix-grid reset-sim-fix equivalence scan-sim scan-sim-bad reset-sim reset-sim-netlist reset-sim-bad flat-timing
+  fix-check-bad flat-timing-fix check-fix-grid reset-sim-fix unit-fix unit-fix-bad equivalence scan-sim scan-sim-bad reset-sim reset-sim-netlist reset-sim-bad flat-timing
   flat-timing-bad check-clocks check-clocks-bad check-resets check-resets-bad retry-credit check-floorplan
   check-floorplan-bad unit mutant-proofs mutant-proofs-bad)
 passed=0
