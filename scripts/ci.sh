@@ -26,7 +26,7 @@ step function signoff run signoff/juliaca.toml --only lock,design,bench,coverage
 
 # the same on release 1.1's patched copy of the RTL and bench
 fix_function() {
-  make fix-src && signoff run signoff/juliaca_fix.toml --only lock,design,bench,coverage,mutants -j 4 \
+  make fix-src && signoff run signoff/juliaca_fix.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/ci/juliaca-fix-function
 }
 step fix-function fix_function &
