@@ -30,6 +30,22 @@ juliaca_eco,setup_slack_ns,0.018415
 juliaca_eco,synth_cells,50247
 juliaca_eco,timed_endpoints,52376
 juliaca_eco,wire_length_um,1.09144e+06
+juliaca_eco_fix,bench_req_latency_cycles,8
+juliaca_eco_fix,bench_sweep_probes_per_kcycle,3997
+juliaca_eco_fix,cell_area_um2,9840.92
+juliaca_eco_fix,core_area_um2,34032.6
+juliaca_eco_fix,die_area_um2,142699
+juliaca_eco_fix,eco_cells_pct,0.387784
+juliaca_eco_fix,excepted_endpoints,5456
+juliaca_eco_fix,exceptions,10
+juliaca_eco_fix,hold_slack_ns,0.007962
+juliaca_eco_fix,max_delays_ns,14.8333
+juliaca_eco_fix,period_ns,0.8333
+juliaca_eco_fix,power_mw,240.265
+juliaca_eco_fix,setup_slack_ns,0.018415
+juliaca_eco_fix,synth_cells,50200
+juliaca_eco_fix,timed_endpoints,52376
+juliaca_eco_fix,wire_length_um,1.09274e+06
 juliaca_fix,bench_req_latency_cycles,8
 juliaca_fix,bench_sweep_probes_per_kcycle,3997
 juliaca_fix,cell_area_um2,9840.77
