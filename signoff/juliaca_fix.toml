@@ -98,9 +98,9 @@ reason = "the node number is tied at the chip level and does not change while th
 
 [[crossing]]
 scheme = "static"
-from = ["u_bank*.wb_tagres"]
+from = ["u_bank*.wb_tagres[0]", "u_bank*.wb_tagres[1]", "u_bank*.wb_tagres[2]", "u_bank*.wb_tagres[3]", "u_bank*.wb_tagres[4]", "u_bank*.wb_tagres[5]", "u_bank*.wb_tagres[6]", "u_bank*.wb_tagres[7]", "u_bank*.wb_tagres[8]", "u_bank*.wb_tagres[9]", "u_bank*.wb_tagres[10]", "u_bank*.wb_tagres[11]", "u_bank*.wb_tagres[12]", "u_bank*.wb_tagres[13]", "u_bank*.wb_tagres[14]", "u_bank*.wb_tagres[15]", "u_bank*.wb_tagres[16]", "u_bank*.wb_tagres[17]", "u_bank*.wb_tagres[18]", "u_bank*.wb_tagres[19]", "u_bank*.wb_tagres[20]", "u_bank*.wb_tagres[21]", "u_bank*.wb_tagres[22]", "u_bank*.wb_tagres[36]", "u_bank*.wb_tagres[37]", "u_bank*.wb_tagres[38]", "u_bank*.wb_tagres[45]", "u_bank*.wb_tagres[46]", "u_bank*.wb_tagres[47]", "u_bank*.wb_tagres[48]", "u_bank*.wb_tagres[49]", "u_bank*.wb_tagres[50]", "u_bank*.wb_tagres[63]"]
 to = ["u_result_merge.vic_data"]
-reason = "bits of the partition's VICTIM_READ result that are tied inside it (kind, requester and grant fields), so they carry no clock"
+reason = "the 33 bits of each partition's VICTIM_READ result that the partition ties and its configuration lists as constant outputs (kind 3:0, SrcID 10:4, TxnID 22:11, unique 36, PassDirty 37, victim flag 38, DBID 49:45, DBID valid 50, wait 63), so they carry no clock; the other 31 bits leave registers on clk and need no entry"
 
 # flit fields that the specification ignores
 [[allow]]
