@@ -86,7 +86,7 @@ SNP flit, 96 bits, ``txsnp_flit``: TgtID 0:6, SrcID 7:13, TxnID 14:25, FwdNID 26
 
 REQ flit, 128 bits, ``txreq_flit``: a memory write of one burst. Opcode WriteNoSnpFull (0x1D), SrcID ``{1'b1, strap_hn_id}``, TgtID 0, TxnID ``{6'b0, first line}``, Size 6 (64 bytes), Addr the first line's whole address (``A[47:12]`` of the first line, ``A[11:6]`` from the hash, ``A[5:0]`` zero), Count the number of lines minus one (0 to 3), every other field zero.
 
-DAT flit, 640 bits, ``txdat_flit``: one per line of the burst, in address order, after the burst's REQ flit has been sent (the DAT flits may be sent in the same cycle or later). Opcode NonCopyBackWrData (3), SrcID ``{1'b1, strap_hn_id}``, TgtID 0, TxnID as in the burst's request, DataID the line's place in the burst (0 to 3), Data the line.
+DAT flit, 640 bits, ``txdat_flit``: one per line of the burst, in address order, after the burst's REQ flit has been sent (the DAT flits may be sent in the same cycle or later). Opcode NonCopyBackWrData (3), SrcID ``{1'b1, strap_hn_id}``, TgtID 0, TxnID as in the burst's request, DataID the line's place in the burst (0 to 3), Data the line, every other field zero.
 
 The memory answers each burst with one Comp (4) on ``rxrsp`` whose TxnID equals the burst's TxnID. Until then every line of the burst is outstanding.
 
@@ -222,7 +222,7 @@ held, unique                     SnpUnique to its holder, data line reserved
 held, not unique                 SnpMakeInvalid to its holders
 ================================ =====================================================================
 
-A request's own victim read is given in its own tag result (``VICTIM`` = 1 with the line), and the data banks must read the victim's data before they write the fill. A back-invalidation snoop creates its own tracker entry on the victim's line, apart from the entry that waits for the request's CompAck. A snoop with no target (a way whose only holder is the requester) creates no snoop queue entry. An entry that waits only for a CompAck expects no snoop response.
+A request's own victim read is given in its own tag result (``VICTIM`` = 1 with the line), and the data banks must read the victim's data before they write the fill. A back-invalidation snoop creates its own tracker entry on the victim's line, apart from the entry that waits for the request's CompAck. Victim snoops go to every holder of the victim way, the requester included. A snoop of the request's own line goes to the other holders, and one with no target creates no snoop queue entry. An entry that waits only for a CompAck expects no snoop response.
 
 Outstanding lines
 ~~~~~~~~~~~~~~~~~
@@ -318,7 +318,7 @@ SNOOPS_DONE 10    the snoops of the result with this DBID are answered and their
 CREDIT      11    send PCrdGrant (PCrdType 0) to SrcID
 =========== ===== ===================================================================
 
-For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. For SNOOPS_DONE every field but kind, bank, DBID and DBIDvalid is zero, and DBIDvalid is 1 without a second CompAck being expected. For CREDIT every field but kind and SrcID is zero. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
+RETRY and ERROR carry kind, SrcID, TxnID, bank, set and tag, and zero in every other field. For VICTIM_READ, SrcID and TxnID are zero, victim is 0 and tag holds the victim's tag. For SNOOPS_DONE every field but kind, bank, DBID and DBIDvalid is zero, and DBIDvalid is 1 without a second CompAck being expected. For CREDIT every field but kind and SrcID is zero. A VICTIM_READ leaves the writeback queue only when it is put on ``tagres``, so no later result can allocate its way ahead of it. The data banks apply tag results for one way in the order given.
 
 Fixed latency: a request that meets no contention has its tag result on ``tagres_*`` in cycle 8, counting the cycle in which ``rxreq_flitv`` is high as cycle 0. A request meets contention when it has AllowRetry 0 (it is always held), when its bank is rewriting, interlocked, short of queue entries, tracker entries or buffer lines, when the guard holds it, when a held request re-enters, when two request results reach the merge in one cycle, or when a victim read, SNOOPS_DONE or CREDIT that has waited 16 cycles leaves ahead of it.
 
@@ -332,12 +332,12 @@ A victim read's data arrives on ``rxdat`` as CopyBackWrData with TxnID equal to 
 Coalescing buffer
 ~~~~~~~~~~~~~~~~~
 
-The buffer has 64 lines, 16 for each bank (line ``16b + i``). A line with data waits in arrival order. A burst is the oldest waiting line followed by the next lines in arrival order for as long as each continues ``A[47:12]`` by one, up to four lines. A burst is sent when four lines are waiting or when its first line has waited 16 cycles. Its lines are released when the memory's Comp arrives. A line is not sent while another line of the same address has been sent and waits for its Comp, and lines of one address leave in arrival order, because the memory does not order two writes of one address.
+The buffer has 64 lines, 16 for each bank (line ``16b + i``). A line with data waits in arrival order. A burst is the oldest waiting line followed by the next lines in arrival order for as long as each continues ``A[47:12]`` by one, up to four lines. A burst is sent when at least four lines, of any addresses, wait in the buffer, or when its first line has waited 16 cycles. Its lines are released when the memory's Comp arrives. A line is not sent while another line of the same address has been sent and waits for its Comp, and lines of one address leave in arrival order, because the memory does not order two writes of one address.
 
 Range operations
 ----------------
 
-A range operation is started by writing a range's ``CMD`` register with one of CleanShared (1), CleanInvalid (2) or MakeInvalid (3) and the start bit, after writing its base and limit. Base and limit are line addresses (``A[47:6]``), inclusive. The range covers every line of this node whose address lies between them. A start while the range is active is ignored, and so are writes to the base and limit of an active range. A start with operation 0 walks the range with empty probes only. A base above the limit gives one group of empty probes.
+A range operation is started by writing a range's ``CMD`` register with one of CleanShared (1), CleanInvalid (2) or MakeInvalid (3) and the start bit, after writing its base and limit. Base and limit are line addresses (``A[47:6]``), inclusive. The range covers every line of this node whose address lies between them. A start while the range is active is ignored, and so are writes to the base and limit of an active range. A start with operation 0 is ignored: the range does not become active, and RANGE_STATUS and PROGRESS keep their values. A base above the limit gives one group of empty probes.
 
 The range becomes active in the guard in the cycle after the write. Its first probe is sent only after every request that passed the guard before that cycle has been decided. The splitter then walks the pages from ``base[47:12]`` to ``limit[47:12]`` in groups of four pages aligned to four (one page to each bank), and sends one group each cycle in which all four bank ports can take a probe. A page outside the range, or whose line lies outside it, gives an empty probe, which reads nothing and only counts. The last group's probes are marked last. With several ranges active, the splitter takes groups from them in turn.
 
@@ -352,7 +352,7 @@ Throughput: a sweep in which every probe misses sends four probes per cycle, so 
 Bank pipeline
 -------------
 
-A bank issues at most one operation each cycle, from the head of its input queue. An empty probe takes no tracker entry or line and is not held by the interlock, but keeps its place in the queue. It does not issue an operation on the set of an operation that it issued in either of the two cycles before, nor in the cycle in which it writes a rewrite. A hit that changes a way, and any operation that corrects an error, rewrites the changed words one cycle after its decision. The bank issues an operation only when its writeback and snoop queues have more free entries than it has operations in flight, when it has two free tracker entries and a free buffer line, and after initialization.
+A bank issues at most one operation each cycle, from the head of its input queue. An empty probe takes no tracker entry or line and is not held by the interlock, but keeps its place in the queue. It does not issue an operation on the set of an operation that it issued in either of the two cycles before, nor in the cycle in which it writes a rewrite. A hit that changes or frees a way, an allocation, the ERROR of a WriteBackFull that frees its SF way, and any operation that corrects an error rewrite the changed words one cycle after the decision. The bank issues an operation only when its writeback and snoop queues have more free entries than it has operations in flight, when it has two free tracker entries and a free buffer line, and after initialization.
 
 Register ring
 -------------
@@ -377,7 +377,7 @@ After a mesh reset the mesh side accepts no handshake request until it has seen 
 Registers
 ~~~~~~~~~
 
-Every register is 32 bits, in the mesh domain, reset by ``rst_n``.
+Every register is 32 bits, in the mesh domain, reset by ``rst_n``. Bits that the table does not name read 0, and writes to them are ignored.
 
 ======= ================ ==== ============================================================
 address name             type fields
@@ -392,7 +392,7 @@ address name             type fields
 0x11+8n BASE_HI          RW   9:0 base ``A[47:38]``
 0x12+8n LIMIT_LO         RW   limit ``A[37:6]``
 0x13+8n LIMIT_HI         RW   9:0 limit ``A[47:38]``
-0x14+8n CMD              RW   1:0 operation, 31 start (reads 0)
+0x14+8n CMD              RW   1:0 operation, 31 start (reads 0; ignored with operation 0)
 0x15+8n RANGE_STATUS     RO   0 active, 1 done (cleared by the next start)
 0x16+8n PROGRESS         RO   probes decided since the last start
 ======= ================ ==== ============================================================

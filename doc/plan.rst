@@ -642,7 +642,7 @@ Clock gates are instances of ``clock_gate`` with a registered enable. They gate 
 Ring clock domain
 ~~~~~~~~~~~~~~~~~
 
-``ring_clk`` drives the ring node alone. Configuration writes and status reads cross to ``clk`` by a four-phase request and acknowledge handshake, each direction through ``sync_2ff``, with the address and data held on the sending side from before the request rises until the acknowledge is seen. The reset state of each domain also crosses through ``sync_2ff``. The data of the handshake is constrained to one ``clk`` period, because it is stable at least one ``ring_clk`` edge before the request and is sampled at least two ``clk`` edges after the request is synchronized. No other signal crosses.
+``ring_clk`` drives the ring node alone. Configuration writes and status reads cross to ``clk`` by a four-phase request and acknowledge handshake, each direction through ``sync_2ff``. The reset state of each domain also crosses through ``sync_2ff``. Each side launches its words on the edge that raises its request or acknowledge and holds them until it sees the answer: the ring node loads ``hs_write``, ``hs_addr`` and ``hs_wdata`` on the ``ring_clk`` edge that raises ``hs_req``, and the register block loads ``hs_rdata`` and ``hs_error`` on the ``clk`` edge that raises ``hs_ack``. The receiver uses them only after its synchronizer has passed the request or acknowledge, at least two of its own clock edges after the first flop caught it. The word paths are therefore bounded by one ``clk`` period in each direction, which keeps them ahead of that use. No other signal crosses.
 
 Resets
 ~~~~~~
@@ -665,7 +665,7 @@ The block has one supply pair, VDD and VSS, and no switched domain.
      - M1 and M2 rails, M3 and M5 straps, M6 straps that are also the partition's supply pins
      - 0.5% of the supply
    * - top
-     - M7 straps joined to the partitions' M6 pins, M8 and M9 mesh fed from bumps: M9 straps of each rail every 40 um under its bumps, each as two 2 um fingers 6 um apart, and M8 straps 2 um wide, each rail every 20 um. The band's rows take the partition's rails and M3 and M5 straps, joined to M7 by via stacks without M6 straps.
+     - M7 straps joined to the partitions' M6 pins, M8 and M9 mesh fed from bumps: M9 straps of each rail every 40 um under its bumps, each as two 2 um fingers 6 um apart, and M8 straps 2 um wide, each rail every 20 um. The band has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, joined to the M7 straps, with no M3 straps; its connections are M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9.
      - 2.0% of the supply
 
 The limit of 2.5% per rail is shared between the levels because their drops add. A cell in a partition sees the drop of the partition's grid from its M6 pins plus the drop of the top's grid at those pins. The partition takes 0.5%, since its current enters through M6 straps over its whole area and reaches every row within a short path. The top takes 2.0%, since it carries the whole die's current from the bumps.

@@ -65,7 +65,6 @@ Known weaknesses:
 - In 1.1, eight flops of the merge (`entry_full`) have no functional reader, since the fixed scan chains keep them; the chip's test patterns must be generated again for 1.1.
 - `eco/fix_cut.py` finds the nets that the functional ECO drives anew by random simulation, which shows no equality; the sign-off command's equivalence check is what proves the changed netlists (run R22 records two builds that the simulation passed and equivalence failed).
 - The bench's `range_mark_edge` infers the last probe's decision cycle from its snoop's SNP flit (5 cycles after the decision, as measured on a ReadUnique); the specification does not state that latency for probes, and the range's done latency (two cycles after the last completion, no earlier than L + 5) is checked only as 12 cycles from the CompAck to the held read's answer. `result_starve` has one SNOOPS_DONE waiting at a time, so the round-robin order is checked by the unit test only.
-- Noticed and left alone: a read sent 3 cycles after a FILL_MEM read of the same bank (another set, nothing else contending) got its tag result in cycle 9, not 8. The contention list names a bank that is rewriting, but the specification defines rewrites only for hits that change a way and for error corrections, not for allocation writes.
 - The protocol models leave out the round-robin order of credits, the owed-count limit, PCrdReturn and a mesh reset with credits outstanding; the bench covers them. The merge model leaves out the tracker's choice of SNOOPS_DONE (the unit test covers it), banks 2 and 3, and queues deeper than one.
 - A top's sign-off reads its partition's sign-off report from the build folder when it starts, so a top started while its partition is being signed off in the same folder fails power, drop and levels (run R23). `make signoff` signs off each partition before its top; a run of a top by hand must wait for its partition.
 - The SRAMs have typical timing views only, so timing, power and drop figures through them are estimates.
