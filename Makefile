@@ -505,8 +505,9 @@ check-eco-grid-bad:
 	@CHECK_RUN=tclsh scripts/check_cases.sh check_eco_grid
 
 # Release 1.1: a functional ECO of the result merge on both routed revisions of 1.0, everything under build/fix.
-# The RTL and bench change is eco/fix.patch, applied to a copy; the netlist change is eco/fix.tcl on each
-# revision's final database, at the nets that eco/fix_cut.py finds in its netlist. 1.0's files stay as they are.
+# The RTL change and the design file's two added bench runs are eco/fix.patch, applied to a copy (the bench in tb/
+# serves both releases); the netlist change is eco/fix.tcl on each revision's final database, at the nets that
+# eco/fix_cut.py finds in its netlist. 1.0's RTL and design file stay as they are.
 FIX        := $(BUILD)/fix
 FIX_SRC    := $(FIX)/src
 FIX_PATCH  := eco/fix.patch

@@ -236,7 +236,7 @@ Run R17 added the useful-skew pass and ran ``make eco`` again. The partition's r
 Functional ECO of release 1.1
 -----------------------------
 
-Release 1.1 changes the logic of both revisions: a SNOOPS_DONE or victim read that has waited 16 cycles in the result merge leaves ahead of request results of every bank, and the line tracker offers SNOOPS_DONE results in turn (interface specification, Tag result; design review, DR-36 and DR-37). The RTL of release 1.0 stays as it is, so that ``make`` still builds both 1.0 revisions. The change is ``eco/fix.patch``, which ``make fix-src`` applies to a copy of ``rtl/``, ``tb/`` and ``design.json`` in ``build/fix/src/``. The netlist change is a scripted stage on each revision's final database: the 1.15 GHz base's (``build/juliaca/final/juliaca.odb``) and the 1.2 GHz revision's after its timing ECO (``build/eco/juliaca/final/juliaca.odb``). The top is not synthesized again, and the partition is not touched, since both changed modules lie in the top.
+Release 1.1 changes the logic of both revisions: a SNOOPS_DONE or victim read that has waited 16 cycles in the result merge leaves ahead of request results of every bank, and the line tracker offers SNOOPS_DONE results in turn (interface specification, Tag result; design review, DR-36 and DR-37). The RTL of release 1.0 stays as it is, so that ``make`` still builds both 1.0 revisions. The change is ``eco/fix.patch``, which ``make fix-src`` applies to a copy of ``rtl/``, ``tb/`` and ``design.json`` in ``build/fix/src/``: the two RTL modules, and the design file's bench runs ``range_mark_edge`` and ``result_starve`` (1.0's RTL fails the second by its unbounded wait, run R21). The bench in ``tb/`` is the same for both releases, so 1.0's configurations run it without those two runs. The netlist change is a scripted stage on each revision's final database: the 1.15 GHz base's (``build/juliaca/final/juliaca.odb``) and the 1.2 GHz revision's after its timing ECO (``build/eco/juliaca/final/juliaca.odb``). The top is not synthesized again, and the partition is not touched, since both changed modules lie in the top.
 
 The stage finds what it changes by query and simulation, not by name, since the layout's gate and net names are synthesis's own:
 

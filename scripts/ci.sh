@@ -24,7 +24,7 @@ step install scripts/install_packages.sh
 step function signoff run signoff/juliaca.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/ci/juliaca-function &
 
-# the same on release 1.1's patched copy of the RTL and bench
+# the same on release 1.1's patched copy of the RTL and bench runs
 fix_function() {
   make fix-src && signoff run signoff/juliaca_fix.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/ci/juliaca-fix-function

@@ -3,7 +3,7 @@ design = "build/fix/design.json"
 
 # Release 1.1 at 1.2 GHz: the 1.2 GHz revision's routed top after its timing ECO and then the functional ECO of
 # the result merge (make fix), with the ECO partition in its four places. The design is the patched copy of the
-# RTL and bench (eco/fix.patch). The rest follows signoff/juliaca.toml, whose content is repeated here because an
+# RTL and bench runs (eco/fix.patch). The rest follows signoff/juliaca.toml, whose content is repeated here because an
 # included file cannot be overridden.
 [files]
 synth = "build/fix/synth/juliaca.v"

@@ -2,7 +2,7 @@ include = ["signoff/juliaca.limits.toml", "signoff/juliaca.bumps.toml"]
 design = "build/fix/design.json"
 
 # Release 1.1 at 1.15 GHz: the base's routed top after the functional ECO of the result merge (make fix), with the
-# base partition in its four places. The design is the patched copy of the RTL and bench (eco/fix.patch). The rest
+# base partition in its four places. The design is the patched copy of the RTL and bench runs (eco/fix.patch). The rest
 # follows signoff/juliaca.toml, whose content is repeated here because an included file cannot be overridden.
 
 [files]

@@ -82,7 +82,7 @@ The test command is `make ci` (which `.ci/run` calls). It runs the sign-off comm
 | `make bank-views` | the partition's abstract and timing views for the top |
 | `make bank-final`, `make top-final`, `make handoff` | clock tree, routing, GDS, abstracts and timing views (SS, TT, FF) of both levels; `make handoff` builds the base (`make handoff-base`) and the 1.2 GHz revision (`make eco`) |
 | `make eco` | the 1.2 GHz revision: timing ECO of both routed levels, with GDS, views and the ECO record |
-| `make fix` | release 1.1: the patched copy of the RTL and bench (`make fix-src`, from `eco/fix.patch`), its synthesis, and the functional ECO of both routed tops with their timing rounds, GDS, views and ECO records |
+| `make fix` | release 1.1: the patched copy of the RTL and of the design file's bench runs (`make fix-src`, from `eco/fix.patch`), its synthesis, and the functional ECO of both routed tops with their timing rounds, GDS, views and ECO records |
 | `make pictures` | pictures of both routed levels |
 | `make equivalence` | the stitched partition against its RTL |
 | `make scan-sim`, `make scan-sim-eco`, `make reset-sim`, `make reset-sim-netlist` | scan shift through all 24 chains of the placed netlists and of the 1.2 GHz revision's routed netlists; four-state reset simulation of the RTL and of the netlists |
