@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. R13 is a trial of the timing ECO on the pre-closure base, timed at 833.3 ps only. ECO rows (R16, R17) give the rounds' own extraction, and sign-off and release rows (R18, R19) the sign-off command's. R19 is the release run of 1.0, from a clean clone. R22 rows are release 1.1's functional ECO of each revision's top on the round's own extraction (fix: the 1.15 GHz base; fix ECO: the 1.2 GHz revision), and R23 rows its sign-off runs. R24 is the release run of 1.1, from a clean clone. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
+Each row is one run of the flow on one level. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty, ideal clocks and the placer's wire estimate, at the frozen period (869.6 ps) and at the 1.2 GHz period (833.3 ps). Hold, overflow and DRC are not measured before the clock tree and routing, and stand as a dash. From R03 on, setup and hold come from extracted wires with propagated clocks (R03's top figures from the flow's own extraction, the others from the sign-off command), overflow is that of global routing and DRC is the router's violation count. R13 is a trial of the timing ECO on the pre-closure base, timed at 833.3 ps only. ECO rows (R16, R17) give the rounds' own extraction, and sign-off and release rows (R18, R19) the sign-off command's. R19 is the release run of 1.0, from a clean clone. R22 rows are release 1.1's functional ECO of each revision's top on the round's own extraction (fix: the 1.15 GHz base; fix ECO: the 1.2 GHz revision), and R23 rows its sign-off runs. R24 is the release run of 1.1, from a clean clone. R25 rows are the sign-off runs of all six configurations with ``--record`` in one ``make signoff``, from a clean clone. Cells are placed standard cells without taps. Utilization counts cells, taps and macros over the core (at the top, the partitions too).
 
 ===== ======== ============= ================ ============== ============== ====== ======== ===== ================ ===========
 run   level    source        stage            WNS 869.6 ps   WNS 833.3 ps   hold   overflow DRC   cells            utilization
@@ -48,6 +48,12 @@ R24   tag_bank 65ba2cd       release          +10.5 (0)      \-             +11.
 R24   tag_bank 65ba2cd       release ECO      \-             +6.3 (0)       +6.5   \-       0     23,310           52.5%
 R24   juliaca  65ba2cd       release fix      +17.9 (0)      \-             +8.0   \-       0     57,835           80%
 R24   juliaca  3d430f6       release fix ECO  \-             +18.4 (0)      +8.0   \-       0     57,837           80%
+R25   tag_bank c3cd625       record           +10.5 (0)      \-             +11.6  \-       0     23,310           52.0%
+R25   tag_bank c3cd625       record ECO       \-             +6.3 (0)       +6.5   \-       0     23,310           52.5%
+R25   juliaca  c3cd625       record           +17.9 (0)      \-             +8.6   \-       0     57,722           80%
+R25   juliaca  c3cd625       record ECO       \-             +18.4 (0)      +8.6   \-       0     57,724           80%
+R25   juliaca  c3cd625       record fix       +17.9 (0)      \-             +8.0   \-       0     57,835           80%
+R25   juliaca  c3cd625       record fix ECO   \-             +18.4 (0)      +8.0   \-       0     57,837           80%
 ===== ======== ============= ================ ============== ============== ====== ======== ===== ================ ===========
 
 Records
@@ -79,3 +85,4 @@ Records
    r22_functional_eco
    r23_signoff_fix
    r24_release_1_1
+   r25_records

@@ -24,7 +24,7 @@ The RTL (the files under `rtl/`) is frozen at commit 67b85cb. It was opened afte
 
 ## Targets and results
 
-Figures of 1.0 are from its release run R19 (commit 91171eb, layouts rebuilt from a clean clone) and the runs named. Figures of 1.1 are from its sign-off runs R23 (the 1.15 GHz top on commits 495d1a0 and d7969aa, the 1.2 GHz top on 65ba2cd), its release run R24 (commit 65ba2cd; the 1.2 GHz top on 3d430f6) and the own checks of runs R22 and R24. R24 rebuilt every layout from a clean clone, and the ECO records that it wrote again equal those of R22, so these runs judged the same layouts. The partition is the same in both releases. See [runs/index.rst](runs/index.rst).
+Figures of 1.0 are from its release run R19 (commit 91171eb, layouts rebuilt from a clean clone) and the runs named. Figures of 1.1 are from its sign-off runs R23 (the 1.15 GHz top on commits 495d1a0 and d7969aa, the 1.2 GHz top on 65ba2cd), its release run R24 (commit 65ba2cd; the 1.2 GHz top on 3d430f6) and the own checks of runs R22 and R24. R24 rebuilt every layout from a clean clone, and the ECO records that it wrote again equal those of R22, so these runs judged the same layouts. Run R25 (commit c3cd625) signed off all six configurations again on those layouts with `--record`, and every recorded figure came out equal to these. The partition is the same in both releases. See [runs/index.rst](runs/index.rst).
 
 | target | specification | 1.0 | run | 1.1 | run |
 |---|---|---|---|---|---|
@@ -52,9 +52,9 @@ The top is far above its first estimate of 17,000 cells, mainly in the coalescin
 
 ## Status
 
-Closed: sign-off of both levels of both revisions of 1.0 (release run R19 and run R18); in 1.1, the unbounded wait of a result in the merge (DR-36, DR-37, runs R21 and R22), the range-marking rule stated as the RTL keeps it (DR-40), the functional ECO of both routed tops within the ECO limits, and sign-off of both 1.1 tops and both partitions under the release bars, from a clean clone that also rebuilt 1.0 (release run R24). Before it, the retry credits (review case DR-22 and its review DR-24 to DR-34), the tracker fault DR-35, the long paths of runs R01 and R02 (run R12), the top's static drop (run R11), the 1.2 GHz timing ECO of both levels (runs R16 and R17), the hand-off views of both revisions (`make handoff`, and `make fix` for 1.1), `make signoff` from a clean clone, and the project's own checks listed below, each with its planted-fault cases. `signoff/pending` is empty.
+Closed: sign-off of both levels of both revisions of 1.0 (release run R19 and run R18); in 1.1, the unbounded wait of a result in the merge (DR-36, DR-37, runs R21 and R22), the range-marking rule stated as the RTL keeps it (DR-40), the functional ECO of both routed tops within the ECO limits, and sign-off of both 1.1 tops and both partitions under the release bars, from a clean clone that also rebuilt 1.0 (release run R24). At commit c3cd625 all six configurations were signed off again with `--record` in one `make signoff` from a clean clone (run R25, `39 passed, 0 failed`): each gave SIGNOFF PASS in one whole run and every recorded figure equalled the one before. In that run the static crossing entry of each top on the partitions' victim-read result names only the 33 bits that the partition ties, so the crossings check now sees the other 31 bits and finds each on `clk`. `tb/` holds release 1.1's bench, which is the locked one; 1.0's design file runs it without the two runs that 1.1 adds. Before it, the retry credits (review case DR-22 and its review DR-24 to DR-34), the tracker fault DR-35, the long paths of runs R01 and R02 (run R12), the top's static drop (run R11), the 1.2 GHz timing ECO of both levels (runs R16 and R17), the hand-off views of both revisions (`make handoff`, and `make fix` for 1.1), `make signoff` from a clean clone, and the project's own checks listed below, each with its planted-fault cases. `signoff/pending` is empty.
 
-Open: nothing in `signoff/pending`. No single `--record` run of either 1.1 top passed every check: each top's record joins a whole run with partial runs of the checks that had failed for reasons outside the design (the 1.15 GHz top's old bench, whose reference model overflowed; the 1.2 GHz top started while its partition's report was being rewritten), as run R23 shows. The release runs of R24 are the one whole run of each that passed every check. The weaknesses below stay open.
+Open: nothing in `signoff/pending`. The release runs of R24 were made on commits 65ba2cd and 3d430f6, before the crossing entry was narrowed and the bench moved into `tb/`; R25 is a record run, not a release run. The weaknesses below stay open.
 
 Mutant survivors of the 1.0 release's draw were answered after release 1.0 (bench and proofs only; no design file changed). Four new bench scenarios catch the catchable ones, each run after an existing scenario in the same simulation, since the sign-off command allows 12 bench runs: `victim_order` the merge's round-robin pick (`result_merge.sv:359`, with a sentence added to the interface specification on the order of victim reads), `ecc_codes` a lost bit of the code word that a rewrite writes into SRAM 3 (`bank_check.sv:248`), and `range_mark` and `range_late_entry` a tracker entry's range mark (`line_tracker.sv:177`, which marks entry 7 when a back-invalidation writes it in the marking cycle). The other three survivors, a snoop-filter way choice that only an uncorrectable way 8 changes (`bank_decide.sv:206`), a clock gate's enable held on (`clock_gate.sv:8`) and a lost reset of bank 3's probe-queue valid flag (`tag_bank.sv:194`), are proved equivalent at the partition's ports by `make mutant-proofs` (Yosys and ABC, about 27 minutes; `make mutant-proofs-bad` finds all six planted cases different in about 38 minutes). Two of these proofs compare some outputs only while their valid is high, and four further proofs show that the top's readers ignore those outputs otherwise. The clock-gate and valid4 proofs start from the first cycle in reset, not from power-up; the two power-up cycles before the reset synchronizer settles are argued, not proved. The draw of 1.1's sign-off runs left exactly the clock-gate and valid4 survivors (29 of 30, 19 of 20).
 
