@@ -70,7 +70,7 @@ Known weaknesses:
 - The SRAMs have typical timing views only, so timing, power and drop figures through them are estimates.
 - The four-state reset simulation of the RTL holds the reset synchronizers' two plain stages at their reset value until two edges have passed under reset, because the simulator takes `if (!rst_n)` with an unknown reset as false; the synchronizers' start from unknown is exercised by the netlist runs only.
 
-CI passed on a clean clone of commit 65ba2cd (`10 passed, 0 failed`, 14 minutes 55 seconds, with a sign-off run beside it) and on one of commit fcb00d2 (`10 passed, 0 failed`, 15 minutes 14 seconds, alone); the later commit changes only this file.
+CI passed on a clean clone of commit c3cd625 (`10 passed, 0 failed`, 10 minutes 19 seconds, alone); the commits after it change only the run records and this file.
 
 ## Building and testing
 
