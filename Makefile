@@ -373,6 +373,21 @@ retry-credit:
 	  grep -E 'BENCH (PASS|FAIL|ERROR)' $(BUILD)/retry_credit/run.log | tail -n 5; \
 	  grep -q '^BENCH PASS' $(BUILD)/retry_credit/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/retry_credit/run.log
 
+# The STATUS counter bench alone, which the sign-off's coverage and mutants checks run as an extra bench. It passes
+# only on BENCH PASS with no BENCH FAIL. STATUS_RTL names another copy of the RTL, such as release 1.1's.
+STATUS_RTL   ?= $(RTL_DIR)
+STATUS_OUT   := $(BUILD)/status_bench/$(subst /,_,$(STATUS_RTL))
+STATUS_FILES  = $(patsubst rtl/%,$(STATUS_RTL)/%,$(filter rtl/% models/%,$(shell cat tb/files.f)))
+.PHONY: status-bench
+status-bench:
+	@mkdir -p $(STATUS_OUT)
+	verilator --binary --timing -j 4 -I$(STATUS_RTL) --top-module juliaca_status_tb -Mdir $(STATUS_OUT)/obj \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style \
+	  $(STATUS_FILES) tests/status/juliaca_status_tb.sv > $(STATUS_OUT)/build.log 2>&1
+	@$(STATUS_OUT)/obj/Vjuliaca_status_tb +period_ns=0.8696 > $(STATUS_OUT)/run.log 2>&1; \
+	  grep -E 'BENCH (PASS|FAIL)' $(STATUS_OUT)/run.log | tail -n 20; \
+	  grep -q '^BENCH PASS' $(STATUS_OUT)/run.log && ! grep -q 'BENCH FAIL' $(STATUS_OUT)/run.log
+
 # the top's IR-drop feed points, from its M9 strap settings; the result is committed
 signoff/juliaca.bumps.toml: flow/juliaca.cfg.tcl scripts/bump_sources.py
 	python3 scripts/bump_sources.py flow/juliaca.cfg.tcl $@

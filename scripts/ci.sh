@@ -21,12 +21,12 @@ step() {
 step install scripts/install_packages.sh
 
 # The function checks share nothing with the layout and take longest, so they run beside it from the start.
-step function signoff run signoff/juliaca.toml --only lock,design,bench,coverage,mutants -j 8 \
+step function signoff run signoff/juliaca.toml --only lock,design,bench,coverage,mutants,faults -j 8 \
   --out build/ci/juliaca-function &
 
 # the same on release 1.1's patched copy of the RTL and bench runs
 fix_function() {
-  make fix-src && signoff run signoff/juliaca_fix.toml --only lock,design,bench,coverage,mutants -j 6 \
+  make fix-src && signoff run signoff/juliaca_fix.toml --only lock,design,bench,coverage,mutants,faults -j 6 \
     --out build/ci/juliaca-fix-function
 }
 step fix-function fix_function &

@@ -16,6 +16,17 @@ name = "shift"
 sdc = ["constraints/juliaca.sdc"]
 vars = { MODE = "shift" }
 
+# the STATUS counters seen at the ports: drops, saturation, protocol errors and their clearing by a mesh reset
+[[extra_bench]]
+top = "juliaca_status_tb"
+files = ["tests/status/juliaca_status_tb.sv"]
+
+[[fault]]
+name = "status_dropped_reset"
+patch = "tests/cases/status_dropped_reset.patch"
+command = "make status-bench"
+says = "RSP opcode 3 dropped: STATUS 00000007, expected 00010007"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
