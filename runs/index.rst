@@ -86,3 +86,4 @@ Records
    r23_signoff_fix
    r24_release_1_1
    r25_records
+   r26_status_bench

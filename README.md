@@ -54,6 +54,8 @@ The top is far above its first estimate of 17,000 cells, mainly in the coalescin
 
 Closed: sign-off of both levels of both revisions of 1.0 (release run R19 and run R18); in 1.1, the unbounded wait of a result in the merge (DR-36, DR-37, runs R21 and R22), the range-marking rule stated as the RTL keeps it (DR-40), the functional ECO of both routed tops within the ECO limits, and sign-off of both 1.1 tops and both partitions under the release bars, from a clean clone that also rebuilt 1.0 (release run R24). At commit c3cd625 all six configurations were signed off again with `--record` in one `make signoff` from a clean clone (run R25, `39 passed, 0 failed`): each gave SIGNOFF PASS in one whole run and every recorded figure equalled the one before. In that run the static crossing entry of each top on the partitions' victim-read result names only the 33 bits that the partition ties, so the crossings check now sees the other 31 bits and finds each on `clk`. `tb/` holds release 1.1's bench, which is the locked one; 1.0's design file runs it without the two runs that 1.1 adds. Before it, the retry credits (review case DR-22 and its review DR-24 to DR-34), the tracker fault DR-35, the long paths of runs R01 and R02 (run R12), the top's static drop (run R11), the 1.2 GHz timing ECO of both levels (runs R16 and R17), the hand-off views of both revisions (`make handoff`, and `make fix` for 1.1), `make signoff` from a clean clone, and the project's own checks listed below, each with its planted-fault cases. `signoff/pending` is empty.
 
+A bench of the STATUS counters at the top's ports (`tests/status/juliaca_status_tb.sv`) checks the dropped-flit and requester-protocol-error counts: every unused RSP and DAT opcode counted, two drops in one cycle, credit returns not counted, saturation at 255, and clearing by a mesh reset. The four top configurations run it as an extra bench of the coverage and mutants checks, and their faults check plants a dropped-flit count that is cleared in every cycle out of reset (`cfg_regs.sv:127`, which every earlier CI test passed) and sees that bench fail (run R26: both tops' function checks pass on commit feb6573, with the fault caught, and 29 of 30 and 19 of 20 mutants caught as before).
+
 Open: nothing in `signoff/pending`. The release runs of R24 were made on commits 65ba2cd and 3d430f6, before the crossing entry was narrowed and the bench moved into `tb/`; R25 is a record run, not a release run. The weaknesses below stay open.
 
 Mutant survivors of the 1.0 release's draw were answered after release 1.0 (bench and proofs only; no design file changed). Four new bench scenarios catch the catchable ones, each run after an existing scenario in the same simulation, since the sign-off command allows 12 bench runs: `victim_order` the merge's round-robin pick (`result_merge.sv:359`, with a sentence added to the interface specification on the order of victim reads), `ecc_codes` a lost bit of the code word that a rewrite writes into SRAM 3 (`bank_check.sv:248`), and `range_mark` and `range_late_entry` a tracker entry's range mark (`line_tracker.sv:177`, which marks entry 7 when a back-invalidation writes it in the marking cycle). The other three survivors, a snoop-filter way choice that only an uncorrectable way 8 changes (`bank_decide.sv:206`), a clock gate's enable held on (`clock_gate.sv:8`) and a lost reset of bank 3's probe-queue valid flag (`tag_bank.sv:194`), are proved equivalent at the partition's ports by `make mutant-proofs` (Yosys and ABC, about 27 minutes; `make mutant-proofs-bad` finds all six planted cases different in about 38 minutes). Two of these proofs compare some outputs only while their valid is high, and four further proofs show that the top's readers ignore those outputs otherwise. The clock-gate and valid4 proofs start from the first cycle in reset, not from power-up; the two power-up cycles before the reset synchronizer settles are argued, not proved. The draw of 1.1's sign-off runs left exactly the clock-gate and valid4 survivors (29 of 30, 19 of 20).
@@ -67,14 +69,15 @@ Known weaknesses:
 - The bench's `range_mark_edge` infers the last probe's decision cycle from its snoop's SNP flit (5 cycles after the decision, as measured on a ReadUnique); the specification does not state that latency for probes, and the range's done latency (two cycles after the last completion, no earlier than L + 5) is checked only as 12 cycles from the CompAck to the held read's answer. `result_starve` has one SNOOPS_DONE waiting at a time, so the round-robin order is checked by the unit test only.
 - The protocol models leave out the round-robin order of credits, the owed-count limit, PCrdReturn and a mesh reset with credits outstanding; the bench covers them. The merge model leaves out the tracker's choice of SNOOPS_DONE (the unit test covers it), banks 2 and 3, and queues deeper than one.
 - A top's sign-off reads its partition's sign-off report from the build folder when it starts, so a top started while its partition is being signed off in the same folder fails power, drop and levels (run R23). `make signoff` signs off each partition before its top; a run of a top by hand must wait for its partition.
+- The locked bench does not read the dropped-flit count of STATUS after a drop, and an extra bench does not count at a release, so under the release bars the coverage and mutants figures come from a bench that would pass a count that never counts. The faults check, which runs that bench on the planted fault, has not yet been part of a release run.
 - The SRAMs have typical timing views only, so timing, power and drop figures through them are estimates.
 - The four-state reset simulation of the RTL holds the reset synchronizers' two plain stages at their reset value until two edges have passed under reset, because the simulator takes `if (!rst_n)` with an unknown reset as false; the synchronizers' start from unknown is exercised by the netlist runs only.
 
-CI passed on a clean clone of commit c3cd625 (`10 passed, 0 failed`, 10 minutes 19 seconds, alone); the commits after it change only the run records and this file.
+CI passed on a clean clone of commit 0fa66d9 (`10 passed, 0 failed`, 18 minutes 16 seconds, alone; the faults check took 87 and 88 s of the two function steps, and the mutants check 905 and 995 s); the commits after it change only the run records and this file.
 
 ## Building and testing
 
-The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and mutants checks on the top, for 1.0 and for 1.1's patched copy, beside the layout steps, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`.
+The test command is `make ci` (which `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage, mutants and faults checks on the top, for 1.0 and for 1.1's patched copy, beside the layout steps, the flow of `tag_bank` through scan stitching and placement, the equivalence check of the stitched netlist against the RTL, the sign-off command's early run on both levels, and the floorplan check with its planted-fault case, and ends with a line `N passed, N failed`.
 
 | target | what |
 |---|---|
@@ -92,6 +95,7 @@ The test command is `make ci` (which `.ci/run` calls). It runs the sign-off comm
 | `make unit` | unit testbenches of the partition, the east units and the top |
 | `make unit-fix`, `make unit-fix-bad` | unit test of 1.1's SNOOPS_DONE order and merge bounds on the patched copy, and on 1.0's RTL, where it must fail |
 | `make retry-credit` | the bench's retry-credit run alone |
+| `make status-bench` | the bench of the STATUS counters at the top's ports (`tests/status`), which the sign-off's coverage and mutants checks run as an extra bench; `STATUS_RTL=build/fix/src/rtl` runs it on 1.1's patched copy |
 | `make mutant-proofs`, `make mutant-proofs-bad` | equivalence proofs of the three mutants that no bench run can show, and the same flow on planted cases that must differ, outside CI |
 | `make model` | the protocol models, outside CI (Debian package `rumur`) |
 | `make signoff` | every level rebuilt to GDS, both revisions of 1.0 and of 1.1, the sign-off command on the levels of 1.1 (`tag_bank`, `tag_bank_eco`, `juliaca_fix`, `juliaca_eco_fix`; 1.0's tops when `SIGNOFF_CONFIGS` names them) and the project's own checks, each with its planted-fault case, outside CI; `SIGNOFF_FLAGS` passes options to the sign-off runs (`--release` for a release) |
