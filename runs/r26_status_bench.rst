@@ -46,5 +46,14 @@ CI on a clean clone of commit 0fa66d9 passed (``10 passed, 0 failed``, 1096 s, a
 bench), with the same verdicts and figures in both function steps; the faults check took 87 and 88 s, and the
 mutants check 905 and 995 s.
 
-Not run: no whole sign-off and no release run was made with the bench, and no layout changed. Under the release
+CI on a clean clone of commit 1a80d04 passed as well (``10 passed, 0 failed``, 1078 s, alone): all six checks of
+both function steps passed, the faults check in 75 and 74 s and the mutants check in 807 and 997 s.
+
+A whole ``make signoff`` of all six configurations, without ``--record``, was started on a clean clone of commit
+1a80d04. The machine was shut down while the 1.0 tops were being signed off, and the run's logs and reports were
+lost with its build folder. Before that, its result lines showed ``tag_bank``, ``tag_bank_eco``, ``juliaca_fix`` and
+``juliaca_eco_fix`` signed off (SIGNOFF PASS, the faults item of ``juliaca_fix`` passing) and every own check that
+had ended passing; those lines are not kept, so they are not a record. The run was not repeated.
+
+Not run: no completed whole sign-off and no release run with the bench, and no layout changed. Under the release
 bars only the locked bench counts, and it still passes the fault.

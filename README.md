@@ -54,7 +54,7 @@ The top is far above its first estimate of 17,000 cells, mainly in the coalescin
 
 Closed: sign-off of both levels of both revisions of 1.0 (release run R19 and run R18); in 1.1, the unbounded wait of a result in the merge (DR-36, DR-37, runs R21 and R22), the range-marking rule stated as the RTL keeps it (DR-40), the functional ECO of both routed tops within the ECO limits, and sign-off of both 1.1 tops and both partitions under the release bars, from a clean clone that also rebuilt 1.0 (release run R24). At commit c3cd625 all six configurations were signed off again with `--record` in one `make signoff` from a clean clone (run R25, `39 passed, 0 failed`): each gave SIGNOFF PASS in one whole run and every recorded figure equalled the one before. In that run the static crossing entry of each top on the partitions' victim-read result names only the 33 bits that the partition ties, so the crossings check now sees the other 31 bits and finds each on `clk`. `tb/` holds release 1.1's bench, which is the locked one; 1.0's design file runs it without the two runs that 1.1 adds. Before it, the retry credits (review case DR-22 and its review DR-24 to DR-34), the tracker fault DR-35, the long paths of runs R01 and R02 (run R12), the top's static drop (run R11), the 1.2 GHz timing ECO of both levels (runs R16 and R17), the hand-off views of both revisions (`make handoff`, and `make fix` for 1.1), `make signoff` from a clean clone, and the project's own checks listed below, each with its planted-fault cases. `signoff/pending` is empty.
 
-A bench of the STATUS counters at the top's ports (`tests/status/juliaca_status_tb.sv`) checks the dropped-flit and requester-protocol-error counts: every unused RSP and DAT opcode counted, two drops in one cycle, credit returns not counted, saturation at 255, and clearing by a mesh reset. The four top configurations run it as an extra bench of the coverage and mutants checks, and their faults check plants a dropped-flit count that is cleared in every cycle out of reset (`cfg_regs.sv:127`, which every earlier CI test passed) and sees that bench fail (run R26: both tops' function checks pass on commit feb6573, with the fault caught, and 29 of 30 and 19 of 20 mutants caught as before).
+A bench of the STATUS counters at the top's ports (`tests/status/juliaca_status_tb.sv`) checks the dropped-flit and requester-protocol-error counts: every unused RSP and DAT opcode counted, two drops in one cycle, credit returns not counted, saturation at 255, and clearing by a mesh reset. The four top configurations run it as an extra bench of the coverage and mutants checks, and their faults check plants a dropped-flit count that is cleared in every cycle out of reset (`cfg_regs.sv:127`, which every earlier CI test passed) and sees that bench fail (run R26: both tops' function checks pass on commit feb6573 and in CI on commit 1a80d04, with the fault caught, and 29 of 30 and 19 of 20 mutants caught as before). No whole sign-off run has been completed since the bench was added to the four top configurations.
 
 Open: nothing in `signoff/pending`. The release runs of R24 were made on commits 65ba2cd and 3d430f6, before the crossing entry was narrowed and the bench moved into `tb/`; R25 is a record run, not a release run. The weaknesses below stay open.
 
@@ -73,7 +73,7 @@ Known weaknesses:
 - The SRAMs have typical timing views only, so timing, power and drop figures through them are estimates.
 - The four-state reset simulation of the RTL holds the reset synchronizers' two plain stages at their reset value until two edges have passed under reset, because the simulator takes `if (!rst_n)` with an unknown reset as false; the synchronizers' start from unknown is exercised by the netlist runs only.
 
-CI passed on a clean clone of commit 0fa66d9 (`10 passed, 0 failed`, 18 minutes 16 seconds, alone; the faults check took 87 and 88 s of the two function steps, and the mutants check 905 and 995 s); the commits after it change only the run records and this file.
+CI passed on a clean clone of commit 1a80d04 (`10 passed, 0 failed`, 17 minutes 58 seconds, alone; the faults check took 75 and 74 s of the two function steps, and the mutants check 807 and 997 s); the commits after it change only the run records and this file.
 
 ## Building and testing
 
